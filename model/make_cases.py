@@ -1,0 +1,421 @@
+"""Write the bench's case files into tests/cases/ from the reference model.
+
+Each case is a list of input cells, with bench controls, run through the model to give the expected outputs.
+The streams keep the upstream order rule of the specification: every pilot of symbol n+Dy-1 comes before any
+data cell of symbol n, and every data cell of symbol n before any pilot of symbol n+Dy+1.
+"""
+
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import mimo_model as model  # noqa: E402
+
+CTL_CELL = 0
+CTL_RESET = 1
+CTL_IDLE = 2
+CTL_END = 15
+
+PILOT_AMPLITUDE = 600.0
+DATA_AMPLITUDE = 500.0
+GAIN = 512
+NORM = [1 / math.sqrt(2), 1 / math.sqrt(10), 1 / math.sqrt(42), 1 / math.sqrt(170)]
+
+
+class Channel:
+    """A two-tap 2x2 channel that drifts slowly over symbols."""
+
+    def __init__(self, rng, delay=3.0, drift=0.002, fft_size=8192, kind="fading"):
+        self.kind = kind
+        self.taps = [[[complex(rng.gauss(0, 0.45), rng.gauss(0, 0.45)) for _ in range(2)]
+                      for _ in range(2)] for _ in range(2)]
+        self.delay = delay
+        self.drift = drift
+        self.fft_size = fft_size
+
+    def at(self, carrier, symbol):
+        if self.kind == "zero":
+            return [[0j, 0j], [0j, 0j]]
+        phase = cmath.exp(-2j * math.pi * carrier * self.delay / self.fft_size)
+        turn = cmath.exp(2j * math.pi * self.drift * symbol)
+        h = [[self.taps[0][r][t] + 0.5 * self.taps[1][r][t] * phase * turn for t in range(2)]
+             for r in range(2)]
+        if self.kind == "rank_one":
+            h = [[h[r][0], h[r][0]] for r in range(2)]
+        if self.kind == "one_path":
+            h = [[h[0][0], h[0][1]], [0j, 0j]]
+        return h
+
+
+def quantize(value, bits=12):
+    return model.sat(int(math.floor(value + 0.5)), bits)
+
+
+class Stream:
+    """Builds the input cells of one case."""
+
+    def __init__(self, seed):
+        self.rng = random.Random(seed)
+        self.cells = []
+        self.dx = 4
+        self.dy = 2
+        self.last_column = 1727
+        self.sign_pattern = 0
+        self.const = [3, 3]
+        self.combine_angle = math.pi / 4
+        self.hop_angles = [0.0]
+        self.noise = 1.5
+        self.hop_index = 0
+        self.channel = Channel(self.rng)
+        self.next_ctl = CTL_CELL
+
+    def add(self, tag, data):
+        self.cells.append((self.next_ctl, tag, data))
+        self.next_ctl = CTL_CELL
+
+    def control(self, ctl):
+        self.next_ctl = ctl
+
+    def write(self, address, value):
+        self.add(model.pack_tag(model.KIND_CONFIG), model.pack_config(address, value))
+
+    def configure_pilots(self, dx, dy, last_column, sign_pattern=0, gain=GAIN):
+        self.dx, self.dy, self.last_column, self.sign_pattern = dx, dy, last_column, sign_pattern
+        dx_code = {4: 0, 8: 1, 16: 2}[dx]
+        self.write(model.ADDR_PILOT_CFG, dx_code | ((1 if dy == 4 else 0) << 2))
+        self.write(model.ADDR_LAST_COLUMN, last_column)
+        self.write(model.ADDR_SIGN_PATTERN, sign_pattern)
+        self.write(model.ADDR_PILOT_GAIN, gain)
+
+    def combine_values(self):
+        theta = self.combine_angle
+        mix = [[math.cos(theta), math.sin(theta)], [math.sin(theta), -math.cos(theta)]]
+        factor = DATA_AMPLITUDE * 4096 / (PILOT_AMPLITUDE * GAIN)
+        values = []
+        for row in range(2):
+            for stream in range(2):
+                values.append(int(round(256 * mix[row][stream] * NORM[self.const[stream]] * factor)))
+        return mix, values
+
+    def configure_detection(self, const1, const2, scale1=None, scale2=None, angle=None, hops=None):
+        self.const = [const1, const2]
+        if angle is not None:
+            self.combine_angle = angle
+        self.write(model.ADDR_CONSTELLATION, const1 | (const2 << 2))
+        scale = {0: 400, 1: 1200, 2: 3000, 3: 6000}
+        self.write(model.ADDR_LLR_SCALE1, scale1 if scale1 is not None else scale[const1])
+        self.write(model.ADDR_LLR_SCALE2, scale2 if scale2 is not None else scale[const2])
+        _, values = self.combine_values()
+        for n, value in enumerate(values):
+            self.write(model.ADDR_COMBINE + n, value & 0xFFF)
+        if hops is not None:
+            self.hop_angles = hops
+            self.write(model.ADDR_HOP_LENGTH, len(hops) - 1)
+            for n, angle_n in enumerate(hops):
+                cos = int(round(256 * math.cos(angle_n))) & 0x3FF
+                sin = int(round(256 * math.sin(angle_n))) & 0x3FF
+                self.write(model.ADDR_HOP + n, cos | (sin << 16))
+
+    def pilot_columns(self, symbol):
+        return [c for c in range(self.last_column + 1) if c % self.dy == symbol % self.dy]
+
+    def pilot(self, symbol, column):
+        carrier = column * self.dx
+        h = self.channel.at(carrier, symbol)
+        flip = ((column // self.dy) & 1) ^ ((self.sign_pattern >> (symbol & 3)) & 1)
+        sign = -1 if flip else 1
+        reference = self.rng.randrange(2)
+        values = []
+        for r in range(2):
+            v = PILOT_AMPLITUDE * (h[r][0] + sign * h[r][1]) * (-1 if reference else 1)
+            v += complex(self.rng.gauss(0, self.noise), self.rng.gauss(0, self.noise))
+            values += [quantize(v.real), quantize(v.imag)]
+        self.add(model.pack_tag(model.KIND_PILOT, carrier, symbol, 0, reference),
+                 model.pack_received(values))
+
+    def pilots(self, symbol, columns=None):
+        for column in (columns if columns is not None else self.pilot_columns(symbol)):
+            self.pilot(symbol, column)
+
+    def data(self, symbol, carrier, first=0, points=None):
+        if first:
+            self.hop_index = 0
+        angle = self.hop_angles[self.hop_index]
+        self.hop_index = (self.hop_index + 1) % len(self.hop_angles)
+        h = self.channel.at(carrier, symbol)
+        mix, _ = self.combine_values()
+        streams = []
+        for stream in range(2):
+            levels = 2 << self.const[stream]
+            if points is None:
+                i, q = self.rng.randrange(levels), self.rng.randrange(levels)
+            else:
+                i, q = points[stream]
+            streams.append(complex(2 * i - (levels - 1), 2 * q - (levels - 1)) * NORM[self.const[stream]])
+        x0 = mix[0][0] * streams[0] + mix[0][1] * streams[1]
+        x1 = cmath.exp(1j * angle) * (mix[1][0] * streams[0] + mix[1][1] * streams[1])
+        values = []
+        for r in range(2):
+            v = DATA_AMPLITUDE * (h[r][0] * x0 + h[r][1] * x1)
+            v += complex(self.rng.gauss(0, self.noise), self.rng.gauss(0, self.noise))
+            values += [quantize(v.real), quantize(v.imag)]
+        self.add(model.pack_tag(model.KIND_DATA, carrier, symbol, first), model.pack_received(values))
+
+    def data_carriers(self, count, low=0, high=None):
+        high = self.last_column * self.dx if high is None else high
+        return sorted(self.rng.sample(range(low, high + 1), count))
+
+    def symbols(self, start, count, data_per_symbol, first_symbol=None):
+        """Pilots of each symbol, each followed by data of the symbol Dy-1 earlier."""
+        for n in range(count):
+            symbol = (start + n) & 0xFF
+            self.pilots(symbol)
+            data_symbol = (symbol - self.dy + 1) & 0xFF
+            for m, carrier in enumerate(self.data_carriers(data_per_symbol)):
+                self.data(data_symbol, carrier, first=int(m == 0 and data_symbol == first_symbol))
+
+    def interleaved(self, symbol, carriers):
+        """Pilots of symbol+Dy merged in carrier order with data of symbol (the order rule allows it)."""
+        pilot_symbol = (symbol + self.dy) & 0xFF
+        events = [(column * self.dx, 0, column) for column in self.pilot_columns(pilot_symbol)]
+        events += [(carrier, 1, carrier) for carrier in carriers]
+        for _, kind, value in sorted(events):
+            if kind == 0:
+                self.pilot(pilot_symbol, value)
+            else:
+                self.data(symbol, value)
+
+
+def run_model(cells):
+    demod = model.Demodulator()
+    outputs = []
+    for ctl, tag, data in cells:
+        if ctl == CTL_RESET:
+            demod.reset()
+            outputs.append(None)
+        result = demod.cell(data, tag)
+        if result is not None:
+            outputs.append(result)
+    return outputs
+
+
+def write_case(directory, name, stream, title):
+    outputs = run_model(stream.cells)
+    with open(os.path.join(directory, name + ".in.hex"), "w") as handle:
+        handle.write("// %s: input cells {ctl, fft_tag, fft_data}\n" % title)
+        handle.write("// generated by model/make_cases.py from the reference model; do not edit\n")
+        for ctl, tag, data in stream.cells:
+            handle.write("%020x\n" % ((ctl << 75) | (tag << 48) | data))
+        handle.write("%020x\n" % (CTL_END << 75))
+    with open(os.path.join(directory, name + ".exp.hex"), "w") as handle:
+        handle.write("// %s: expected output cells {ctl, llr_tag, llr_data}\n" % title)
+        handle.write("// generated by model/make_cases.py from the reference model; do not edit\n")
+        for result in outputs:
+            if result is None:
+                handle.write("%032x\n" % (1 << 124))
+                continue
+            tag_word, data_word = model.pack_output(*result)
+            handle.write("%032x\n" % ((tag_word << 96) | data_word))
+        handle.write("%032x\n" % (CTL_END << 124))
+    erased = sum(1 for r in outputs if r is not None and r[0]["erased"])
+    print("%-14s %6d cells in, %5d out, %4d erased" % (name, len(stream.cells),
+                                                      sum(1 for r in outputs if r is not None), erased))
+
+
+def prime(stream, start, symbols=None):
+    symbols = 2 * stream.dy if symbols is None else symbols
+    for n in range(symbols):
+        stream.pilots((start + n) & 0xFF)
+    return (start + symbols) & 0xFF
+
+
+def case_workload():
+    s = Stream(1)
+    s.configure_pilots(4, 2, 15)
+    s.configure_detection(3, 3, hops=[0.0, 0.9, 2.1, -1.3])
+    nxt = prime(s, 0)
+    # sustained 256QAM: 96 data cells back to back, with the pilots that the order rule needs between symbols
+    for n in range(6):
+        symbol = (nxt + n) & 0xFF
+        s.pilots(symbol)
+        for m, carrier in enumerate(s.data_carriers(16)):
+            s.data((symbol - 1) & 0xFF, carrier, first=int(n == 0 and m == 0))
+    return s
+
+
+def case_constellations():
+    s = Stream(2)
+    s.configure_pilots(4, 2, 11)
+    s.configure_detection(3, 3)
+    nxt = prime(s, 10)
+    for c1 in range(4):
+        for c2 in range(4):
+            s.configure_detection(c1, c2, angle=[math.pi / 4, 0.3, 1.1, 0.0][(c1 + c2) % 4])
+            for carrier in s.data_carriers(5):
+                s.data((nxt - 1) & 0xFF, carrier)
+    return s
+
+
+def case_mixed():
+    s = Stream(3)
+    s.configure_pilots(8, 4, 23, sign_pattern=0b0110)
+    s.configure_detection(1, 2, hops=[0.1 * n for n in range(16)])
+    nxt = prime(s, 100)
+    for n in range(5):
+        symbol = (nxt + n) & 0xFF
+        s.pilots(symbol)
+        data_symbol = (symbol - 3) & 0xFF
+        for m, carrier in enumerate(s.data_carriers(8)):
+            s.data(data_symbol, carrier, first=int(m == 3 and n == 1))
+        if n == 2:
+            s.configure_detection(2, 1)
+    return s
+
+
+def case_band(dx, name_seed):
+    """Full band (last column 1727) at Dy 2 and then Dy 4, last columns and the symbol wrap."""
+    s = Stream(name_seed)
+    s.noise = 1.0
+    for dy, start in ((2, 251), (4, 249)):
+        s.configure_pilots(dx, dy, 1727, sign_pattern=0b1010)
+        s.configure_detection(1, 1)
+        nxt = prime(s, start)
+        top = 1727 * dx
+        for n in range(2):
+            symbol = (nxt + n) & 0xFF
+            s.pilots(symbol)
+            data_symbol = (symbol - dy + 1) & 0xFF
+            carriers = [0, 1, dx - 1, dx, top - dx - 1, top - dx, top - 1, top]
+            for carrier in carriers:
+                s.data(data_symbol, carrier)
+        # data of symbol n interleaved with pilots of n+Dy in carrier order, near the band top
+        symbol = (nxt + 2 - dy) & 0xFF
+        s.interleaved(symbol, [8 * dx + 1, 9 * dx, 12 * dx + 2, top - 3 * dx + 1, top - 1])
+    return s
+
+
+def case_channels():
+    s = Stream(5)
+    s.configure_pilots(4, 2, 11)
+    s.configure_detection(2, 2)
+    for kind in ("zero", "rank_one", "one_path", "fading"):
+        s.channel = Channel(s.rng, kind=kind)
+        s.configure_pilots(4, 2, 11)
+        nxt = prime(s, 40)
+        for carrier in s.data_carriers(4):
+            s.data((nxt - 1) & 0xFF, carrier)
+    return s
+
+
+def case_config():
+    s = Stream(6)
+    s.configure_pilots(4, 4, 15)
+    s.configure_detection(3, 3)
+    nxt = prime(s, 0)
+    data_symbol = (nxt - 4) & 0xFF
+    # a single data cell into an empty block, then a configuration cell directly after it, at every pair
+    for c1 in range(4):
+        for c2 in range(4):
+            s.control(CTL_IDLE)
+            s.data(data_symbol, s.data_carriers(1)[0])
+            s.configure_detection(c1, c2)
+    # a configuration cell between the first and second pilot of a symbol: an LLR-scale write
+    symbol = nxt
+    columns = s.pilot_columns(symbol)
+    s.pilots(symbol, columns[:1])
+    s.write(model.ADDR_LLR_SCALE1, 2500)
+    s.pilots(symbol, columns[1:])
+    for carrier in s.data_carriers(3):
+        s.data((symbol - 3) & 0xFF, carrier)
+    # and a pilot-path write there: the held pilot is dropped and priming restarts
+    symbol = (nxt + 1) & 0xFF
+    columns = s.pilot_columns(symbol)
+    s.pilots(symbol, columns[:1])
+    s.write(model.ADDR_PILOT_GAIN, GAIN)
+    s.pilots(symbol, columns[1:])
+    for carrier in s.data_carriers(3):
+        s.data((symbol - 3) & 0xFF, carrier)
+    nxt = prime(s, (symbol + 1) & 0xFF)
+    s.control(CTL_IDLE)
+    for carrier in s.data_carriers(4):
+        s.data((nxt - 4) & 0xFF, carrier)
+    return s
+
+
+def case_reset():
+    s = Stream(7)
+    s.configure_pilots(4, 2, 11)
+    s.configure_detection(1, 3)
+    nxt = prime(s, 0)
+    for carrier in s.data_carriers(12):
+        s.data((nxt - 1) & 0xFF, carrier)
+    # reset in mid-traffic; the first cell after it is sent in the first cycle the block accepts
+    s.control(CTL_RESET)
+    s.configure_pilots(4, 2, 11)
+    s.configure_detection(2, 0)
+    nxt = prime(s, 7)
+    for carrier in s.data_carriers(6):
+        s.data((nxt - 1) & 0xFF, carrier)
+    # reset right after a data cell, then a data cell first: it leaves erased
+    s.control(CTL_RESET)
+    s.data((nxt - 1) & 0xFF, 5)
+    s.configure_pilots(4, 2, 11)
+    s.configure_detection(0, 0)
+    nxt = prime(s, 20)
+    for carrier in s.data_carriers(4):
+        s.data((nxt - 1) & 0xFF, carrier)
+    return s
+
+
+def case_priming():
+    s = Stream(8)
+    s.configure_pilots(4, 2, 15)
+    s.configure_detection(0, 1)
+    s.pilots(0)
+    # restart halfway through symbol 1: its upper columns alone must not count
+    columns = s.pilot_columns(1)
+    s.pilots(1, columns[:4])
+    s.write(model.ADDR_SIGN_PATTERN, 0)
+    s.pilots(1, columns[4:])
+    s.pilots(2)
+    s.pilots(3)
+    s.pilots(4)
+    for carrier in s.data_carriers(4):
+        s.data(2, carrier)
+    s.pilots(5)
+    for carrier in s.data_carriers(4):
+        s.data(3, carrier)
+    for n in range(6, 9):
+        s.pilots(n)
+        for carrier in s.data_carriers(3):
+            s.data(n - 1, carrier)
+    return s
+
+
+CASES = [
+    ("workload", case_workload, "sustained 256QAM workload"),
+    ("constellations", case_constellations, "every constellation pair"),
+    ("mixed", case_mixed, "mixed traffic for gaps and back-pressure"),
+    ("dx4", lambda: case_band(4, 41), "8K band at Dx 4, Dy 2 and 4"),
+    ("dx16", lambda: case_band(16, 42), "32K band at Dx 16, Dy 2 and 4"),
+    ("channels", case_channels, "zero, rank-one, one-path and fading channels"),
+    ("config", case_config, "configuration cells among data and pilots"),
+    ("reset", case_reset, "resets in mid-traffic"),
+    ("priming", case_priming, "restart inside a pilot symbol"),
+]
+
+
+def main():
+    directory = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
+        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+    os.makedirs(directory, exist_ok=True)
+    for name, builder, title in CASES:
+        write_case(directory, name, builder(), title)
+
+
+if __name__ == "__main__":
+    main()
