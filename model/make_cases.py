@@ -396,6 +396,27 @@ def case_priming():
     return s
 
 
+def case_overwrite():
+    """Dy 4: the last data cells of a symbol, then every pilot of symbol n+5 back to back (the order rule
+    allows it), run under heavy back-pressure so that the data cells stall inside the block."""
+    s = Stream(9)
+    s.configure_pilots(4, 4, 23)
+    s.configure_detection(3, 2)
+    nxt = prime(s, 0)
+    for n in range(3):
+        symbol = (nxt + n) & 0xFF
+        s.pilots(symbol)
+        data_symbol = (symbol - 3) & 0xFF
+        top = s.last_column * s.dx
+        for carrier in [top - 9, top - 5, top - 2, top - 1, top]:
+            s.data(data_symbol, carrier)
+        s.pilots((symbol + 1) & 0xFF)
+        s.pilots((symbol + 2) & 0xFF)
+        s.pilots((symbol + 3) & 0xFF)
+        nxt = (nxt + 3) & 0xFF
+    return s
+
+
 CASES = [
     ("workload", case_workload, "sustained 256QAM workload"),
     ("constellations", case_constellations, "every constellation pair"),
@@ -406,6 +427,7 @@ CASES = [
     ("config", case_config, "configuration cells among data and pilots"),
     ("reset", case_reset, "resets in mid-traffic"),
     ("priming", case_priming, "restart inside a pilot symbol"),
+    ("overwrite", case_overwrite, "pilots of n+Dy+1 right behind stalled data of n"),
 ]
 
 

@@ -1,0 +1,156 @@
+=============================
+Chrysolite-MIMO design review
+=============================
+
+Before design work the plan was read against the requirements alone and broken where it could be, by
+working concrete cases through it: ordinary streaming, limits, errors and mode changes, and the budgets
+recomputed across boundaries and corners. Every fault was shown with a failing case. Rows R1 to R9 come
+from that review and rows S1 to S5 from a second reading of the plan. Each fault is fixed in
+*Chrysolite-MIMO specification* and *Chrysolite-MIMO interface*, and closes when the test or run named
+beside it passes.
+
+The model tests have run and pass. The RTL is not complete yet, so no bench run, netlist simulation or
+sign-off check has run, and each of them is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four lanes at 256QAM, one data cell and then a configuration cell. The lanes handed their minima
+       on only when the ordering changed, so ordering B of the last cell never closed, the configuration
+       cell waited for it and ``fft_ready`` stayed low. The last cell of every burst waited for the next
+       cell.
+     - serious
+     - Candidates carry a group sequence number and a last flag. A lane hands off on the flag and starts
+       the next group in the same cycle.
+     - Bench run config, a single cell then a configuration cell at all 16 constellation pairs, with
+       the latency bound asserted, and run constellations (planned)
+   * - R2
+     - 32K, Dx 16, Dy 4. A configuration cell that waited for every earlier cell stood between the first
+       pilot of a symbol, held for its pair, and the pilot that would complete it. Deadlock.
+     - serious
+     - A configuration cell waits for earlier data cells and written pilots, not for held pilots. A
+       pilot-path write discards the held pilots and restarts priming.
+     - Bench run config, a configuration cell between the first and second pilot of a symbol, once an
+       ``LLR_SCALE1`` write and once a ``PILOT_GAIN`` write (planned)
+   * - R3
+     - 8K, Dx 4, Dy 2, and 32K, Dx 16, Dy 4. The writer kept the last merged word of a symbol, at the
+       top of the band, until a later pilot showed that the symbol had ended. Data cells legally ahead of
+       that pilot read the old word and used a pilot eight symbols old.
+     - serious
+     - A word is written back as soon as its last refreshed column is merged, with the last active
+       column as a register.
+     - Bench runs dx4 and dx16, full band at Dy 2 and 4 with interleaved data and pilots at the top
+       columns, bit-exact against the model (planned)
+   * - R4
+     - Power-up from a random state with ``rst_n`` low for the minimum length. Registers behind closed
+       clock gates (configuration, lane and merge valid bits) never saw the synchronous reset, so
+       ``llr_valid`` was unknown after reset.
+     - serious
+     - Every clock gate's enable includes the synchronous reset.
+     - Four-state simulation from an all-unknown start at the minimum reset length, sign-off gatesim
+       from random starts and all ones, and bench run reset (planned)
+   * - R5
+     - ``llr_ready`` registered before use. In a cycle with ``llr_valid`` high the block could not tell
+       whether the cell had been taken, so it repeated or lost a cell.
+     - serious
+     - ``llr_ready`` lands on flops through one mux level, as the output register's load enable and the
+       result FIFO's read pointer.
+     - Bench run mixed with random ``llr_ready``, one-cycle highs and lows included, and every cell
+       counted once, and sign-off slack on the 650 ps budget (planned)
+   * - R6
+     - Six lanes at QPSK. Lane 2 went from (cell 0, A) to (cell 1, A) with no change of ordering and mixed
+       two cells' minima, and lanes 2 and 3 had no candidate of (cell 0, B), so a merge waiting for every
+       lane never closed it. Three lanes at 256QAM (256 = 3 x 85 + 1) close a group over two cycles.
+     - serious
+     - Sequence numbers and last flags, all ones from a lane with no candidate of a group, and one merge
+       path per ordering with a carry register, closing at most one group a cycle.
+     - Bench builds at ``MIMO_LANES`` 3, 5 and 6 running constellations and workload bit-exact, with
+       ``FIGURE cell_cycles`` equal to 512 / ``LANES`` (planned)
+   * - R7
+     - About 50,000 cells and 11,236 um2 of SRAM at 53% need about 34,500 um2. At an aspect of 1.1 to
+       1.3 that gives a height of 163 to 177 um, but two 84 um macro rows with a 15 um channel need
+       183 um or more.
+     - serious
+     - The macros set the height (two rows flush with the core edges, 1.5 um halos, no horizontal
+       channel, about 171 um) and utilization sets the width.
+     - Floorplan script deriving the outline from the synthesized area, and the floorplan check in CI
+       on utilization, aspect and macro rows (planned)
+   * - R8
+     - A preprocessor taking a cell every cycle needs about 90 real multipliers. The first synthesis
+       would pass 50,000 cells and force three lanes, whose 170.7 cycles leave 1% against 172.4, while
+       four lanes never take a cell more often than every two cycles.
+     - moderate
+     - Preprocessing at an initiation interval of two. The lane count is set after the first synthesis,
+       three lanes need bubble-free packing, and five or six would need the interval revisited.
+     - Cells per unit from the first synthesis in runs/, and the sign-off goals on bench run workload,
+       ``cell_cycles`` at most 172.4 and ``cell_cycles x lanes`` within 511.5 to 512.5 (planned)
+   * - R9
+     - With about 75% of the flops behind a gate (about 48 ps at SS), ungated port registers arrive
+       about 36 ps ahead of the mean, outside the 30 ps window. In shift at FF, links from ungated to
+       gated flops fail hold by about 7 ps.
+     - moderate
+     - Every register bank with an enable is gated, FIFOs and skid buffers included, so every register
+       is one gate deep. Chains are stitched within gating groups and shift hold is repaired at FF.
+     - Sign-off clocks (port registers against the mean arrival) and slack in shift mode at FF, and the
+       scan shift simulation through every chain (planned)
+   * - S1
+     - Dx = Dy = 4, data of symbol 0 interleaved with pilots of symbol 4. The pilot at column 8 opens
+       word 1, which is complete only at column 12. A data cell at column 8 needs column 9 and waits
+       for the word, but pilot 12 is behind it. A configuration cell between pilots 8 and 12 hangs the
+       same way.
+     - serious
+     - The writer writes a partly merged word back at once when a data or configuration cell waits at
+       the input, and a data cell waits for the pilot path to drain. The next pilot of the word reads it
+       again.
+     - Bench runs dx4 and dx16 (data cells that arrive while a word is partly merged) and priming (a
+       pilot-path write with a word partly merged) (planned)
+   * - S2
+     - 8K, Dx = Dy = 4, one path delayed by 16 samples and h01 = 0. Pairing a pilot with its lower
+       neighbour places the estimate 8 carriers below its column, 5.6 degrees off, and puts 9.8% into
+       h01. A 256QAM corner point moves by about 1.5 per axis and bits flip without noise.
+     - serious
+     - Three-tap separation ``(a + 2b + d) / 4`` and ``s (2b - a - d) / 4``, with the pair form at the
+       band edges.
+     - ``tests/test_model.py::test_three_tap_separation_is_centred`` (passes), and bench runs dx4, dx16
+       and channels bit-exact on fading channels (planned)
+   * - S3
+     - Dy 4, last column 1727. The last data cell of symbol 6, at column 1726, then all pilots of symbol
+       11, with ``llr_ready`` low for 1,000 cycles. The data cell stalls before its memory read while
+       symbol 11 replaces symbol 3 at column 1727, and its LLRs are wrong with no erasure.
+     - serious
+     - A pilot waits at the input until every earlier data cell has read its channel entries.
+     - Bench runs mixed (with stalls) and priming, in which a pilot rewrites a slot that a data cell 9
+       to 21 cells earlier reads (planned)
+   * - S4
+     - Dy 2. Reset ends, or a pilot-path register is written, halfway through the pilots of symbol 0.
+       Symbols 1 to 3 follow and the counter reaches 4, so a data cell of symbol 1 at column 0 uses
+       column 0 of symbol 0, which was never written, and leaves with ``erased`` at 0.
+     - serious
+     - A pilot symbol counts only when its first and last refreshed columns both arrived after the
+       restart, with no other symbol between.
+     - Bench run priming, a restart after four pilots of symbol 1 (planned). The model stops on any read
+       of a slot not written since the restart, which checks every case as it is generated.
+   * - S5
+     - The plan applied phase hopping before stream combining. With ``H = I``, ``C = [1 1; 1 -1] /
+       sqrt(2)``, a 90 degree hop and streams (1, 1), the transmitter sends ``(sqrt(2), 0)`` and that
+       detector returns ``(1, -j)``. A model and stimulus written from the same sentence would agree
+       with the RTL.
+     - serious
+     - ``Heff = H R C``, combining first and then the rotation of the second transmit output.
+     - ``tests/test_model.py::test_precoding_order`` and
+       ``test_decisions_follow_transmitted_bits`` (both pass), and every bench run, whose stimulus is
+       built in the transmitter's order (planned)
+
+The first review also recomputed and found consistent the memory size (2,048 x 4 x 2 x 16 bits =
+8 x 256 x 128), the bus widths, the bank alternation across the symbol wrap, the overwrite of
+weight-zero slots by the pilots of ``n + Dy``, one read per SRAM per column change, the max-log method
+for square QAM, the pin counts per edge, SRAM pin access from facing pairs, the SRAM read path (about
+307 ps of 1,000, an estimate on the typical-only SRAM model), the running minimum (about 540 ps in LVT),
+the port paths and the IR drop along the rails.

@@ -1,0 +1,951 @@
+=============================
+Chrysolite-MIMO specification
+=============================
+
+Chrysolite-MIMO (``mimo_demod``) is the 2x2 MIMO demodulator in the ATSC 3.0 receiver of a television
+SoC. It takes OFDM cells from the two cross-polar receive paths after the FFT, estimates the 2x2 channel
+from the scattered pilots, and sends sixteen 6-bit max-log LLRs per data cell to the time deinterleaver.
+The block is flat, runs on one clock (``clk``, 1.0 GHz) in ASAP7, and contains about 50,000 standard
+cells (estimate) and eight 256x128 SRAMs. The reference model (model/mimo_model.py) carries out the
+arithmetic of this document on Python integers, and the RTL must give the same bits for every input
+stream. Ports, tags and the register map are given in *Chrysolite-MIMO interface*.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Data flow
+=========
+
+Cells enter on the west edge, at most one a cycle, and the kind field of the tag routes them. A pilot
+goes through pilot separation, which turns it into four complex channel entries, and the pilot writer
+stores them in the channel memory. A data cell reads its entries from the memory, is interpolated and
+preprocessed, waits in the cell queue, and is detected by the candidate lanes. Its sixteen LLRs leave on
+the east edge, in input order. A configuration cell writes one register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Unit
+     - Module (instance)
+     - Function
+   * - Input
+     - ``cell_input`` (``u_input``)
+     - Skid buffer with a registered ``fft_ready``, tag decode, configuration registers, the ordering
+       rules between cells, priming counter, phase-hopping index
+   * - Pilot separation
+     - ``pilot_separator`` (``u_separator``)
+     - Removes the reference sign and the gain, and forms h00, h01, h10 and h11 from up to three pilots
+   * - Pilot writer
+     - ``pilot_writer`` (``u_writer``)
+     - Read-modify-write of one word in each entry SRAM of a bank, with a one-word write buffer
+   * - Channel memory
+     - ``channel_memory`` (``u_memory``), eight ``sram_256x128``
+     - The macros, their read capture registers and the selection between writer and interpolator
+   * - Interpolation
+     - ``channel_interpolator`` (``u_interpolator``)
+     - Two-column window per SRAM, linear in time and then linear in frequency
+   * - Preprocessing
+     - ``preprocessor`` (``u_preprocessor``)
+     - Effective channel, Gram matrix, determinant, reciprocals and the lane parameters of both orderings
+   * - Cell queue
+     - ``cell_queue`` (``u_queue``)
+     - FIFO of lane parameters and tags
+   * - Sequencer
+     - ``candidate_sequencer`` (``u_sequencer``)
+     - Issues ``LANES`` candidates a cycle as one stream over orderings and cells
+   * - Lanes
+     - ``candidate_lane`` (``g_lane[i].u_lane``)
+     - One candidate a cycle: metric, lower-layer slice and per-bit running minima
+   * - Merge
+     - ``llr_merge`` (``u_merge``)
+     - Minimum over the lanes, LLR difference, scale, rounding and saturation
+   * - Output
+     - ``llr_output`` (``u_output``)
+     - Result FIFO and the output register
+   * - Wrappers
+     - ``reset_sync`` (``u_reset``), ``clock_gate``, ``sram_256x128``
+     - Reset synchronizer, ICG with test enable, SRAM macro
+
+The RTL is Verilog, one module per file under rtl/. The lane count is ``MIMO_LANES`` in
+rtl/mimo_params.vh, which the testbench includes as well. It is 4 as planned, and the first synthesis
+sets its final value within 3 to 6, as the value whose cell count comes nearest 50,000. The run records
+in runs/ give the figures behind that choice.
+
+
+Number formats
+==============
+
+Every value is a two's complement or unsigned integer. A fixed-point value is an integer with a stated
+number of fractional bits (Q.f). Results are exact until one of the narrowing operations below is
+applied, and the RTL must carry enough bits for that. The widths in the table hold every value that the
+fields feeding them allow.
+
+``rhu(x, s)``
+   Round half up and drop ``s`` fractional bits, ``floor((x + 2^(s-1)) / 2^s)``. For ``s <= 0`` it is
+   the exact product ``x * 2^(-s)``. A tie goes towards plus infinity, so ``rhu(5, 1) = 3`` and
+   ``rhu(-5, 1) = -2``.
+``satN(x)``, ``usatN(x)``
+   Saturate to an N-bit signed field, ``[-2^(N-1), 2^(N-1) - 1]``, or to an N-bit unsigned one,
+   ``[0, 2^N - 1]``.
+``clamp(x, lo, hi)``
+   Limit to ``[lo, hi]``.
+
+Complex values are pairs (I, Q), ``*`` between complex values is the complex product and ``conj(a) * b``
+uses the conjugate of ``a``. Rounding and saturation of a complex value act on each axis.
+
+.. list-table:: Fields of the datapath
+   :header-rows: 1
+   :widths: 30 9 9 9 43
+
+   * - Field
+     - Bits
+     - Sign
+     - Q.f
+     - Source
+   * - received sample ``y`` (per path and axis)
+     - 12
+     - s
+     - 0
+     - ``fft_data``
+   * - pilot after reference sign
+     - 13
+     - s
+     - 0
+     - ``y`` or ``-y``
+   * - ``G`` (``PILOT_GAIN``)
+     - 12
+     - u
+     - 12
+     - register
+   * - stored channel entry ``h``
+     - 8
+     - s
+     - 0
+     - pilot separation
+   * - time-interpolated entry ``T``
+     - 10
+     - s
+     - 2
+     - interpolation
+   * - interpolated channel ``H``
+     - 10
+     - s
+     - 2
+     - interpolation
+   * - hop ``cos``, ``sin``
+     - 10
+     - s
+     - 8
+     - ``HOP_n`` registers
+   * - rotated second column ``Hr[r][1]``
+     - 11
+     - s
+     - 2
+     - effective channel
+   * - combining entry ``C[i][k]``
+     - 12
+     - s
+     - 8
+     - ``COMBINE_ik`` registers
+   * - effective channel ``Heff[r][k]``
+     - 12
+     - s
+     - 0
+     - effective channel
+   * - ``g00``, ``g11``
+     - 25
+     - u
+     - 0
+     - Gram matrix, exact
+   * - ``g01``, ``z0``, ``z1`` (per axis)
+     - 26
+     - s
+     - 0
+     - Gram matrix, exact
+   * - ``det``
+     - 49
+     - u
+     - 0
+     - ``g00 * g11 - |g01|^2``, exact and never negative
+   * - mantissa ``m``, exponent ``p``
+     - 16, 6
+     - u, s
+     - 0
+     - normalization, ``x ~ m * 4^p``
+   * - seed and Newton estimates ``e``
+     - 16
+     - u
+     - 23
+     - ``e ~ 2^23 / sqrt(m)``
+   * - reciprocal ``q``
+     - 16
+     - u
+     - 30 + 2p
+     - ``1 / x ~ q * 2^(-30-2p)``
+   * - centres ``cu``, ``cl``
+     - 14
+     - s
+     - 8
+     - lane parameters, grid units
+   * - slope ``k``
+     - 12
+     - s
+     - 8
+     - lane parameters
+   * - weights ``wu``, ``wl``
+     - 16
+     - u
+     - 0
+     - lane parameters
+   * - distances ``du``, ``dl`` (per axis)
+     - 12
+     - s
+     - 8
+     - lane, clamped to ±2047
+   * - lower estimate ``v``
+     - 18
+     - s
+     - 8
+     - lane
+   * - squares ``usq``, ``lsq``
+     - 23
+     - u
+     - 16
+     - lane
+   * - candidate metric
+     - 18
+     - u
+     - 0
+     - lane, saturating
+   * - ``LLR_SCALE1``, ``LLR_SCALE2``
+     - 16
+     - u
+     - 16
+     - registers
+   * - LLR
+     - 6
+     - s
+     - 0
+     - merge
+
+
+Pilot separation
+================
+
+The pilot of carrier ``k`` lies in column ``c = k >> log2(Dx)``, with Dx of 4, 8 or 16. In symbol
+``l`` the refreshed columns are those with ``c mod Dy = l mod Dy``, with Dy of 2 or 4. The reference
+sign is removed first. Each of the four 12-bit components (rx0 I, rx0 Q, rx1 I, rx1 Q) is negated when
+the tag's ``pilot_ref`` bit is 1, which gives 13-bit values.
+
+Both transmitters send the pilot, and the second one multiplies it by a sign ``s`` that alternates from
+one refreshed column to the next. The pattern register can flip that polarity for each symbol:
+
+::
+
+   s = -1  if (((c / Dy) & 1) ^ SIGN_PATTERN[l mod 4]) == 1,  else +1
+
+After the reference sign, the pilot at column ``c`` on receive path ``r`` is ``h_r0 + s * h_r1``
+(times the pilot amplitude). Its two neighbours in the same symbol, at ``c - Dy`` and ``c + Dy``, carry
+the opposite sign. So the centred sum ``a + 2b + d`` of the three pilots gives ``4 h_r0`` and
+``2b - a - d`` gives ``4 s h_r1``, both centred on column ``c``. We use the three-tap form because the
+pair of one pilot and its lower neighbour estimates the channel half a pair spacing away from ``c``. At
+8K with Dx = Dy = 4 the pair spacing is 16 carriers, and a delayed path turns by 11.25 degrees between
+the two pilots, so a pair average is off by 5.6 degrees and leaks about 10% of ``h_r0`` into ``h_r1``.
+That is enough to flip bits of 256QAM corner points without noise.
+
+With ``a``, ``b`` and ``d`` the 13-bit pilot values at ``c - Dy``, ``c`` and ``c + Dy`` (one receive
+path, one axis) and ``G = PILOT_GAIN``, the entries are:
+
+::
+
+   interior     h_r0 = sat8(rhu((a + 2b + d) * G, 14))    h_r1 = sat8(rhu(s * (2b - a - d) * G, 14))
+   first pilot  h_r0 = sat8(rhu((b + d) * G, 13))         h_r1 = sat8(rhu(s * (b - d) * G, 13))
+   last pilot   h_r0 = sat8(rhu((a + b) * G, 13))         h_r1 = sat8(rhu(s * (b - a) * G, 13))
+   lone pilot   h_r0 = sat8(rhu(b * G, 12))               h_r1 = 0
+
+The sign multiplies the sum before the gain and the rounding, so a tie rounds up for either sign. The
+gain is ``G / 4096`` and the three-tap divisor of 4 is in the shift of 14. The result for a receive path
+``r`` and transmitter ``t`` is entry ``h_rt`` (h00, h01, h10, h11).
+
+A pilot is the last pilot of its symbol when ``c + Dy > LAST_COLUMN``. It is the first pilot when it opens a
+run. A run is a sequence of pilots of one symbol, and it ends with the last pilot of the symbol, with a
+pilot of another symbol (which opens the next run), with a write to a pilot-path register, or with
+reset. A lone pilot is both first and last. At the band edges the pair form stands in for the missing
+neighbour.
+
+The separator holds the last two pilots of the current run. The entry of column ``c`` is produced when
+the pilot of ``c + Dy`` arrives. The last pilot produces two entries, its lower neighbour's and its own,
+so it takes one extra cycle. A pilot of another symbol while a run is held discards the held pilots,
+whose entries are never produced, and starts a new run.
+
+
+Channel memory
+==============
+
+Layout and bank rule
+--------------------
+
+SRAM (e, b) holds entry ``e = 2r + t`` (h00, h01, h10, h11) of bank ``b``. The instances are
+``u_sram_h00_b0``, ``u_sram_h00_b1``, ``u_sram_h01_b0`` up to ``u_sram_h11_b1``, each holding the macro
+``u_macro`` (``fakeram_256x128``). Word ``w = c >> 3`` holds columns ``8w`` to ``8w + 7``, and column
+``c`` occupies bits ``[16j+15:16j]`` with ``j = c mod 8``, as {Q[7:0], I[7:0]}.
+
+The pilots of symbol ``l`` go into bank ``(l / Dy) mod 2``, so the pilots of one column alternate
+between the banks and each column keeps its two newest estimates. The symbol index is 8 bits wide, and
+256 is a multiple of 2 Dy, so the alternation continues across the wrap from 255 to 0. For example, at
+Dy = 4 symbols 252 to 255 use bank 1 and symbols 0 to 3 use bank 0.
+
+The size follows from the largest pilot grid. An 8K FFT at Dx 4, a 16K FFT at Dx 8 and a 32K FFT at
+Dx 16 all give 2,048 columns, and the memory holds 2,048 columns x 4 entries x 2 banks x 16 bits =
+262,144 bits, which is exactly eight macros of 256 words x 128 bits. ``LAST_COLUMN`` gives the last
+active column (1727 after reset), because the FFT size alone does not give it.
+
+Pilot writer
+------------
+
+The macro has no write mask, so every pilot write is a read-modify-write of one word in each of the
+four entry SRAMs of a bank. When the first entry of a word arrives, the writer reads the word into its
+write buffer. It merges each entry of the word into the buffer, and writes the word back in the same
+four SRAMs:
+
+* when the entry just merged is the last refreshed column of the word, that is when ``c + Dy > 8w + 7``
+  or ``c + Dy > LAST_COLUMN``,
+* at once when a data cell or a configuration cell is waiting at the input (a drain request),
+* before it opens a word of another bank or address.
+
+After an early write-back the next entry of that word reads the word again. The early write-back keeps
+the input from waiting on a pilot that is behind the waiting cell. With Dx = Dy = 4 a data cell at
+column 8 needs column 9, and a partly merged word 1 would wait for the pilot at column 12, which can
+only arrive after that data cell.
+
+At Dy 4 a word holds two refreshed columns, so with pilots back to back the writer reads and writes
+each SRAM of the bank on alternate cycles and uses its port every cycle. When it cannot take an entry,
+it holds the separator, which holds the input.
+
+Order of cells
+--------------
+
+A data cell of symbol ``n`` at column ``c`` uses the newest stored pilot of that column at or before
+``n`` (symbol ``p``) and the one after it (``p + Dy``). Both are in memory because the sender keeps the
+order rule of *Chrysolite-MIMO interface*, section Order of cells. In short, every pilot of symbol
+``n + Dy - 1`` comes before any data cell of ``n``, and every data cell of ``n`` before any pilot of
+``n + Dy + 1``. The pilots of symbol ``n + Dy`` may interleave with the data of ``n``. They refresh the
+columns with ``c mod Dy = n mod Dy``, and they overwrite there the pilot of ``n - Dy``. For those
+columns a data cell of ``n`` has time weight zero and uses only the pilot of ``n``, so the term of the
+other bank must be selected away and not multiplied by zero. This keeps the result bit-exact and free
+of unknown values.
+
+The order at the port is not enough by itself, because pilots and data cells take separate paths
+inside the block. The input therefore applies two rules, which make the SRAMs see every read and write
+in stream order:
+
+* A data cell is passed on only when the pilot path is drained, that is when no entry is due except
+  those of held pilots and the write buffer has been written back.
+* A pilot is passed on only when every earlier data cell has read its channel entries.
+
+So a read and a write of one SRAM never fall in the same cycle. Without the second rule, pilots of
+``n + Dy + 1`` arriving right after the last data cell of ``n`` could overwrite entries of that cell
+while it is stalled behind back-pressure before its read, and its LLRs would be wrong without an
+erasure.
+
+Priming and erasures
+--------------------
+
+The memory is not cleared. A priming counter counts complete pilot symbols since reset or since the
+last write to a pilot-path register. A symbol is complete when its first refreshed column (``c < Dy``)
+and its last (``c + Dy > LAST_COLUMN``) both arrived after the restart, in one run. The counter stops at
+2 Dy. A data cell passed on while the counter is below 2 Dy is erased: ``llr_tag.erased`` is 1, all
+sixteen LLRs are 0, and no SRAM is read. The phase-hopping index advances for an erased cell as for any
+other.
+
+We need 2 Dy symbols because a data cell of symbol ``n`` that arrives after the ``k``-th complete symbol
+``s0 + k - 1`` has ``n >= s0 + k - 1 - Dy`` by the order rule, and it uses pilots back to
+``n - Dy + 1``. That is at or after ``s0`` only for ``k >= 2 Dy``. A symbol that was only partly
+received after the restart must not count, because its lower columns hold old or random contents.
+
+The reference model records which slots were written since the last restart, and it stops with an error
+when a data cell that is not erased reads any other slot. Every case stream is checked this way when
+it is generated.
+
+
+Interpolation
+=============
+
+For a data cell of symbol ``n`` at carrier ``k``, the base column is ``c0 = k >> log2(Dx)`` and the
+frequency weight is ``fw = (k mod Dx) * (16 / Dx)``, in sixteenths. For each column ``c`` that it uses,
+with ``m = (n - c) mod Dy``, the older pilot is ``p = (n - m) mod 256`` in bank ``(p / Dy) mod 2`` and the
+newer one is ``p + Dy`` in the other bank. The time weight is ``tw = m * (4 / Dy)``, in quarters.
+
+::
+
+   T(c) = 4 * h[p](c)                               if tw == 0   (the other bank is not read)
+        = (4 - tw) * h[p](c) + tw * h[p + Dy](c)    otherwise
+
+   H    = T(c0)                                     if fw == 0 or c0 >= LAST_COLUMN   (c0 + 1 unused)
+        = sat10(rhu((16 - fw) * T(c0) + fw * T(c0 + 1), 4))   otherwise
+
+Here ``h[p](c)`` is the entry of column ``c`` stored from the pilots of symbol ``p``. ``T`` and ``H``
+are 10-bit signed with 2 fractional bits, for each of the four entries and both axes.
+
+.. list-table:: Interpolation weights
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Setting
+     - Weights
+     - Note
+   * - Dx 4
+     - ``fw`` in {0, 4, 8, 12}
+     - carrier step 4/16
+   * - Dx 8
+     - ``fw`` in {0, 2, 4, ..., 14}
+     - carrier step 2/16
+   * - Dx 16
+     - ``fw`` in {0, 1, 2, ..., 15}
+     - carrier step 1/16
+   * - Dy 2
+     - ``tw`` in {0, 2}
+     - ``m`` in {0, 1}
+   * - Dy 4
+     - ``tw`` in {0, 1, 2, 3}
+     - ``m`` in {0, ..., 3}
+
+As an example, take Dx 4, Dy 2 and a data cell of symbol 5 at carrier 37. Then ``c0 = 9`` and
+``fw = 4``. Column 9 was refreshed in symbol 5 (``m = 0``), so ``T(9) = 4 h[5]`` from bank 0. Column 10
+has ``m = 1``, so ``T(10) = 2 h[4] + 2 h[6]``, with symbol 4 in bank 0 and symbol 6 in bank 1. The result
+is ``H = sat10(rhu(12 T(9) + 4 T(10), 4))``. A data carrier beyond the last pilot column uses column
+``c0`` alone, which is why ``c0 >= LAST_COLUMN`` selects it.
+
+
+Detection
+=========
+
+Effective channel
+-----------------
+
+The transmitter combines the two streams first and then rotates its second output by the phase-hopping
+angle, as the MIMO precoding of the ATSC 3.0 physical layer standard (Physical Layer Protocol) does.
+With streams ``s``, combining matrix ``C`` and ``R = diag(1, e^(j theta))`` it sends ``x = R C s``, so
+the receiver sees ``y = H R C s`` and the effective channel is ``Heff = H R C``. The two matrices do not
+commute. With ``H = I``, ``C = [1 1; 1 -1] / sqrt(2)``, a hop of 90 degrees and both streams at 1, the
+transmitter sends ``(sqrt(2), 0)``, and a detector built on ``H C R`` returns stream 2 turned by
+90 degrees.
+
+In integer terms, for each receive path ``r``, with ``(cos, sin)`` the hop table entry of the cell:
+
+::
+
+   Hr[r][0]   = H[r][0]
+   Hr[r][1]   = sat11(rhu(H[r][1] * (cos, sin), 8))
+   Heff[r][k] = sat12(rhu(Hr[r][0] * C[0][k] + Hr[r][1] * C[1][k], 10))     k = 0, 1, per axis
+
+``C[i][k]`` is register ``COMBINE_ik``. ``Heff`` is in received-sample units per grid unit, where the
+constellation points of a stream lie on the odd integers. The registers carry the constellation
+normalization and the ratio of data to pilot amplitude, so the block needs no other scaling.
+
+The hop index of a data cell is kept in the input unit. It is 0 after reset. For every data cell, erased
+ones included, the index is first set to 0 when the cell's ``first`` bit is 1; the cell then uses the
+index ``i``, and the index becomes 0 if ``i >= HOP_LENGTH`` and ``i + 1`` otherwise. Configuration
+writes leave it alone.
+
+Gram matrix
+-----------
+
+With ``y_r`` the received sample of path ``r``, all sums over ``r = 0, 1`` and no rounding:
+
+::
+
+   g00 = sum |Heff[r][0]|^2          g11 = sum |Heff[r][1]|^2
+   g01 = sum conj(Heff[r][0]) * Heff[r][1]
+   z0  = sum conj(Heff[r][0]) * y_r  z1  = sum conj(Heff[r][1]) * y_r
+   det = g00 * g11 - |g01|^2
+
+``det`` is the product of the eigenvalues of ``G``. It is never negative, because ``G`` is the Gram
+matrix of integer vectors, and it is at most 2^48.
+
+Reciprocals
+-----------
+
+The block takes three reciprocals per cell, of ``g00``, ``g11`` and ``det``, each through a reciprocal
+square root. A value ``x > 0`` is normalized to a 16-bit mantissa ``m`` in ``[2^14, 2^16)`` and an
+exponent ``p`` with ``x ~ m * 4^p``:
+
+::
+
+   L = bit length of x,  p = ceil((L - 16) / 2)
+   m = x << (-2p)                          if p <= 0
+   m = rhu(x, 2p)                          if p > 0;  if that gives 2^16, then m = 2^14 and p = p + 1
+
+``p`` runs from -7 to 5 for ``g00`` and ``g11`` and from -7 to 17 for ``det``. For example
+``x = 100,000`` has ``L = 17``, so ``p = 1`` and ``m = 25,000``.
+
+The seed comes from a table of 48 entries indexed by ``(m >> 10) - 16``. Entry ``i`` is the value of
+``2^23 / sqrt(c)`` rounded half up, at the centre ``c = (2 (i + 16) + 1) * 512`` of its interval, and is
+computed exactly from integers (the largest ``t`` with ``t^2 * c <= 2^48``, then ``(t + 1) >> 1``):
+
+.. list-table:: Seed table, entries 0 to 47 in rows of eight
+   :widths: 10 90
+
+   * - 0
+     - 64535, 62664, 60947, 59364, 57898, 56535, 55265, 54076
+   * - 8
+     - 52961, 51912, 50923, 49989, 49104, 48265, 47467, 46707
+   * - 16
+     - 45983, 45292, 44630, 43997, 43390, 42808, 42248, 41710
+   * - 24
+     - 41192, 40693, 40211, 39746, 39297, 38863, 38443, 38036
+   * - 32
+     - 37642, 37260, 36889, 36529, 36179, 35840, 35509, 35188
+   * - 40
+     - 34875, 34571, 34274, 33985, 33703, 33427, 33159, 32897
+
+Two Newton steps refine the estimate ``e ~ 2^23 / sqrt(m)``, and its square gives the reciprocal:
+
+::
+
+   step(e):   sq = rhu(e * e, 16)
+              t  = rhu(m * sq, 14)                   (about 2^16 when e is right)
+              e' = usat16(rhu(e * (3 * 2^16 - t), 17))
+   e2 = step(step(seed))
+   q  = usat16(rhu(e2 * e2, 16))                     1 / x ~ q * 2^(-30-2p)
+
+A zero value gives ``q = 0``, ``p = 0`` and ``m = 0``. For ``x = 100,000`` the result is ``q = 42,949``,
+and ``42,949 * 2^-32`` is 1.0000e-5. The model test of the reciprocal holds the relative error below
+1e-4 for values up to 50 bits.
+
+Lane parameters
+---------------
+
+Ordering A enumerates every point of stream 2 (the upper layer) and slices stream 1 (the lower layer).
+Ordering B does the reverse. For an ordering with lower stream ``l`` and upper stream ``u``, the pivot
+is ``g_ll``, the cross term is ``g_lu`` (``g01`` for A, ``conj(g01)`` for B), and ``(q_l, p_l, m_l)`` and
+``(q_d, p_d, m_d)`` are the reciprocals of ``g_ll`` and ``det``:
+
+::
+
+   cl = sat14(rhu(z_l  * q_l, 22 + 2 p_l))                 lower centre, Q.8
+   k  = sat12(rhu(g_lu * q_l, 22 + 2 p_l))                 slope, Q.8
+   wl = usat16(rhu(g_ll, 6))                               lower weight
+   wu = usat16(rhu(m_d * q_l, 36 + 2 p_l - 2 p_d))          upper weight
+   nu = z_u - rhu(conj(g_lu) * cl, 8)                      per axis
+   ra = rhu(m_l * q_d, 16)
+   cu = sat14(rhu(nu * ra, 6 + 2 p_d - 2 p_l))              upper centre, Q.8, per axis
+
+In real terms ``cl ~ z_l / g_ll``, ``k ~ g_lu / g_ll``, ``wl ~ g_ll / 64``, ``wu ~ det / (64 g_ll)``
+and ``cu ~ (g_ll z_u - conj(g_lu) z_l) / det``, the zero-forcing estimate of the upper stream. Over the
+field ranges the shift of ``wu`` lies in -12 to 60 and that of ``cu`` in -18 to 54, and a shift of zero
+or less is an exact left shift before the saturation. A zero pivot gives zero parameters for its ordering,
+so every metric and every LLR of that ordering is 0. A zero determinant (a rank-one channel) gives
+``wu = 0`` and ``cu = 0``, and the metric then rests on the lower layer alone.
+
+Preprocessing is pipelined with an initiation interval of two cycles, and each multiplier serves two
+steps of a cell. The cell queue holds the parameters of both orderings and the output tag of each cell.
+
+Candidates and metric
+---------------------
+
+A stream with ``q`` bits per axis has ``L = 2^q`` levels per axis and ``M = L^2`` points (QPSK ``q = 1``
+up to 256QAM ``q = 4``). Level index ``i`` in 0 to ``L - 1`` has amplitude ``a = 2i - (L - 1)``. Candidate
+``j`` of a group, for ``j`` from 0 to ``M_u - 1``, has I index ``j >> q_u`` and Q index ``j & (L_u - 1)``.
+Its metric, with ``a_I`` and ``a_Q`` the amplitudes of the upper point:
+
+::
+
+   du  = clamp(a * 256 - cu, -2047, 2047)                     per axis
+   usq = du_I^2 + du_Q^2
+   v   = cl - k * (a_I, a_Q)                                  complex product, Q.8
+   s   = clamp(2 * (v >> 9) + 1, -(L_l - 1), L_l - 1)          per axis, arithmetic shift
+   dl  = clamp(s * 256 - v, -2047, 2047)                      per axis
+   lsq = dl_I^2 + dl_Q^2
+   metric = min(2^18 - 1, rhu(wu * usq, 10) + rhu(wl * lsq, 10))
+
+The lower point ``s`` is the odd integer nearest to ``v / 256``, limited to the lower constellation. The
+lanes may saturate either term at 2^18 or above before the sum, because the result is the same.
+
+The label of a point uses the Gray code ``g = i ^ (i >> 1)`` of each axis. LLR index ``j`` below ``q`` is
+bit ``q - 1 - j`` of the I axis's code, and index ``q + j`` is bit ``q - 1 - j`` of the Q axis's code. For
+16QAM, I index 2 (amplitude +1) has code 3, so LLR 0 and LLR 1 are both 1 for every point at that I level.
+
+Running minima and LLRs
+-----------------------
+
+Each lane keeps, for its current group, sixteen running minima of 18 bits, ``min0[j]`` and ``min1[j]``
+for LLR index ``j`` from 0 to 7. They start at ``2^18 - 1``, and a candidate lowers ``min_b[j]`` where
+``b`` is its label bit ``j``. Indices ``j >= 2 q_u`` are never updated. The merge takes the minimum of each
+of the sixteen over the lanes, and then:
+
+::
+
+   LLR_j = sat6(rhu((min1[j] - min0[j]) * scale, 16))     for j < 2 q_u, else 0
+
+A positive LLR favours bit 0. Ordering A gives the LLRs of stream 2 with ``scale = LLR_SCALE2``, and
+ordering B those of stream 1 with ``LLR_SCALE1``. An erased cell gives sixteen zeros.
+
+
+Sequencing and throughput
+=========================
+
+The sequencer issues ``LANES`` candidates each cycle as one continuous stream, with groups in the order
+(cell 0, A), (cell 0, B), (cell 1, A) and so on, and candidates in point order within a group.
+Candidate ``g`` of the stream goes to lane ``g mod LANES``, and there is no bubble between orderings or
+cells. Each candidate carries its group's sequence number and a last flag, which is set on each lane's
+final candidate of the group. On the flag the lane hands its minima to the merge and starts the next
+group in the same cycle. A lane that had no candidate of a group hands over all ones. The merge has one
+path for ordering A and one for ordering B. Each keeps a carry register, takes a segmented minimum over
+the lanes' hand-offs, and closes at most one group a cycle.
+
+Two examples show why the flags are needed. With 3 lanes at 256QAM, group (0, A) has 256 = 3 x 85 + 1
+candidates. In its last cycle lane 0 takes candidate 255, while lanes 1 and 2 take the first two
+candidates of (0, B), so the group closes over two cycles. With 6 lanes at QPSK, lanes 0 to 3 take
+(0, A) and lanes 4 and 5 start (0, B). In the next cycle lanes 0 and 1 finish (0, B) and lanes 2 to 5
+take (1, A), so lanes 2 and 3 go from (0, A) to (1, A) and have no candidate of (0, B).
+
+A cell enters the lanes only when the result FIFO has room for its output, so the lanes never stall
+inside a cell. The minimum update is a one-cycle loop, an 18-bit compare and select, and the squarers
+and metric adders have pipeline stages of their own.
+
+A cell with ``M1`` and ``M2`` points per stream takes ``(M1 + M2) / LANES`` cycles on average in the
+lanes, and never less than the preprocessing interval of two cycles. A 6 MHz channel needs 5.8 million
+cells per second, which is 172.4 cycles per cell at 1 GHz.
+
+.. list-table:: Cycles per 256QAM cell
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - ``LANES``
+     - Cycles per cell
+     - Cells per second
+     - Margin against 172.4
+   * - 3
+     - 170.7
+     - 5.86 million
+     - 1.0%
+   * - 4 (planned)
+     - 128
+     - 7.81 million
+     - 25.8%
+   * - 5
+     - 102.4
+     - 9.77 million
+     - 40.6%
+   * - 6
+     - 85.3
+     - 11.7 million
+     - 50.5%
+
+Three lanes leave only 1%, so the packing must be free of bubbles. Four lanes never take a cell more
+often than every two cycles (QPSK on both streams, 8 candidates), so at three and four lanes the lanes
+alone set the rate. At five or six lanes a QPSK cell would be held at two cycles by preprocessing, and
+the interval must be revisited if the first synthesis favours them.
+
+
+Configuration order
+===================
+
+A configuration cell waits at the input until every earlier data cell has left the block (its output
+transfer has taken place) and the pilot path is drained, held pilots excepted. It then writes its
+register, and every later cell sees the new value. Because it waits for nothing behind it, the order of
+configuration and other cells is kept for every register without a deadlock. The held pilots are
+excepted because the pilot that completes them may come only after the configuration cell.
+
+A write to a pilot-path register (``PILOT_CFG``, ``LAST_COLUMN``, ``SIGN_PATTERN``, ``PILOT_GAIN``)
+also discards the held pilots and restarts priming, because the stored estimates no longer match the
+new setting. Any other write leaves the held pilots to pair with the next pilot. The register map is in
+*Chrysolite-MIMO interface*, section Configuration registers.
+
+
+Reset
+=====
+
+``rst_n`` is asynchronous at the pin. ``reset_sync`` samples it in two stages and gives the synchronous
+reset of every other register, because the ASAP7 scan flops have no asynchronous reset. The internal
+reset rises at the first edge that samples ``rst_n`` low and falls at the second edge that samples it
+high.
+Every clock gate's enable includes the reset, so registers behind closed gates are cleared too.
+
+Reset clears all control and data registers: the skid buffer, the held pilots, the write buffer, every
+pipeline valid bit, the cell queue, the sequencer, the lane minima, the merge carries, the result FIFO
+and the output register. It loads the configuration registers with their reset values, sets the
+priming counter and the hop index to 0, and so restarts priming. The SRAM contents are not cleared,
+and priming keeps them from being used.
+
+``rst_n`` must be low for at least 4 rising edges of ``clk``, with the clock running. The first edge
+after ``rst_n`` falls can miss it, since it is asynchronous, the second raises the internal reset, and
+the third clears every register, those behind gates included. The fourth is margin, and the bench
+applies exactly four. ``fft_ready`` and ``llr_valid`` are low from the third edge after ``rst_n`` falls
+at the latest, and ``fft_ready`` rises at the earliest one cycle after the internal reset falls, that is
+at the third edge after ``rst_n`` rises.
+
+
+Clocking and test
+=================
+
+There is one clock, ``clk``, and no other clock or generated clock. The constraints have two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Mode
+     - Period
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 1.0 ns
+     - 0 (case analysis)
+     - Operation, setup at SS, hold at FF
+   * - ``shift``
+     - 10 ns
+     - 1
+     - Scan shift at 100 MHz, hold repaired at FF
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with 5% OCV. The sign-off corners are
+SS at 0.63 V and 100 C for setup, FF for hold, and TT for power and IR drop.
+
+Every register bank with an enable is gated by a ``clock_gate`` wrapper around an ICG cell, whose test
+enable is ``scan_en``: the lanes, the preprocessing stages, the window and capture registers, the
+configuration registers, the merge, the FIFO entries and both skid buffers. Registers with no enable sit
+behind an always-enabled gate. Every register is therefore one gate deep, so the tree balances gated
+and free branches, and the port registers stay within 30 ps of the mean clock arrival. With about 75%
+of the flops behind gates (about 48 ps at SS), ungated port registers would arrive about 36 ps early.
+
+Every flop is a scan flop, in eight chains with scan in and scan out on the south edge. The chains are
+stitched by location after the first global placement, within gating groups where they can be. The
+ASAP7 scan flop (SDFH) has only a QN output, so the chains invert from stage to stage.
+
+Library flavours: LVT for the flops, the clock tree and most logic. SLVT goes only where a path needs it,
+on at most 28% of the cells, and RVT where it saves leakage.
+
+SRAM clock
+----------
+
+The SRAM read data are registered beside the macro pins. The clock tree reaches the macros ahead of the
+registers that launch their inputs, by about 45 ps at FF and about 90 ps at SS. At FF the hold check of
+a macro input then sets 45 ps of advance plus the launching flop's clock-to-Q and wire against the
+macro's 50 ps hold and the 8 ps uncertainty. The clock-to-Q covers the remaining 13 ps, so no hold
+buffers are needed, and the read path gains the advance. The setup of the macro inputs loses it, which is harmless
+because their registers sit beside the pins. The macro has a typical view only (218 ps clock to output,
+50 ps setup and hold), so the read path of about 307 ps of the 1,000 ps period and the hold margin are
+estimates. The constraints derate the macro's own arcs by 10% at every corner for the same reason.
+
+
+Port budgets
+============
+
+The budgets outside the block are fixed, and what remains of the 1,000 ps period, less the 30 ps setup
+uncertainty, is the block's own share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Ports
+     - Outside
+     - Inside
+     - Design rule
+   * - ``fft_valid``, ``fft_data``, ``fft_tag``
+     - 450 ps input delay
+     - 520 ps
+     - Into the skid buffer in the west strip
+   * - ``fft_ready``
+     - 450 ps output delay
+     - 520 ps
+     - From a flop
+   * - ``llr_valid``, ``llr_data``, ``llr_tag``
+     - 650 ps output delay
+     - 320 ps
+     - From flops against the east edge
+   * - ``llr_ready``
+     - 650 ps input delay
+     - 320 ps
+     - Onto flops through one mux level
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 40% of the period
+     - 60%
+     - Timed in both modes
+
+The LLR side has only 35% of the period left, because the deinterleaver sits across the die with no
+retiming stage. The outputs therefore leave from flops, and ``llr_ready`` drives only the load enable of
+the output register and the read pointer of the result FIFO. A registered ``llr_ready`` would leave the
+block unable to tell whether the cell on the port was taken, so it would lose or repeat cells.
+
+
+Floorplan
+=========
+
+The macros set the core height and the cell area sets the width. Two macro rows stand flush with the
+south and north core edges, with 1.5 um halos on their inner sides and no horizontal channel between
+them, because the macros have no pins on their horizontal edges. The height is 2 x 84 um + 2 x 1.5 um =
+171 um (rounded up to an even number of rows). The eight macros (16.72 x 84 um each) take 11,236 um2,
+and at the starting utilization of 53%:
+
+::
+
+   width = (placed cell area + 11,236 um2) / (0.53 x 171 um)
+
+.. list-table:: Outline against cell area
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Placed cell area
+     - Core width
+     - Core area
+     - Aspect
+   * - 7,000 um2 (about 50,000 cells)
+     - 201 um
+     - 34,400 um2
+     - 1.18
+   * - 9,500 um2
+     - 229 um
+     - 39,100 um2
+     - 1.34
+   * - 12,000 um2
+     - 256 um
+     - 43,800 um2
+     - 1.50
+
+Above about 12,000 um2 the aspect would pass 1.5, and the height must then grow with a channel between
+the rows. The floorplan script derives the outline from the synthesized area. The first synthesis sets
+the cell area and so the outline, runs/ records both, and the outline is fixed at RTL freeze.
+
+Placement, from west to east:
+
+* A strip of at least 15 um between the west edge and the first macros holds the input unit and pilot
+  separation.
+* The eight SRAMs form the two rows, receive path 0 (h00, h01) in the south row and path 1 (h10, h11)
+  in the north row. In a row the two banks of one entry face each other across a vertical channel of
+  20 um, bank 0 mirrored (MY) and bank 1 upright, so both pin edges open onto it. The capture
+  registers, the interpolation window and the writer's merge sit in these channels. The two pairs of a row
+  span 2 x (2 x 16.72 + 20) + 2 x 1.5 = 109.9 um with the halos between them, so after a 15 um strip
+  the macros end about 125 um from the west core edge.
+* Preprocessing sits east of the macros, then the lane regions stacked north to south, then the merge
+  and the output flops against the east edge.
+* Each lane has its own region, sized from its placed area at about 60% density. The slice placement
+  script puts each lane's registers and running minima in columns ordered by bit, and the merge
+  registers in a region of their own. The placer puts the rest around them. In the routed database no
+  slice register may lie outside its region.
+
+The FFT input (77 pins) is placed on the west edge, the LLR output (123 pins) on the east edge, and
+clock, reset and scan (19 pins) on the south edge. On a 171 um edge 123 pins are about 1.4 um apart, far above
+the routing pitch.
+
+Signals use M1 to M7, and M8 and M9 carry the SoC's grid. The block's grid has M1 and M2 rails, straps on
+M5 to M7, and M8 and M9 straps at the SoC's pitch as its supply pins. The M5 straps cross the M4 supply
+pins of the macros. Static IR drop must stay within 2% of the supply on each rail, with each SRAM taken
+as 1.5 mW (estimate).
+
+
+Figures set by the first synthesis
+==================================
+
+Three figures are not measured yet. The first synthesis at full size sets the cell count (about 50,000
+is the estimate), the lane count within 3 to 6, and from the cell area the outline. runs/ records each of
+them with the run that gave it, and the outline joins the sign-off limits at RTL freeze.
+
+
+Verification plan
+=================
+
+The self-checking testbench (tb/mimo_demod_tb.sv) is written from this specification and
+*Chrysolite-MIMO interface* by someone other than the RTL's author. It reads a case from
+tests/cases/NAME.in.hex and NAME.exp.hex, which model/make_cases.py writes from the reference model, and
+compares every output cell bit for bit. Each input line carries a control field, which tells the bench
+to do one of the following:
+
+* send the cell,
+* apply a reset of exactly the minimum length, then send the cell in the first cycle that ``fft_ready``
+  allows,
+* wait until every earlier output has arrived, then send the cell into the empty block and assert the
+  latency bound of *Chrysolite-MIMO interface*.
+
+The expected file marks the resets, and outputs of cells
+sent before a reset may be cut short there. The bench checks ``fft_ready`` and ``llr_valid`` inside and
+right after each reset, and that the output is held while ``llr_ready`` is low. Plusargs set random
+input gaps and random ``llr_ready`` stalls, including one-cycle highs and lows and long holds that fill
+the result FIFO.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Case
+     - Content
+     - Review rows
+   * - workload
+     - Dx 4, Dy 2, 256QAM on both streams, a four-entry hop table, 96 data cells back to back after
+       priming. Without gaps or stalls it prints ``FIGURE cell_cycles`` (mean over at least 64 cells in
+       steady state) and ``FIGURE lanes``, and gives the activity for power.
+     - R6, R8
+   * - constellations
+     - Every one of the 16 constellation pairs, with the combining angle changing between pairs
+     - R1, R6
+   * - mixed
+     - Dx 8, Dy 4, sign pattern 0110, 16QAM and 64QAM, a 16-entry hop table, ``first`` in mid-symbol, a
+       constellation change in the stream, run with input gaps and ``llr_ready`` stalls
+     - R5, S3
+   * - dx4
+     - 8K band (last column 1727) at Dx 4 with Dy 2 and then Dy 4, across the symbol wrap, data at the
+       band edges, and data of symbol ``n`` interleaved in carrier order with the pilots of ``n + Dy``
+     - R3, S1, S2
+   * - dx16
+     - The same at Dx 16 (32K)
+     - R3, S1, S2
+   * - channels
+     - Zero, rank-one, one-path and fading channels, which give zero pivots and determinants
+     - S2
+   * - config
+     - A single data cell into the empty block followed by a configuration cell, at every constellation
+       pair with the latency bound asserted. A configuration cell between the first and second pilot of
+       a symbol, once an ``LLR_SCALE1`` write and once a ``PILOT_GAIN`` write.
+     - R1, R2
+   * - reset
+     - Resets in mid-traffic, a cell in the first cycle after each reset, and a data cell right after a
+       reset, which leaves erased
+     - R4
+   * - priming
+     - A ``SIGN_PATTERN`` write after four pilots of symbol 1 with a word partly merged, erased cells
+       until 2 Dy complete symbols, and pilots of ``n + Dy + 1`` right after the data of ``n``
+     - S1, S3, S4
+
+The case list does not yet hold a lone pilot (``LAST_COLUMN`` below Dy), a configuration cell other
+than a pilot-path write against a partly merged word, or the Dx code 3.
+
+Further builds of the same bench set ``MIMO_LANES`` to 3, 5 and 6 beside the shipped value, and run the
+constellations and workload cases bit-exact, with ``FIGURE cell_cycles`` equal to 512 / ``LANES`` (R6).
+
+The model tests (tests/test_model.py) check the model's arithmetic against the transmitter's equations
+and against floating point:
+
+.. list-table:: Model tests
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Test
+     - Check
+     - Review rows
+   * - ``test_precoding_order``
+     - The worked case of ``H R C`` above returns both points unrotated
+     - S5
+   * - ``test_decisions_follow_transmitted_bits``
+     - In up to 400 random trials of channel, combining angle and hop (ill-conditioned channels
+       skipped), hard decisions from the LLR signs match the transmitted bits in all but 0.5%
+     - S5
+   * - ``test_reciprocal_accuracy``
+     - Relative error of the reciprocal below 1e-4 for values up to 50 bits, and zero for zero
+     - none
+   * - ``test_three_tap_separation_is_centred``
+     - With a linear phase across the band the three-tap estimate has no offset and no false ``h_r1``,
+       where the pair form has both
+     - S2
+
+Sign-off runs the bench on the RTL and on both netlists (gate-level simulation from random starts and
+from all ones, R4), coverage and mutants, and checks the locked goals on the workload's figures:
+``cell_cycles`` at most 172.4, and ``cell_cycles x lanes`` within 511.5 to 512.5 (R8). Its clock check
+holds the port registers to the mean arrival, and its slack check covers the shift mode at FF (R9). The
+project's own scripts add a four-state simulation from an all-unknown start at the minimum reset length
+with no control output unknown after reset (R4), a scan shift simulation through every chain (R9), and
+the floorplan check of utilization, aspect, macro rows and orientation, pin sides and routing layers in
+CI (R7). *Chrysolite-MIMO design review* lists which of these have run.
