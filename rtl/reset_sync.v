@@ -1,0 +1,27 @@
+// Reset synchronizer for rst_n, active-high synchronous reset out
+module reset_sync (
+  input  wire clk,
+  input  wire rst_n,
+  input  wire scan_en,
+  output reg  reset
+);
+
+  wire sync_clk;
+  reg  sample;
+
+  // Always enabled: the two stages must sample every cycle, and the gate keeps them
+  // one gate deep like every other register.
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(1'b1),
+    .test_enable(scan_en),
+    .gated_clk(sync_clk)
+  );
+
+  // rst_n is sampled by both stages, so assertion takes one edge and release two.
+  always @(posedge sync_clk) begin
+    sample <= rst_n;
+    reset <= ~(sample & rst_n);
+  end
+
+endmodule
