@@ -98,6 +98,8 @@ module mimo_demod_tb;
   bit quiet = 1'b0;
   bit segment_reset_pending = 1'b0;
   bit previous_rst_n = 1'b0;
+  bit release_pending = 1'b0;
+  int release_worst = 0;
 
   // handshakes seen at the last edge
   longint cycle = 0;
@@ -176,6 +178,7 @@ module mimo_demod_tb;
     finished = 1'b1;
     $display("bench: test %s, %0d cells in, %0d outputs checked, %0d cut by resets, worst timed latency %0d",
              test_name, inputs_sent, outputs_checked, outputs_cut, latency_worst);
+    $display("bench: first input transfer at most %0d cycles after the reset release", release_worst);
     if (stall_percent > 0)
       $display("bench: llr_ready %0d one-cycle highs, %0d one-cycle lows, %0d back-to-back transfers",
                single_highs, single_lows, back_to_back);
@@ -436,7 +439,7 @@ module mimo_demod_tb;
       end else if (ctl == CtlIdle) begin
         while (outstanding() != 0)
           @(negedge clk);
-        force_ready = 1'b1;
+        force_ready = entry[74:73] == KindData;
       end else
         insert_gaps();
       send(entry);
@@ -508,7 +511,7 @@ module mimo_demod_tb;
   task automatic take_output();
     logic [120:0] expected;
     int latency;
-    bit steady;
+    bit eligible;
     if (output_index >= segment_base[segment] + segment_inputs) begin
       check_error($sformatf("output cell with tag %h and no data cell left to answer for", llr_tag));
       return;
@@ -530,13 +533,14 @@ module mimo_demod_tb;
       force_ready = 1'b0;
     end
 
-    steady = cell_points[output_index] == 512 && !expected[120] && cell_chained[output_index] && run_length > 0;
-    if (cell_points[output_index] == 512 && !expected[120] && !steady)
-      run_length = 1;
-    else if (steady)
+    // back-to-back 256QAM cells that carry LLRs, with no configuration cell or wait between them
+    eligible = cell_points[output_index] == 512 && !expected[120];
+    if (!eligible)
+      run_length = 0;
+    else if (run_length > 0 && cell_chained[output_index])
       run_length++;
     else
-      run_length = 0;
+      run_length = 1;
     if (run_length == SteadySkip + 1)
       run_start = cycle;
     if (run_length > SteadySkip + 1 && run_length - SteadySkip - 1 > best_intervals) begin
@@ -576,6 +580,7 @@ module mimo_demod_tb;
       high_run = 0;
       if (low_run == ResetCycles) begin
         armed = 1'b1;
+        release_pending = 1'b1;
         if (segment_reset_pending) begin
           segment_reset_pending = 1'b0;
           switch_segment();
@@ -603,6 +608,9 @@ module mimo_demod_tb;
       if (fft_valid && fft_ready === 1'b1) begin
         input_taken = 1'b1;
         idle_cycles = 0;
+        if (release_pending && high_run > release_worst)
+          release_worst = high_run;
+        release_pending = 1'b0;
         take_input();
       end
       if (llr_valid === 1'b1 && llr_ready) begin
