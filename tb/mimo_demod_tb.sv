@@ -133,7 +133,7 @@ module mimo_demod_tb;
   int back_to_back = 0;
   int ready_hold = 0;
 
-  // verdict
+  // errors
   int error_count = 0;
   string first_error = "";
   bit finished = 1'b0;
