@@ -57,7 +57,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +figures",
-      "+test=workload +gaps=50 +stall=50 +seed=7",
+      "+test=numerics",
       "+test=constellations",
       "+test=mixed +gaps=30 +stall=40 +seed=1",
       "+test=mixed +gaps=10 +stall=70 +seed=2",

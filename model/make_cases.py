@@ -417,6 +417,56 @@ def case_overwrite():
     return s
 
 
+def case_numerics():
+    """Pilots and data drawn over the whole input range, not from a physical channel, with random gains,
+    combining and hop tables, so that the reciprocals, shifts and saturations of preprocessing meet tiny,
+    huge, equal and opposite values."""
+    s = Stream(10)
+    rng = s.rng
+    s.configure_pilots(4, 2, 9)
+    s.configure_detection(0, 1)
+
+    def raw(magnitude):
+        return [model.sat(int(rng.gauss(0, magnitude)), 12) for _ in range(4)]
+
+    def pilot_symbol(symbol, magnitude):
+        for column in s.pilot_columns(symbol):
+            values = raw(magnitude)
+            if rng.random() < 0.2:
+                values = [values[0], values[1], values[0], values[1]]
+            if rng.random() < 0.1:
+                values = [0, 0, 0, 0]
+            s.add(model.pack_tag(model.KIND_PILOT, column * s.dx, symbol, 0, rng.randrange(2)),
+                  model.pack_received(values))
+
+    symbol = 0
+    for block in range(24):
+        gain = rng.choice([1, 7, 64, 512, 2047, 4095])
+        s.write(model.ADDR_PILOT_GAIN, gain)
+        consts = (rng.randrange(3), rng.randrange(3))
+        s.write(model.ADDR_CONSTELLATION, consts[0] | (consts[1] << 2))
+        s.write(model.ADDR_LLR_SCALE1, rng.choice([1, 300, 4096, 65535]))
+        s.write(model.ADDR_LLR_SCALE2, rng.choice([1, 300, 4096, 65535]))
+        for n in range(4):
+            s.write(model.ADDR_COMBINE + n, rng.choice([0, 1, -1, 256, -256, 2047, -2048,
+                                                         rng.randrange(-2048, 2048)]) & 0xFFF)
+        s.write(model.ADDR_HOP_LENGTH, 15)
+        for n in range(16):
+            cos = rng.randrange(-512, 512) & 0x3FF
+            sin = rng.randrange(-512, 512) & 0x3FF
+            s.write(model.ADDR_HOP + n, cos | (sin << 16))
+        magnitude = rng.choice([0.6, 4, 30, 300, 1500])
+        for n in range(4):
+            pilot_symbol(symbol, magnitude)
+            symbol = (symbol + 1) & 0xFF
+        for n in range(24):
+            values = raw(rng.choice([1, 20, 400, 2047]))
+            carrier = rng.randrange(0, s.last_column * s.dx + 1)
+            s.add(model.pack_tag(model.KIND_DATA, carrier, (symbol - 1) & 0xFF, int(n == 0)),
+                  model.pack_received(values))
+    return s
+
+
 CASES = [
     ("workload", case_workload, "sustained 256QAM workload"),
     ("constellations", case_constellations, "every constellation pair"),
@@ -427,6 +477,7 @@ CASES = [
     ("config", case_config, "configuration cells among data and pilots"),
     ("reset", case_reset, "resets in mid-traffic"),
     ("priming", case_priming, "restart inside a pilot symbol"),
+    ("numerics", case_numerics, "preprocessing over the whole input range"),
     ("overwrite", case_overwrite, "pilots of n+Dy+1 right behind stalled data of n"),
 ]
 

@@ -37,7 +37,8 @@ module cell_input (
   output wire [3:0]   data_hop_index,
   input  wire         read_idle,
 
-  input  wire         output_transfer,
+  input  wire         output_valid,
+  input  wire         output_ready,
 
   output reg  [1:0]   cfg_dx_code,
   output reg          cfg_dy4,
@@ -175,21 +176,42 @@ module cell_input (
   assign data_carrier = head_carrier;
 
   // Data cells inside the block
+  // The output transfer is registered before it is counted, so that output_ready lands
+  // on a flop through one gate.  Counting it a cycle late only delays a configuration
+  // cell by a cycle.
 
+  reg         transfer_seen;
+
+  wire        transfer_clk;
   wire        count_clk;
+
+  clock_gate u_gate_transfer (
+    .clk(clk),
+    .enable(output_valid | transfer_seen | reset),
+    .test_enable(scan_en),
+    .gated_clk(transfer_clk)
+  );
 
   clock_gate u_gate_count (
     .clk(clk),
-    .enable(data_go | output_transfer | reset),
+    .enable(data_go | transfer_seen | reset),
     .test_enable(scan_en),
     .gated_clk(count_clk)
   );
+
+  always @(posedge transfer_clk) begin
+    if (reset) begin
+      transfer_seen <= 1'b0;
+    end else begin
+      transfer_seen <= output_valid & output_ready;
+    end
+  end
 
   always @(posedge count_clk) begin
     if (reset) begin
       cells_in_block <= 8'd0;
     end else begin
-      cells_in_block <= cells_in_block + {7'd0, data_go} - {7'd0, output_transfer};
+      cells_in_block <= cells_in_block + {7'd0, data_go} - {7'd0, transfer_seen};
     end
   end
 
@@ -490,7 +512,7 @@ module cell_input (
   // that includes every earlier pilot.
 
   reg  [7:0]  prime_record_symbol;
-  reg  [12:0] prime_record_carrier;
+  reg  [12:0] prime_record_column;
   reg         track_valid;
   reg         track_clean;
   reg  [7:0]  track_symbol;
@@ -529,28 +551,28 @@ module cell_input (
     end
   end
 
+  reg  [12:0] head_column;
+
+  always @(*) begin
+    case (cfg_dx_code)
+      2'd0: head_column = head_carrier[14:2];
+      2'd1: head_column = {1'b0, head_carrier[14:3]};
+      default: head_column = {2'b00, head_carrier[14:4]};
+    endcase
+  end
+
   always @(posedge record_data_clk) begin
     prime_record_symbol <= head_symbol;
-    prime_record_carrier <= head_carrier[14:2];
+    prime_record_column <= head_column;
   end
 
   wire [3:0]  pilot_period = cfg_dy4 ? 4'd4 : 4'd2;
   wire [3:0]  prime_target = cfg_dy4 ? 4'd8 : 4'd4;
 
-  reg  [12:0] record_column;
-
-  always @(*) begin
-    case (cfg_dx_code)
-      2'd0: record_column = prime_record_carrier;
-      2'd1: record_column = {1'b0, prime_record_carrier[12:1]};
-      default: record_column = {2'b00, prime_record_carrier[12:2]};
-    endcase
-  end
-
   // A symbol counts when its first pilot after a change of symbol is in a column below Dy
   // and its last column arrives with no other symbol in between.
-  wire        record_first = (record_column < {9'd0, pilot_period});
-  wire        record_last = ({1'b0, record_column} + {10'd0, pilot_period}) > {3'd0, cfg_last_column};
+  wire        record_first = (prime_record_column < {9'd0, pilot_period});
+  wire        record_last = ({1'b0, prime_record_column} + {10'd0, pilot_period}) > {3'd0, cfg_last_column};
   wire        record_change = ~track_valid | (prime_record_symbol != track_symbol);
   wire        record_clean = record_change ? record_first : track_clean;
   wire        primed = (prime_count >= prime_target);

@@ -29,7 +29,7 @@ module channel_interpolator (
   output reg  [7:0]   reader_address,
   input  wire         reader_grant,
   input  wire         reader_read_valid,
-  input  wire         memory_write,
+  input  wire         writer_access,
   input  wire [127:0] read_data_h00_b0,
   input  wire [127:0] read_data_h00_b1,
   input  wire [127:0] read_data_h01_b0,
@@ -57,7 +57,7 @@ module channel_interpolator (
   output wire [3:0]   cell_hop_index
 );
 
-  // SRAM q = 2e + b holds entry e (h00, h01, h10, h11) of bank b; value v = 2e + iq.
+  // Index q = 2e + b names the SRAM of entry e and bank b, and v = 2e + iq an output value.
 
   genvar q;
   genvar v;
@@ -94,14 +94,14 @@ module channel_interpolator (
   wire [1:0]  data_weight1 = cfg_dy4 ? age1 : {age1[0], 1'b0};
   wire        data_bank0 = cfg_dy4 ? pilot0[2] : pilot0[1];
   wire        data_bank1 = cfg_dy4 ? pilot1[2] : pilot1[1];
-  wire        data_use1 = (data_fraction != 4'd0) & (data_column < {2'b00, cfg_last_column});
+  wire        data_interpolate = (data_fraction != 4'd0) & (data_column < {2'b00, cfg_last_column});
 
   // Input stage
 
   reg         in_valid;
   reg  [12:0] in_column;
   reg  [3:0]  in_fraction;
-  reg         in_use1;
+  reg         in_interpolate;
   reg  [1:0]  in_weight0;
   reg  [1:0]  in_weight1;
   reg         in_bank0;
@@ -145,7 +145,7 @@ module channel_interpolator (
   always @(posedge in_data_clk) begin
     in_column <= data_column;
     in_fraction <= data_fraction;
-    in_use1 <= data_use1;
+    in_interpolate <= data_interpolate;
     in_weight0 <= data_weight0;
     in_weight1 <= data_weight1;
     in_bank0 <= data_bank0;
@@ -157,7 +157,7 @@ module channel_interpolator (
 
   reg  [10:0] fetch_column;
   reg  [3:0]  fetch_fraction;
-  reg         fetch_use1;
+  reg         fetch_interpolate;
   reg  [1:0]  fetch_weight0;
   reg  [1:0]  fetch_weight1;
   reg         fetch_bank0;
@@ -171,13 +171,13 @@ module channel_interpolator (
   reg         read_stale;
   reg         read_first;
 
-  reg         t_valid;
-  reg         d_valid;
+  reg         blend_valid;
+  reg         step_valid;
 
   wire        advance = ~cell_valid | cell_ready;
   wire        fetch_erased = fetch_cell[72];
   wire        miss0 = ~fetch_erased & ~window_valid0;
-  wire        miss1 = ~fetch_erased & fetch_use1 & ~window_valid1;
+  wire        miss1 = ~fetch_erased & fetch_interpolate & ~window_valid1;
   wire        fetch_ready = ~miss0 & ~miss1 & ~read_busy;
 
   assign fetch_leave = fetch_valid & fetch_ready & advance;
@@ -210,7 +210,7 @@ module channel_interpolator (
   always @(posedge fetch_data_clk) begin
     fetch_column <= in_column[10:0];
     fetch_fraction <= in_fraction;
-    fetch_use1 <= in_use1;
+    fetch_interpolate <= in_interpolate;
     fetch_weight0 <= in_weight0;
     fetch_weight1 <= in_weight1;
     fetch_bank0 <= in_bank0;
@@ -220,36 +220,54 @@ module channel_interpolator (
 
   // Window alignment and reads
   // The window follows the cell that enters the fetch stage: kept on the same column,
-  // shifted by one when the cell moved one column on, cleared otherwise.  A pilot write
-  // clears it, and a read that was already sent when the write came is dropped.
+  // shifted by one when the cell moved one column on, cleared otherwise.  A missing
+  // column is taken from the capture registers when they still hold its word, else read.
+  // Any writer access clears the window and the capture tag, and a read that was already
+  // sent when it came is dropped.
+
+  reg         capture_valid;
+  reg  [7:0]  capture_word;
 
   wire        in_erased = in_cell[72];
   wire        align = in_move & ~in_erased;
   wire        align_keep = (in_column == window_column);
   wire        align_shift = (in_column == (window_column + 13'd1));
-  wire [10:0] fetch_next_column = fetch_column[10:0] + 11'd1;
-  wire        read_issue = fetch_valid & (miss0 | miss1) & ~read_busy;
-  wire        read_return = read_busy & reader_read_valid;
-  wire        fill = read_return & ~read_stale & ~memory_write;
-  wire        fill0 = fill & read_first;
-  wire        fill1 = fill & (~read_first | (fetch_column[2:0] != 3'd7));
   wire        shift = align & ~align_keep & align_shift;
+  wire [10:0] fetch_next_column = fetch_column + 11'd1;
+  wire        fetch_miss = fetch_valid & (miss0 | miss1) & ~read_busy;
+  wire [7:0]  wanted_word = miss0 ? fetch_column[10:3] : fetch_next_column[10:3];
+  wire        capture_hit = capture_valid & (capture_word == wanted_word);
+  wire        read_issue = fetch_miss & ~capture_hit;
+  wire        read_return = read_busy & reader_read_valid;
+  wire        fill_read = read_return & ~read_stale & ~writer_access;
+  wire        fill = fill_read | (fetch_miss & capture_hit & ~writer_access);
+  wire        fill_first = read_busy ? read_first : miss0;
+  wire        fill0 = fill & fill_first;
+  wire        fill1 = fill & (~fill_first | (fetch_column[2:0] != 3'd7));
 
   wire        window_control_clk;
   wire        read_clk;
+  wire        capture_tag_clk;
 
   clock_gate u_gate_window_control (
     .clk(clk),
-    .enable(align | fill | memory_write | reset),
+    .enable(align | fill | writer_access | reset),
     .test_enable(scan_en),
     .gated_clk(window_control_clk)
   );
 
   clock_gate u_gate_read (
     .clk(clk),
-    .enable(read_issue | read_return | reader_request | memory_write | reset),
+    .enable(read_issue | read_return | reader_request | writer_access | reset),
     .test_enable(scan_en),
     .gated_clk(read_clk)
+  );
+
+  clock_gate u_gate_capture_tag (
+    .clk(clk),
+    .enable(fill_read | writer_access | reset),
+    .test_enable(scan_en),
+    .gated_clk(capture_tag_clk)
   );
 
   always @(posedge window_control_clk) begin
@@ -257,7 +275,7 @@ module channel_interpolator (
       window_valid0 <= 1'b0;
       window_valid1 <= 1'b0;
       window_column <= 13'd0;
-    end else if (memory_write) begin
+    end else if (writer_access) begin
       window_valid0 <= 1'b0;
       window_valid1 <= 1'b0;
     end else if (fill) begin
@@ -279,14 +297,24 @@ module channel_interpolator (
       read_first <= 1'b0;
     end else if (read_issue) begin
       reader_request <= 1'b1;
-      reader_address <= miss0 ? fetch_column[10:3] : fetch_next_column[10:3];
+      reader_address <= wanted_word;
       read_busy <= 1'b1;
       read_stale <= 1'b0;
       read_first <= miss0;
     end else begin
       reader_request <= reader_request & ~reader_grant;
       read_busy <= read_busy & ~read_return;
-      read_stale <= read_busy & ~read_return & (read_stale | (memory_write & ~reader_request));
+      read_stale <= read_busy & ~read_return & (read_stale | (writer_access & ~reader_request));
+    end
+  end
+
+  always @(posedge capture_tag_clk) begin
+    if (reset | writer_access) begin
+      capture_valid <= 1'b0;
+      capture_word <= 8'd0;
+    end else begin
+      capture_valid <= 1'b1;
+      capture_word <= reader_address;
     end
   end
 
@@ -357,7 +385,7 @@ module channel_interpolator (
     end
   endfunction
 
-  wire [159:0] time_next;
+  wire [159:0] blend_next;
 
   generate
     for (v = 0; v < 8; v = v + 1) begin : g_time
@@ -369,28 +397,28 @@ module channel_interpolator (
       wire [7:0]  hq0 = fetch_bank0 ? window0[B0+7:B0] : window0[B1+7:B1];
       wire [7:0]  hp1 = fetch_bank1 ? window1[B1+7:B1] : window1[B0+7:B0];
       wire [7:0]  hq1 = fetch_bank1 ? window1[B0+7:B0] : window1[B1+7:B1];
-      assign time_next[20*v+9:20*v] = time_blend(fetch_weight0, hp0, hq0);
-      assign time_next[20*v+19:20*v+10] = time_blend(fetch_weight1, hp1, hq1);
+      assign blend_next[20*v+9:20*v] = time_blend(fetch_weight0, hp0, hq0);
+      assign blend_next[20*v+19:20*v+10] = time_blend(fetch_weight1, hp1, hq1);
     end
   endgenerate
 
-  reg  [159:0] t_value;
-  reg  [3:0]   t_fraction;
-  reg          t_use1;
-  reg  [76:0]  t_cell;
+  reg  [159:0] blend_value;
+  reg  [3:0]   blend_fraction;
+  reg          blend_interpolate;
+  reg  [76:0]  blend_cell;
 
-  reg  [79:0]  d_first;
-  reg  [87:0]  d_difference;
-  reg  [3:0]   d_fraction;
-  reg          d_use1;
-  reg  [76:0]  d_cell;
+  reg  [79:0]  step_base;
+  reg  [87:0]  step_difference;
+  reg  [3:0]   step_fraction;
+  reg          step_interpolate;
+  reg  [76:0]  step_cell;
 
   reg  [79:0]  out_value;
   reg  [76:0]  out_cell;
 
   wire         valid_clk;
-  wire         t_clk;
-  wire         d_clk;
+  wire         blend_clk;
+  wire         step_clk;
   wire         out_clk;
 
   clock_gate u_gate_valid (
@@ -400,86 +428,86 @@ module channel_interpolator (
     .gated_clk(valid_clk)
   );
 
-  clock_gate u_gate_t (
+  clock_gate u_gate_blend (
     .clk(clk),
     .enable(fetch_leave | reset),
     .test_enable(scan_en),
-    .gated_clk(t_clk)
+    .gated_clk(blend_clk)
   );
 
-  clock_gate u_gate_d (
+  clock_gate u_gate_step (
     .clk(clk),
-    .enable((advance & t_valid) | reset),
+    .enable((advance & blend_valid) | reset),
     .test_enable(scan_en),
-    .gated_clk(d_clk)
+    .gated_clk(step_clk)
   );
 
   clock_gate u_gate_out (
     .clk(clk),
-    .enable((advance & d_valid) | reset),
+    .enable((advance & step_valid) | reset),
     .test_enable(scan_en),
     .gated_clk(out_clk)
   );
 
   always @(posedge valid_clk) begin
     if (reset) begin
-      t_valid <= 1'b0;
-      d_valid <= 1'b0;
+      blend_valid <= 1'b0;
+      step_valid <= 1'b0;
       cell_valid <= 1'b0;
     end else begin
-      t_valid <= fetch_leave;
-      d_valid <= t_valid;
-      cell_valid <= d_valid;
+      blend_valid <= fetch_leave;
+      step_valid <= blend_valid;
+      cell_valid <= step_valid;
     end
   end
 
-  always @(posedge t_clk) begin
-    t_value <= time_next;
-    t_fraction <= fetch_fraction;
-    t_use1 <= fetch_use1;
-    t_cell <= fetch_cell;
+  always @(posedge blend_clk) begin
+    blend_value <= blend_next;
+    blend_fraction <= fetch_fraction;
+    blend_interpolate <= fetch_interpolate;
+    blend_cell <= fetch_cell;
   end
 
   // Frequency interpolation, H = T0 + rhu(fw (T1 - T0), 4)
 
   wire [87:0]  difference_next;
-  wire [79:0]  first_next;
+  wire [79:0]  base_next;
 
   generate
     for (v = 0; v < 8; v = v + 1) begin : g_difference
-      wire signed [10:0] t0 = {t_value[20*v+9], t_value[20*v+9:20*v]};
-      wire signed [10:0] t1 = {t_value[20*v+19], t_value[20*v+19:20*v+10]};
+      wire signed [10:0] t0 = {blend_value[20*v+9], blend_value[20*v+9:20*v]};
+      wire signed [10:0] t1 = {blend_value[20*v+19], blend_value[20*v+19:20*v+10]};
       assign difference_next[11*v+10:11*v] = t1 - t0;
-      assign first_next[10*v+9:10*v] = t_value[20*v+9:20*v];
+      assign base_next[10*v+9:10*v] = blend_value[20*v+9:20*v];
     end
   endgenerate
 
-  always @(posedge d_clk) begin
-    d_first <= first_next;
-    d_difference <= difference_next;
-    d_fraction <= t_fraction;
-    d_use1 <= t_use1;
-    d_cell <= t_cell;
+  always @(posedge step_clk) begin
+    step_base <= base_next;
+    step_difference <= difference_next;
+    step_fraction <= blend_fraction;
+    step_interpolate <= blend_interpolate;
+    step_cell <= blend_cell;
   end
 
   wire [79:0]  out_next;
-  wire         d_erased = d_cell[72];
+  wire         step_erased = step_cell[72];
 
   generate
     for (v = 0; v < 8; v = v + 1) begin : g_frequency
-      wire signed [9:0]  t0 = d_first[10*v+9:10*v];
-      wire signed [10:0] difference = d_difference[11*v+10:11*v];
-      wire signed [4:0]  fraction = {1'b0, d_fraction};
+      wire signed [9:0]  t0 = step_base[10*v+9:10*v];
+      wire signed [10:0] difference = step_difference[11*v+10:11*v];
+      wire signed [4:0]  fraction = {1'b0, step_fraction};
       wire signed [15:0] scaled = {{2{t0[9]}}, t0, 4'd0};
       wire signed [15:0] total = scaled + (fraction * difference) + 16'sd8;
-      wire [9:0]         blended = d_use1 ? total[13:4] : t0;
-      assign out_next[10*v+9:10*v] = d_erased ? 10'd0 : blended;
+      wire [9:0]         blended = step_interpolate ? total[13:4] : t0;
+      assign out_next[10*v+9:10*v] = step_erased ? 10'd0 : blended;
     end
   endgenerate
 
   always @(posedge out_clk) begin
     out_value <= out_next;
-    out_cell <= d_cell;
+    out_cell <= step_cell;
   end
 
   // Outputs

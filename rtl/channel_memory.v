@@ -23,7 +23,7 @@ module channel_memory (
   output wire         reader_grant,
   output reg          reader_read_valid,
 
-  output wire         memory_write,
+  output wire         writer_access,
 
   output reg  [127:0] read_data_h00_b0,
   output reg  [127:0] read_data_h00_b1,
@@ -48,7 +48,7 @@ module channel_memory (
   wire [7:0]  address_b1 = writer_b1 ? writer_address : reader_address;
 
   assign reader_grant = ~writer_request;
-  assign memory_write = writer_request & writer_write;
+  assign writer_access = writer_request;
 
   // Macros
 

@@ -85,7 +85,7 @@ module mimo_demod (
   wire [7:0]   reader_address;
   wire         reader_grant;
   wire         reader_read_valid;
-  wire         memory_write;
+  wire         writer_access;
   wire [127:0] read_data_h00_b0;
   wire [127:0] read_data_h00_b1;
   wire [127:0] read_data_h01_b0;
@@ -206,7 +206,8 @@ module mimo_demod (
     .data_carrier(data_carrier),
     .data_hop_index(data_hop_index),
     .read_idle(read_idle),
-    .output_transfer(llr_transfer),
+    .output_valid(llr_valid),
+    .output_ready(llr_ready),
     .cfg_dx_code(cfg_dx_code),
     .cfg_dy4(cfg_dy4),
     .cfg_last_column(cfg_last_column),
@@ -279,6 +280,7 @@ module mimo_demod (
     .entry_h11_i(entry_h11_i),
     .entry_h11_q(entry_h11_q),
     .drain_request(drain_request),
+    .separator_idle(separator_idle),
     .writer_idle(writer_idle),
     .writer_request(writer_request),
     .writer_write(writer_write),
@@ -316,7 +318,7 @@ module mimo_demod (
     .reader_address(reader_address),
     .reader_grant(reader_grant),
     .reader_read_valid(reader_read_valid),
-    .memory_write(memory_write),
+    .writer_access(writer_access),
     .read_data_h00_b0(read_data_h00_b0),
     .read_data_h00_b1(read_data_h00_b1),
     .read_data_h01_b0(read_data_h01_b0),
@@ -347,7 +349,7 @@ module mimo_demod (
     .reader_address(reader_address),
     .reader_grant(reader_grant),
     .reader_read_valid(reader_read_valid),
-    .memory_write(memory_write),
+    .writer_access(writer_access),
     .read_data_h00_b0(read_data_h00_b0),
     .read_data_h00_b1(read_data_h00_b1),
     .read_data_h01_b0(read_data_h01_b0),

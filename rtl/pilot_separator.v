@@ -43,7 +43,7 @@ module pilot_separator (
   output wire        separator_idle
 );
 
-  // Components are packed in the order rx0 I, rx0 Q, rx1 I, rx1 Q.
+  // Components are packed as rx0 I, rx0 Q, rx1 I, rx1 Q.
 
   genvar k;
 
@@ -66,12 +66,12 @@ module pilot_separator (
   // Input stage
 
   wire [47:0] pilot_raw = {pilot_rx1_q, pilot_rx1_i, pilot_rx0_q, pilot_rx0_i};
-  wire [51:0] pilot_p;
+  wire [51:0] pilot_signed;
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_reference
       wire signed [12:0] raw = {pilot_raw[12*k+11], pilot_raw[12*k+11:12*k]};
-      assign pilot_p[13*k+12:13*k] = pilot_ref ? -raw : raw;
+      assign pilot_signed[13*k+12:13*k] = pilot_ref ? -raw : raw;
     end
   endgenerate
 
@@ -85,7 +85,7 @@ module pilot_separator (
     endcase
   end
 
-  reg  [51:0] in_p;
+  reg  [51:0] in_pilot;
   reg  [12:0] in_column;
   reg  [7:0]  in_symbol;
 
@@ -115,7 +115,7 @@ module pilot_separator (
   end
 
   always @(posedge in_data_clk) begin
-    in_p <= pilot_p;
+    in_pilot <= pilot_signed;
     in_column <= pilot_column;
     in_symbol <= pilot_symbol;
   end
@@ -167,19 +167,20 @@ module pilot_separator (
 
   always @(posedge held_data_clk) begin
     held_a <= held_b;
-    held_b <= in_p;
+    held_b <= in_pilot;
     held_column <= in_column[10:0];
     held_symbol <= in_symbol;
   end
 
   // Tap selection
-  // interior a, b, d;  first d, b, d;  last a, b, a;  lone b, b, b
+  // A pilot at a band edge stands in for its missing neighbour (the lone pilot for both),
+  // which turns the edge forms into the interior form with the same shift.
 
   wire        select_held_b = pending_last | in_same;
   wire        select_held_a = pending_last | (in_same & held_has_a);
-  wire [51:0] tap_a = select_held_a ? held_a : in_p;
-  wire [51:0] tap_b = select_held_b ? held_b : in_p;
-  wire [51:0] tap_d = pending_last ? held_a : in_p;
+  wire [51:0] tap_a = select_held_a ? held_a : in_pilot;
+  wire [51:0] tap_b = select_held_b ? held_b : in_pilot;
+  wire [51:0] tap_d = pending_last ? held_a : in_pilot;
   wire [10:0] tap_column = select_held_b ? held_column : in_column[10:0];
   wire [2:0]  tap_symbol = select_held_b ? held_symbol[2:0] : in_symbol[2:0];
   wire        tap_bank = cfg_dy4 ? tap_symbol[2] : tap_symbol[1];
@@ -235,16 +236,16 @@ module pilot_separator (
 
   // Sum and difference
 
-  wire [59:0] sum_even;
-  wire [59:0] sum_odd;
+  wire [59:0] sum_first;
+  wire [59:0] sum_second;
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : g_sum
       wire signed [14:0] a = {{2{operand_a[13*k+12]}}, operand_a[13*k+12:13*k]};
       wire signed [14:0] b2 = {operand_b[13*k+12], operand_b[13*k+12:13*k], 1'b0};
       wire signed [14:0] d = {{2{operand_d[13*k+12]}}, operand_d[13*k+12:13*k]};
-      assign sum_even[15*k+14:15*k] = a + b2 + d;
-      assign sum_odd[15*k+14:15*k] = operand_negate ? (a + d - b2) : (b2 - a - d);
+      assign sum_first[15*k+14:15*k] = a + b2 + d;
+      assign sum_second[15*k+14:15*k] = operand_negate ? (a + d - b2) : (b2 - a - d);
     end
   endgenerate
 
@@ -262,21 +263,41 @@ module pilot_separator (
   );
 
   always @(posedge sum_clk) begin
-    sum_value <= {sum_odd, sum_even};
+    sum_value <= {sum_second, sum_first};
     sum_column <= operand_column;
     sum_bank <= operand_bank;
   end
 
   // Gain, split in two 6-bit halves to keep each product stage short
+  // Each product keeps its own copy of the gain, loaded with the restart pulse that follows
+  // every pilot-path write, so that the register bits do not fan out to all eight.
 
   wire [175:0] product_low_next;
   wire [175:0] product_high_next;
-  wire signed [6:0] gain_low = {1'b0, cfg_pilot_gain[5:0]};
-  wire signed [6:0] gain_high = {1'b0, cfg_pilot_gain[11:6]};
 
   generate
     for (k = 0; k < 8; k = k + 1) begin : g_product
+      reg  [11:0] gain;
+      wire        gain_clk;
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(cfg_pilot_restart | reset),
+        .test_enable(scan_en),
+        .gated_clk(gain_clk)
+      );
+
+      always @(posedge gain_clk) begin
+        if (reset) begin
+          gain <= 12'd256;
+        end else begin
+          gain <= cfg_pilot_gain;
+        end
+      end
+
       wire signed [14:0] x = sum_value[15*k+14:15*k];
+      wire signed [6:0]  gain_low = {1'b0, gain[5:0]};
+      wire signed [6:0]  gain_high = {1'b0, gain[11:6]};
       wire signed [21:0] low = x * gain_low;
       wire signed [21:0] high = x * gain_high;
       assign product_low_next[22*k+21:22*k] = low;
@@ -328,7 +349,7 @@ module pilot_separator (
     .gated_clk(entry_clk)
   );
 
-  // Even values give h_r0, odd ones h_r1.
+  // Values 0 to 3 give h_r0, values 4 to 7 give h_r1.
   always @(posedge entry_clk) begin
     entry_column <= product_column;
     entry_bank <= product_bank;

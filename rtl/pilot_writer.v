@@ -2,8 +2,8 @@
 // The SRAMs have no write mask, so entries are merged into one buffered word per
 // entry SRAM (one bank, one address) by read-modify-write.  A word is read when its
 // first entry arrives, and written back as soon as its last refreshed column is
-// merged, when an entry of another word arrives, or at once when a data or
-// configuration cell waits at the input.
+// merged, when an entry of another word arrives, or when a data or configuration cell
+// waits at the input and pilot separation has no more entries to give.
 module pilot_writer (
   input  wire         clk,
   input  wire         reset,
@@ -26,6 +26,7 @@ module pilot_writer (
   input  wire [7:0]   entry_h11_q,
 
   input  wire         drain_request,
+  input  wire         separator_idle,
   output wire         writer_idle,
 
   output reg          writer_request,
@@ -63,7 +64,6 @@ module pilot_writer (
   wire        word_end = ({1'b0, entry_column[2:0]} + pilot_period) > 4'd7;
   wire        column_end = ({1'b0, entry_column} + {8'd0, pilot_period}) > {1'b0, cfg_last_column};
 
-  assign entry_ready = ~in_valid;
 
   // Buffered word
 
@@ -79,11 +79,13 @@ module pilot_writer (
   wire        fill = in_valid & read_wait & writer_read_valid;
   wire        merge = hit | fill;
   wire        conflict = in_valid & buffer_valid & ~in_match;
-  wire        write_issue = buffer_valid & (buffer_flush | conflict | (drain_request & ~in_valid));
+  wire        drain = drain_request & separator_idle;
+  wire        write_issue = buffer_valid & (buffer_flush | conflict | (drain & ~in_valid));
   wire        read_issue = in_valid & ~buffer_valid & ~read_wait;
   wire        buffer_valid_next = fill | (buffer_valid & ~write_issue);
 
   assign writer_idle = ~(in_valid | buffer_valid | writer_request | read_wait);
+  assign entry_ready = ~in_valid | merge;
 
   wire        in_control_clk;
   wire        in_data_clk;
@@ -156,7 +158,7 @@ module pilot_writer (
       read_wait <= 1'b0;
     end else begin
       buffer_valid <= buffer_valid_next;
-      buffer_flush <= buffer_valid_next & ((merge & (in_last | drain_request)) | (buffer_flush & ~write_issue));
+      buffer_flush <= buffer_valid_next & ((merge & (in_last | drain)) | (buffer_flush & ~write_issue));
       read_wait <= read_issue | (read_wait & ~fill);
     end
   end
