@@ -1,0 +1,113 @@
+# mimo_demod: synthesis and layout through global placement, and the checks that CI runs
+
+DESIGN := mimo_demod
+BUILD ?= build/$(DESIGN)
+THREADS ?= 4
+RTL ?= $(sort $(wildcard rtl/*.v))
+RTL_INCLUDE ?= rtl
+SDC := constraints/$(DESIGN).sdc
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CHECKS ?= lock,design,bench
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan scan_swap power_grid slices global_place placed
+.PHONY: rtl-checks eqcheck early check-floorplan ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: placed
+
+# Content stamps
+# A step reruns when the content of one of its inputs changes, not when a file is only touched:
+# each stamp holds the sums of the step's inputs and is rewritten only when they differ.
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+LAYOUT_COMMON := tools/layout_stage.tcl flow/setup.tcl flow/settings.tcl $(SDC) /opt/signoff/sdc.tcl
+
+$(BUILD)/stamps/synth: $(RTL) $(wildcard $(RTL_INCLUDE)/*.vh) $(SDC) /opt/signoff/sdc.tcl tools/synthesis.tcl FORCE
+	$(call stamp,$(GATESYN_VERSION) $(RTL))
+$(BUILD)/stamps/floorplan: $(BUILD)/synth/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl FORCE
+	$(call stamp,$(LAYPNR_VERSION))
+$(BUILD)/stamps/scan_swap: $(BUILD)/1_floorplan.odb $(LAYOUT_COMMON) flow/scan_swap.tcl FORCE
+	$(call stamp,$(LAYPNR_VERSION))
+$(BUILD)/stamps/power_grid: $(BUILD)/2_scan_swap.odb $(LAYOUT_COMMON) flow/power_grid.tcl FORCE
+	$(call stamp,$(LAYPNR_VERSION))
+$(BUILD)/stamps/slices: $(BUILD)/3_power_grid.odb $(LAYOUT_COMMON) flow/slice_placement.tcl FORCE
+	$(call stamp,$(LAYPNR_VERSION))
+$(BUILD)/stamps/global_place: $(BUILD)/4_slices.odb $(LAYOUT_COMMON) flow/global_placement.tcl FORCE
+	$(call stamp,$(LAYPNR_VERSION))
+$(BUILD)/stamps/placed: $(BUILD)/5_global_place.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl FORCE
+	$(call stamp,$(LAYPNR_VERSION))
+$(BUILD)/stamps/eqcheck: $(BUILD)/6_placed.v $(BUILD)/synth/synth.v $(RTL) tools/eqcheck.yaml tools/remove_port.tcl FORCE
+	$(call stamp,$(GATESYN_VERSION) $(EQCHECK_VERSION))
+
+# Synthesis
+synth: $(BUILD)/synth/synth.v
+$(BUILD)/synth/synth.v: $(BUILD)/stamps/synth
+	$(call synthesize,$(BUILD)/synth)
+
+# Layout, one database and DEF a stage
+floorplan: $(BUILD)/1_floorplan.odb
+$(BUILD)/1_floorplan.odb: $(BUILD)/stamps/floorplan
+	$(call layout,floorplan,$(BUILD)/synth/synth.v)
+
+scan_swap: $(BUILD)/2_scan_swap.odb
+$(BUILD)/2_scan_swap.odb: $(BUILD)/stamps/scan_swap
+	$(call layout,scan_swap,$(BUILD)/1_floorplan.odb)
+
+power_grid: $(BUILD)/3_power_grid.odb
+$(BUILD)/3_power_grid.odb: $(BUILD)/stamps/power_grid
+	$(call layout,power_grid,$(BUILD)/2_scan_swap.odb)
+
+slices: $(BUILD)/4_slices.odb
+$(BUILD)/4_slices.odb: $(BUILD)/stamps/slices
+	$(call layout,slice_placement,$(BUILD)/3_power_grid.odb)
+
+global_place: $(BUILD)/5_global_place.odb
+$(BUILD)/5_global_place.odb: $(BUILD)/stamps/global_place
+	$(call layout,global_placement,$(BUILD)/4_slices.odb)
+
+placed: $(BUILD)/6_placed.odb
+$(BUILD)/6_placed.odb $(BUILD)/6_placed.def $(BUILD)/6_placed.v &: $(BUILD)/stamps/placed
+	$(call layout,scan_stitch,$(BUILD)/5_global_place.odb,placement clocked timed)
+
+# Checks
+rtl-checks:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS)
+
+eqcheck: $(BUILD)/eqcheck/passed
+$(BUILD)/eqcheck/passed: $(BUILD)/stamps/eqcheck
+	$(call equivalence,$(BUILD)/6_placed.v)
+	touch $@
+
+early: $(BUILD)/6_placed.def
+	$(call early_signoff,$(BUILD)/6_placed.def)
+
+check-floorplan: $(BUILD)/6_placed.def
+	$(call floorplan_check,$(BUILD)/2_scan_swap.def,$(BUILD)/6_placed.def)
+
+# CI: every step runs, those after a failed layout are counted as failed, and the last line sums up.
+CI_STEPS := rtl-checks placed eqcheck early check-floorplan
+ci:
+	@passed=0; failed=0; layout=ok; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if [ $$step != rtl-checks ] && [ $$step != placed ] && [ $$layout != ok ]; then \
+	        echo "not run: the layout failed"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "FAILED: $$step"; \
+	        if [ $$step = placed ]; then layout=failed; fi; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)

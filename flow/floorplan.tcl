@@ -1,0 +1,114 @@
+# Floorplan: outline from the synthesized area, SRAM rows, keep-outs, taps and pins
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+foreach lib [[ord::get_db] getLibs] {
+    if {[set site [$lib findSite $site_name]] ne "NULL"} {
+        break
+    }
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+
+proc master_area {master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# Cell area after the scan swap, and the SRAMs
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    set area [master_area $master]
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+        set area [master_area [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+if {[llength $macros] != 8} {
+    error "floorplan: expected 8 instances of $macro_master, found [llength $macros]"
+}
+set macro_master_db [[lindex $macros 0] getMaster]
+set macro_width [expr {double([$macro_master_db getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master_db getHeight]) / $dbu}]
+set macro_area [expr {[llength $macros] * [master_area $macro_master_db]}]
+
+# Core: two SRAM rows set the height and utilization the width. Where that width would pass the
+# largest aspect, the height grows instead and leaves a horizontal channel between the SRAM rows.
+set rows [expr {int(ceil((2 * $macro_height + 2 * $macro_halo) / $row_height))}]
+set total_area [expr {($cell_area + $macro_area) / $core_utilization}]
+if {$total_area / ($rows * $row_height) > $core_aspect_max * $rows * $row_height} {
+    set rows [expr {int(ceil(sqrt($total_area / $core_aspect_max) / $row_height))}]
+}
+if {$rows % 2} {
+    incr rows
+}
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(ceil($total_area / $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, aspect %.2f" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}]]
+
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SRAM rows
+# Receive path 0 (h00, h01) stands on the south core edge and path 1 (h10, h11) on the north one.
+# The two banks of an entry face each other across a channel: bank 0 mirrored (pins east),
+# bank 1 upright (pins west). A pin of the SRAM lies on an M4 track only if the SRAM's y is a
+# multiple of the M4 pitch, so the north row is rounded down onto that grid.
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set m4_pitch [expr {double([[$tech findLayer M4] getPitch]) / $dbu}]
+set row_y(0) $core_y
+set row_y(1) [expr {floor(($core_top - $macro_height) / $m4_pitch + 1e-6) * $m4_pitch}]
+set pair_step [expr {2 * $macro_width + $bank_channel + 2 * $macro_halo}]
+set first_x [expr {$core_x + ceil($input_strip / $site_width - 1e-6) * $site_width}]
+foreach inst $macros {
+    set name [$inst getName]
+    if {![regexp {u_sram_h([01])([01])_b([01])\.u_macro$} $name -> path transmitter bank]} {
+        error "floorplan: $name is not an SRAM of the channel memory"
+    }
+    set x [expr {$first_x + $transmitter * $pair_step}]
+    if {$bank} {
+        set x [expr {$x + $macro_width + $bank_channel}]
+        set orientation R0
+    } else {
+        set orientation MY
+    }
+    place_macro -macro_name $name -location [list $x $row_y($path)] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+set macro_east [expr {$first_x + 2 * $pair_step - 2 * $macro_halo}]
+
+# Keep-outs and taps
+# tapcell cuts the rows a halo away from each SRAM, which leaves no rows between the two SRAM rows
+# or between the backs of neighbouring pairs.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+# FFT input on the west edge, LLR output on the east edge, clock, reset and scan on the south edge
+# east of the SRAMs.
+set south_start [expr {$macro_east + $macro_halo}]
+set south_end [expr {$core_x + $core_width}]
+set_io_pin_constraint -pin_names [get_ports {fft_*}] -region left:*
+set_io_pin_constraint -pin_names [get_ports {llr_*}] -region right:*
+set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_*}] -region bottom:$south_start-$south_end
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing
+
+write_db $results/1_floorplan.odb
+write_def $results/1_floorplan.def

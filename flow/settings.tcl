@@ -1,0 +1,39 @@
+# Layout settings of mimo_demod, by stage
+
+# Floorplan
+set core_utilization 0.53
+set core_aspect_max 1.5
+set core_margin 2.16
+set macro_master fakeram_256x128
+set macro_halo 1.5
+set bank_channel 20.0
+set input_strip 16.2
+set site_name asap7sc7p5t
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_spacing 0.192
+
+# Power grid
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set rail_width 0.018
+set strap_pitch_m5 5.4
+set strap_pitch_m6 5.4
+set strap_pitch_m7 10.8
+set supply_pitch 21.6
+set supply_width 1.6
+
+# Routing
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.62
+set scan_chains 8
+
+# Slice placement
+set slice_density 0.6
+set slice_units {lane {^g_lane\[(\d+)\]\.u_lane\.} merge {^u_(merge|output)\.}}
+set slice_words {minima 18 part_low 18 part_high 18 carry 18 difference 19 llr 6 held_a 6}
