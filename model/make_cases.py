@@ -295,6 +295,13 @@ def case_band(dx, name_seed):
         # data of symbol n interleaved with pilots of n+Dy in carrier order, near the band top
         symbol = (nxt + 2 - dy) & 0xFF
         s.interleaved(symbol, [8 * dx + 1, 9 * dx, 12 * dx + 2, top - 3 * dx + 1, top - 1])
+    if dx == 4:
+        # every one of the 2,048 columns, up to the last one the memory holds
+        s.configure_pilots(dx, 4, 2047)
+        nxt = prime(s, 17)
+        s.pilots(nxt)
+        for carrier in (255 * dx + 1, 256 * dx + 3, 1024 * dx + 2, 2046 * dx + 1, 2047 * dx, 2047 * dx + 3):
+            s.data((nxt - 3) & 0xFF, carrier)
     return s
 
 
@@ -360,6 +367,15 @@ def case_reset():
     nxt = prime(s, 7)
     for carrier in s.data_carriers(6):
         s.data((nxt - 1) & 0xFF, carrier)
+    # resets among QPSK cells back to back, which keep preprocessing busy
+    s.configure_detection(0, 0)
+    for burst in range(8):
+        for carrier in s.data_carriers(3 + burst):
+            s.data((nxt - 1) & 0xFF, carrier)
+        s.control(CTL_RESET)
+        s.configure_pilots(4, 2, 11)
+        s.configure_detection(0, 0)
+        nxt = prime(s, (nxt + 3) & 0xFF)
     # reset right after a data cell, then a data cell first: it leaves erased
     s.control(CTL_RESET)
     s.data((nxt - 1) & 0xFF, 5)
@@ -439,7 +455,35 @@ def case_numerics():
             s.add(model.pack_tag(model.KIND_PILOT, column * s.dx, symbol, 0, rng.randrange(2)),
                   model.pack_received(values))
 
+    def steep_symbol(symbol, weak):
+        # second transmitter much stronger than the first and the two columns aligned, so that the
+        # slope of ordering A saturates
+        for column in s.pilot_columns(symbol):
+            sign = -1 if (((column // s.dy) & 1) ^ ((s.sign_pattern >> (symbol & 3)) & 1)) else 1
+            values = []
+            for path in range(2):
+                strong = complex(rng.gauss(0, 300), rng.gauss(0, 300))
+                v = strong * (weak + sign)
+                values += [model.sat(int(v.real), 12), model.sat(int(v.imag), 12)]
+            s.add(model.pack_tag(model.KIND_PILOT, column * s.dx, symbol, 0, 0), model.pack_received(values))
+
     symbol = 0
+    for weak in (0.02, 0.05, 0.1, -0.03):
+        s.write(model.ADDR_PILOT_GAIN, 512)
+        s.write(model.ADDR_CONSTELLATION, 1 | (2 << 2))
+        s.write(model.ADDR_LLR_SCALE1, 65535)
+        s.write(model.ADDR_LLR_SCALE2, 65535)
+        for n, value in enumerate((256, 0, 0, 256)):
+            s.write(model.ADDR_COMBINE + n, value)
+        s.write(model.ADDR_HOP_LENGTH, 0)
+        s.write(model.ADDR_HOP, 256)
+        for n in range(4):
+            steep_symbol(symbol, weak)
+            symbol = (symbol + 1) & 0xFF
+        for n in range(16):
+            values = raw(rng.choice([20, 200, 1000]))
+            s.add(model.pack_tag(model.KIND_DATA, rng.randrange(0, s.last_column * s.dx + 1), (symbol - 1) & 0xFF, 0),
+                  model.pack_received(values))
     for block in range(24):
         gain = rng.choice([1, 7, 64, 512, 2047, 4095])
         s.write(model.ADDR_PILOT_GAIN, gain)
@@ -455,7 +499,7 @@ def case_numerics():
             cos = rng.randrange(-512, 512) & 0x3FF
             sin = rng.randrange(-512, 512) & 0x3FF
             s.write(model.ADDR_HOP + n, cos | (sin << 16))
-        magnitude = rng.choice([0.6, 4, 30, 300, 1500])
+        magnitude = rng.choice([0.6, 1.5, 4, 30, 300, 1500])
         for n in range(4):
             pilot_symbol(symbol, magnitude)
             symbol = (symbol + 1) & 0xFF

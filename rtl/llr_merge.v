@@ -225,11 +225,18 @@ module llr_merge #(
                 difference <= difference_next;
             end
 
-            // scale products, one LLR pair a cycle
+            // scale products, one LLR pair a cycle; the pair is picked into an operand register first,
+            // so that the multiplier has a cycle of its own
             wire         pair_clk;
+            wire         operand_clk;
             wire         product_clk;
             reg          pair_active;
             reg  [1:0]   pair;
+            reg          operand_valid;
+            reg  [1:0]   operand_pair;
+            reg          operand_zero;
+            reg  [18:0]  operand_even;
+            reg  [18:0]  operand_odd;
             reg  [19:0]  product_even;
             reg  [19:0]  product_odd;
             reg          round_valid;
@@ -237,30 +244,45 @@ module llr_merge #(
             reg          round_zero;
 
             wire [37:0]        pair_difference = difference[38 * pair +: 38];
-            wire signed [18:0] factor_even     = pair_difference[18:0];
-            wire signed [18:0] factor_odd      = pair_difference[37:19];
+            wire signed [18:0] factor_even     = operand_even;
+            wire signed [18:0] factor_odd      = operand_odd;
             wire signed [16:0] factor_scale    = {1'b0, scale};
             wire signed [34:0] scaled_even     = factor_even * factor_scale;
             wire signed [34:0] scaled_odd      = factor_odd * factor_scale;
 
             clock_gate u_gate_pair (
                 .clk         (clk),
-                .enable      (reset | closed | pair_active | round_valid),
+                .enable      (reset | closed | pair_active | operand_valid | round_valid),
                 .test_enable (scan_en),
                 .gated_clk   (pair_clk)
             );
 
             always @(posedge pair_clk) begin
-                pair_active <= ~reset & (closed | (pair_active & (pair != last_pair)));
-                pair        <= closed ? 2'd0 : pair + 2'd1;
-                round_valid <= ~reset & pair_active;
-                round_pair  <= pair;
-                round_zero  <= pair > code;
+                pair_active   <= ~reset & (closed | (pair_active & (pair != last_pair)));
+                pair          <= closed ? 2'd0 : pair + 2'd1;
+                operand_valid <= ~reset & pair_active;
+                operand_pair  <= pair;
+                operand_zero  <= pair > code;
+                round_valid   <= ~reset & operand_valid;
+                round_pair    <= operand_pair;
+                round_zero    <= operand_zero;
+            end
+
+            clock_gate u_gate_operand (
+                .clk         (clk),
+                .enable      (reset | pair_active),
+                .test_enable (scan_en),
+                .gated_clk   (operand_clk)
+            );
+
+            always @(posedge operand_clk) begin
+                operand_even <= pair_difference[18:0];
+                operand_odd  <= pair_difference[37:19];
             end
 
             clock_gate u_gate_product (
                 .clk         (clk),
-                .enable      (reset | pair_active),
+                .enable      (reset | operand_valid),
                 .test_enable (scan_en),
                 .gated_clk   (product_clk)
             );
