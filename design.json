@@ -8,6 +8,7 @@
     "rtl/channel_interpolator.v",
     "rtl/channel_memory.v",
     "rtl/clock_gate.v",
+    "rtl/config_copy.v",
     "rtl/delay_line.v",
     "rtl/determinant.v",
     "rtl/gram_matrix.v",

@@ -23,6 +23,20 @@ module candidate_lane (
     output wire [287:0] handoff_minima
 );
 
+    // constellation codes, copied beside this unit
+    wire [1:0] const1;
+    wire [1:0] const2;
+
+    config_copy #(
+        .WIDTH(4)
+    ) u_config (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .value   ({cfg_const2, cfg_const1}),
+        .copy    ({const2, const1})
+    );
+
+
     localparam [17:0] METRIC_MAX = 18'h3FFFF;
 
     // magnitude of a two's complement value, clamped to 2047
@@ -46,7 +60,7 @@ module candidate_lane (
     wire [15:0]        weight_lower   = candidate_params[111:96];
 
     // upper point: level indices, amplitudes and label
-    wire [1:0] upper_code = candidate_order ? cfg_const1 : cfg_const2;
+    wire [1:0] upper_code = candidate_order ? const1 : const2;
     wire [3:0] index_mask = 4'hF >> (2'd3 - upper_code);
     wire [3:0] index_q    = candidate_point[3:0] & index_mask;
     reg  [3:0] index_i;
@@ -170,7 +184,7 @@ module candidate_lane (
     // stage 3: upper sum and lower slice
     wire [22:0] upper_sum = upper_square_i2 + upper_square_q2;
 
-    wire [1:0] lower_code  = order2 ? cfg_const2 : cfg_const1;
+    wire [1:0] lower_code  = order2 ? const2 : const1;
     wire [3:0] slice_limit = 4'hF >> (2'd3 - lower_code);
 
     // The slice is 2 * (v >>> 9) + 1, held within the lower constellation.
@@ -349,7 +363,7 @@ module candidate_lane (
     end
 
     // stage 8: running minima
-    wire [1:0] minimum_code = order7 ? cfg_const1 : cfg_const2;
+    wire [1:0] minimum_code = order7 ? const1 : const2;
     wire [7:0] label_used   = 8'hFF >> (3'd6 - {minimum_code, 1'b0});
 
     wire         minimum_clk;

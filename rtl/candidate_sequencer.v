@@ -27,11 +27,25 @@ module candidate_sequencer #(
     output wire [112*LANES-1:0]   lane_params
 );
 
+    // constellation codes, copied beside this unit
+    wire [1:0] const1;
+    wire [1:0] const2;
+
+    config_copy #(
+        .WIDTH(4)
+    ) u_config (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .value   ({cfg_const2, cfg_const1}),
+        .copy    ({const2, const1})
+    );
+
+
     localparam [2:0] LANE_COUNT = LANES;
 
     // group sizes: ordering A enumerates stream 2, ordering B stream 1
-    wire [8:0] size_a = 9'd4 << {cfg_const2, 1'b0};
-    wire [8:0] size_b = 9'd4 << {cfg_const1, 1'b0};
+    wire [8:0] size_a = 9'd4 << {const2, 1'b0};
+    wire [8:0] size_b = 9'd4 << {const1, 1'b0};
 
     wire         state_clk;
     wire         slot_clk;

@@ -25,8 +25,23 @@ module llr_merge #(
 
     localparam HALF = (LANES + 1) / 2;
 
+    // configuration, copied beside the merge
+    wire [1:0]  const1;
+    wire [1:0]  const2;
+    wire [15:0] scale1;
+    wire [15:0] scale2;
+
+    config_copy #(
+        .WIDTH(36)
+    ) u_config (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .value   ({cfg_scale2, cfg_scale1, cfg_const2, cfg_const1}),
+        .copy    ({scale2, scale1, const2, const1})
+    );
+
     // Both paths form LLR pairs for max(q1, q2) cycles.
-    wire [1:0] last_pair = (cfg_const1 > cfg_const2) ? cfg_const1 : cfg_const2;
+    wire [1:0] last_pair = (const1 > const2) ? const1 : const2;
 
     // Three-way minimum of the inputs that are valid, with all comparisons side by side. Validity enters
     // the select terms only, so no input word needs forcing to all ones. With none valid the result is 0.
@@ -95,8 +110,8 @@ module llr_merge #(
     genvar lane;
     generate
         for (path = 0; path < 2; path = path + 1) begin : g_path
-            wire [1:0]  code  = (path == 1) ? cfg_const1 : cfg_const2;
-            wire [15:0] scale = (path == 1) ? cfg_scale1 : cfg_scale2;
+            wire [1:0]  code  = (path == 1) ? const1 : const2;
+            wire [15:0] scale = (path == 1) ? scale1 : scale2;
 
             // Every hand-off of this path in a cycle belongs to one group. A window never reaches from the
             // end of one group of a path into the next group of that path: a whole group of the other

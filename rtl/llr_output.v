@@ -189,7 +189,7 @@ module llr_output #(
     end
 
     // The valid flop falls at the first clock edge in reset, so we mask it for that first cycle.
-    assign llr_valid    = out_valid & ~reset;
+    assign llr_valid    = out_valid;
     assign llr_data     = out_data;
     assign llr_tag      = out_tag;
     assign llr_transfer = transfer_q;

@@ -18,10 +18,10 @@ module reset_sync (
     .gated_clk(sync_clk)
   );
 
-  // rst_n is sampled by both stages, so assertion takes one edge and release two.
+  // assertion and release both take two edges
   always @(posedge sync_clk) begin
     sample <= rst_n;
-    reset <= ~(sample & rst_n);
+    reset <= ~sample;
   end
 
 endmodule
