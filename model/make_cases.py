@@ -409,6 +409,14 @@ def case_priming():
         s.pilots(n)
         for carrier in s.data_carriers(3):
             s.data(n - 1, carrier)
+    # a pilot symbol of which only the last column arrives (the sender broke the rule): the lone pilot
+    # stands for both neighbours and is stored at its own column
+    s.configure_pilots(4, 2, 301)
+    nxt = prime(s, 20)
+    columns = s.pilot_columns(nxt)
+    s.pilots(nxt, columns[-1:])
+    for carrier in (4 * 300 + 1, 4 * 300 + 2, 4 * 301):
+        s.data((nxt - 1) & 0xFF, carrier)
     return s
 
 
@@ -463,16 +471,16 @@ def case_numerics():
             values = []
             for path in range(2):
                 strong = complex(rng.gauss(0, 300), rng.gauss(0, 300))
-                v = strong * (weak + sign)
+                v = strong * (weak * cmath.exp(1j * (0.7 + path)) + sign)
                 values += [model.sat(int(v.real), 12), model.sat(int(v.imag), 12)]
             s.add(model.pack_tag(model.KIND_PILOT, column * s.dx, symbol, 0, 0), model.pack_received(values))
 
     symbol = 0
-    for weak in (0.02, 0.05, 0.1, -0.03):
+    for weak, scale in ((0.02, 16), (0.05, 64), (0.1, 256), (-0.03, 4096)):
         s.write(model.ADDR_PILOT_GAIN, 512)
         s.write(model.ADDR_CONSTELLATION, 1 | (2 << 2))
-        s.write(model.ADDR_LLR_SCALE1, 65535)
-        s.write(model.ADDR_LLR_SCALE2, 65535)
+        s.write(model.ADDR_LLR_SCALE1, scale)
+        s.write(model.ADDR_LLR_SCALE2, scale)
         for n, value in enumerate((256, 0, 0, 256)):
             s.write(model.ADDR_COMBINE + n, value)
         s.write(model.ADDR_HOP_LENGTH, 0)
@@ -489,8 +497,8 @@ def case_numerics():
         s.write(model.ADDR_PILOT_GAIN, gain)
         consts = (rng.randrange(3), rng.randrange(3))
         s.write(model.ADDR_CONSTELLATION, consts[0] | (consts[1] << 2))
-        s.write(model.ADDR_LLR_SCALE1, rng.choice([1, 300, 4096, 65535]))
-        s.write(model.ADDR_LLR_SCALE2, rng.choice([1, 300, 4096, 65535]))
+        s.write(model.ADDR_LLR_SCALE1, rng.choice([1, 16, 300, 4096, 65535]))
+        s.write(model.ADDR_LLR_SCALE2, rng.choice([1, 16, 300, 4096, 65535]))
         for n in range(4):
             s.write(model.ADDR_COMBINE + n, rng.choice([0, 1, -1, 256, -256, 2047, -2048,
                                                          rng.randrange(-2048, 2048)]) & 0xFFF)
