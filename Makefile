@@ -7,12 +7,12 @@ RTL ?= $(sort $(wildcard rtl/*.v))
 RTL_INCLUDE ?= rtl
 SDC := constraints/$(DESIGN).sdc
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan_swap power_grid slices global_place placed
-.PHONY: rtl-checks eqcheck early check-floorplan ci clean FORCE
+.PHONY: picture model-tests rtl-checks eqcheck early check-floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: placed
@@ -77,7 +77,10 @@ $(BUILD)/6_placed.odb $(BUILD)/6_placed.def $(BUILD)/6_placed.v &: $(BUILD)/stam
 
 # Checks
 rtl-checks:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/rtl-checks
+
+model-tests:
+	python3 -m pytest -q tests/test_model.py
 
 eqcheck: $(BUILD)/eqcheck/passed
 $(BUILD)/eqcheck/passed: $(BUILD)/stamps/eqcheck
@@ -91,12 +94,12 @@ check-floorplan: $(BUILD)/6_placed.def
 	$(call floorplan_check,$(BUILD)/2_scan_swap.def,$(BUILD)/6_placed.def)
 
 # CI: every step runs, those after a failed layout are counted as failed, and the last line sums up.
-CI_STEPS := rtl-checks placed eqcheck early check-floorplan
+CI_STEPS := model-tests rtl-checks placed eqcheck early check-floorplan
 ci:
 	@passed=0; failed=0; layout=ok; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    if [ $$step != rtl-checks ] && [ $$step != placed ] && [ $$layout != ok ]; then \
+	    if [ $$step != model-tests ] && [ $$step != rtl-checks ] && [ $$step != placed ] && [ $$layout != ok ]; then \
 	        echo "not run: the layout failed"; failed=$$((failed + 1)); continue; \
 	    fi; \
 	    if $(MAKE) --no-print-directory $$step; then \
@@ -108,6 +111,11 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Picture of the placed design for the README
+picture: $(BUILD)/6_placed.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/6_placed.def LAYOUT_PNG=$(CURDIR)/doc/images/placed.png \
+	    LAYOUT_WIDTH=900 $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

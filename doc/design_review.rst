@@ -9,8 +9,9 @@ from that review and rows S1 to S5 from a second reading of the plan. Each fault
 *Chrysolite-MIMO specification* and *Chrysolite-MIMO interface*, and closes when the test or run named
 beside it passes.
 
-The model tests have run and pass. The RTL is not complete yet, so no bench run, netlist simulation or
-sign-off check has run, and each of them is marked planned.
+The model tests and every bench run on the RTL pass, as do the bench builds at three, five and six
+lanes. Netlist simulation, the four-state simulation and the sign-off checks after placement have not
+run yet; where a row's cover includes one of them, that part is marked planned.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ sign-off check has run, and each of them is marked planned.
      - Candidates carry a group sequence number and a last flag. A lane hands off on the flag and starts
        the next group in the same cycle.
      - Bench run config, a single cell then a configuration cell at all 16 constellation pairs, with
-       the latency bound asserted, and run constellations (planned)
+       the latency bound asserted, and run constellations (both pass)
    * - R2
      - 32K, Dx 16, Dy 4. A configuration cell that waited for every earlier cell stood between the first
        pilot of a symbol, held for its pair, and the pilot that would complete it. Deadlock.
@@ -38,7 +39,7 @@ sign-off check has run, and each of them is marked planned.
      - A configuration cell waits for earlier data cells and written pilots, not for held pilots. A
        pilot-path write discards the held pilots and restarts priming.
      - Bench run config, a configuration cell between the first and second pilot of a symbol, once an
-       ``LLR_SCALE1`` write and once a ``PILOT_GAIN`` write (planned)
+       ``LLR_SCALE1`` write and once a ``PILOT_GAIN`` write (passes)
    * - R3
      - 8K, Dx 4, Dy 2, and 32K, Dx 16, Dy 4. The writer kept the last merged word of a symbol, at the
        top of the band, until a later pilot showed that the symbol had ended. Data cells legally ahead of
@@ -47,7 +48,7 @@ sign-off check has run, and each of them is marked planned.
      - A word is written back as soon as its last refreshed column is merged, with the last active
        column as a register.
      - Bench runs dx4 and dx16, full band at Dy 2 and 4 with interleaved data and pilots at the top
-       columns, bit-exact against the model (planned)
+       columns, bit-exact against the model (both pass)
    * - R4
      - Power-up from a random state with ``rst_n`` low for the minimum length. Registers behind closed
        clock gates (configuration, lane and merge valid bits) never saw the synchronous reset, so
@@ -55,7 +56,7 @@ sign-off check has run, and each of them is marked planned.
      - serious
      - Every clock gate's enable includes the synchronous reset.
      - Four-state simulation from an all-unknown start at the minimum reset length, sign-off gatesim
-       from random starts and all ones, and bench run reset (planned)
+       from random starts and all ones (planned), and bench run reset (passes)
    * - R5
      - ``llr_ready`` registered before use. In a cycle with ``llr_valid`` high the block could not tell
        whether the cell had been taken, so it repeated or lost a cell.
@@ -63,7 +64,7 @@ sign-off check has run, and each of them is marked planned.
      - ``llr_ready`` lands on flops through one mux level, as the output register's load enable and the
        result FIFO's read pointer.
      - Bench run mixed with random ``llr_ready``, one-cycle highs and lows included, and every cell
-       counted once, and sign-off slack on the 650 ps budget (planned)
+       counted once (passes), and sign-off slack on the 650 ps budget (planned)
    * - R6
      - Six lanes at QPSK. Lane 2 went from (cell 0, A) to (cell 1, A) with no change of ordering and mixed
        two cells' minima, and lanes 2 and 3 had no candidate of (cell 0, B), so a merge waiting for every
@@ -72,7 +73,7 @@ sign-off check has run, and each of them is marked planned.
      - Sequence numbers and last flags, all ones from a lane with no candidate of a group, and one merge
        path per ordering with a carry register, closing at most one group a cycle.
      - Bench builds at ``MIMO_LANES`` 3, 5 and 6 running constellations and workload bit-exact, with
-       ``FIGURE cell_cycles`` equal to 512 / ``LANES`` (planned)
+       ``FIGURE cell_cycles`` equal to 512 / ``LANES`` (pass: 170.667, 102.4 and 85.333)
    * - R7
      - About 50,000 cells and 11,236 um2 of SRAM at 53% need about 34,500 um2. At an aspect of 1.1 to
        1.3 that gives a height of 163 to 177 um, but two 84 um macro rows with a 15 um channel need
@@ -81,7 +82,7 @@ sign-off check has run, and each of them is marked planned.
      - The macros set the height (two rows flush with the core edges, 1.5 um halos, no horizontal
        channel, about 171 um) and utilization sets the width.
      - Floorplan script deriving the outline from the synthesized area, and the floorplan check in CI
-       on utilization, aspect and macro rows (planned)
+       on utilization, aspect and macro rows (pass on the placed design of run 2)
    * - R8
      - A preprocessor taking a cell every cycle needs about 90 real multipliers. The first synthesis
        would pass 50,000 cells and force three lanes, whose 170.7 cycles leave 1% against 172.4, while
@@ -90,7 +91,8 @@ sign-off check has run, and each of them is marked planned.
      - Preprocessing at an initiation interval of two. The lane count is set after the first synthesis,
        three lanes need bubble-free packing, and five or six would need the interval revisited.
      - Cells per unit from the first synthesis in runs/, and the sign-off goals on bench run workload,
-       ``cell_cycles`` at most 172.4 and ``cell_cycles x lanes`` within 511.5 to 512.5 (planned)
+       ``cell_cycles`` at most 172.4 and ``cell_cycles x lanes`` within 511.5 to 512.5 (128.0 at four
+       lanes; the goals are judged in a whole sign-off run, planned)
    * - R9
      - With about 75% of the flops behind a gate (about 48 ps at SS), ungated port registers arrive
        about 36 ps ahead of the mean, outside the 30 ps window. In shift at FF, links from ungated to
@@ -110,7 +112,7 @@ sign-off check has run, and each of them is marked planned.
        the input, and a data cell waits for the pilot path to drain. The next pilot of the word reads it
        again.
      - Bench runs dx4 and dx16 (data cells that arrive while a word is partly merged) and priming (a
-       pilot-path write with a word partly merged) (planned)
+       pilot-path write with a word partly merged) (pass)
    * - S2
      - 8K, Dx = Dy = 4, one path delayed by 16 samples and h01 = 0. Pairing a pilot with its lower
        neighbour places the estimate 8 carriers below its column, 5.6 degrees off, and puts 9.8% into
@@ -119,15 +121,15 @@ sign-off check has run, and each of them is marked planned.
      - Three-tap separation ``(a + 2b + d) / 4`` and ``s (2b - a - d) / 4``, with the pair form at the
        band edges.
      - ``tests/test_model.py::test_three_tap_separation_is_centred`` (passes), and bench runs dx4, dx16
-       and channels bit-exact on fading channels (planned)
+       and channels bit-exact on fading channels (pass)
    * - S3
      - Dy 4, last column 1727. The last data cell of symbol 6, at column 1726, then all pilots of symbol
        11, with ``llr_ready`` low for 1,000 cycles. The data cell stalls before its memory read while
        symbol 11 replaces symbol 3 at column 1727, and its LLRs are wrong with no erasure.
      - serious
      - A pilot waits at the input until every earlier data cell has read its channel entries.
-     - Bench runs mixed (with stalls) and priming, in which a pilot rewrites a slot that a data cell 9
-       to 21 cells earlier reads (planned)
+     - Bench run overwrite: the last data cells of a symbol, then every pilot of symbol n + Dy + 1 back
+       to back, under back-pressure (passes)
    * - S4
      - Dy 2. Reset ends, or a pilot-path register is written, halfway through the pilots of symbol 0.
        Symbols 1 to 3 follow and the counter reaches 4, so a data cell of symbol 1 at column 0 uses
@@ -135,7 +137,7 @@ sign-off check has run, and each of them is marked planned.
      - serious
      - A pilot symbol counts only when its first and last refreshed columns both arrived after the
        restart, with no other symbol between.
-     - Bench run priming, a restart after four pilots of symbol 1 (planned). The model stops on any read
+     - Bench run priming, a restart after four pilots of symbol 1 (passes). The model stops on any read
        of a slot not written since the restart, which checks every case as it is generated.
    * - S5
      - The plan applied phase hopping before stream combining. With ``H = I``, ``C = [1 1; 1 -1] /
@@ -146,7 +148,7 @@ sign-off check has run, and each of them is marked planned.
      - ``Heff = H R C``, combining first and then the rotation of the second transmit output.
      - ``tests/test_model.py::test_precoding_order`` and
        ``test_decisions_follow_transmitted_bits`` (both pass), and every bench run, whose stimulus is
-       built in the transmitter's order (planned)
+       built in the transmitter's order (pass)
 
 The first review also recomputed and found consistent the memory size (2,048 x 4 x 2 x 16 bits =
 8 x 256 x 128), the bus widths, the bank alternation across the symbol wrap, the overwrite of

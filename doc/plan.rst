@@ -70,9 +70,9 @@ the east edge, in input order. A configuration cell writes one register.
      - Reset synchronizer, ICG with test enable, SRAM macro
 
 The RTL is Verilog, one module per file under rtl/. The lane count is ``MIMO_LANES`` in
-rtl/mimo_params.vh, which the testbench includes as well. It is 4 as planned, and the first synthesis
-sets its final value within 3 to 6, as the value whose cell count comes nearest 50,000. The run records
-in runs/ give the figures behind that choice.
+rtl/mimo_params.vh, which the testbench includes as well. It is 4 as planned. The first synthesis
+showed that no value from 3 to 6 comes near 50,000 cells, so the planned value stays (see *Figures set
+by the first synthesis*).
 
 
 Number formats
@@ -841,9 +841,18 @@ as 1.5 mW (estimate).
 Figures set by the first synthesis
 ==================================
 
-Three figures are not measured yet. The first synthesis at full size sets the cell count (about 50,000
-is the estimate), the lane count within 3 to 6, and from the cell area the outline. runs/ records each of
-them with the run that gave it, and the outline joins the sign-off limits at RTL freeze.
+The first synthesis at full size, with four lanes, gave 100,159 cells, 20,136 of them registers, which
+is twice the 50,000-cell estimate. Preprocessing takes 44,811 of them: its three reciprocal square roots,
+the matched filter and Gram terms on 26-bit words and the lane-parameter products with 16-bit
+reciprocals need 53 multipliers at an initiation interval of two. A lane with its share of the
+sequencer and merge costs about 4,800 cells, and three lanes gave 94,537 cells, so no lane count from 3
+to 6 comes near the estimate. We keep the planned four lanes, which leave a quarter of the cycle budget
+at 256QAM (128 cycles against 172.4), where three would leave 1%. The run record *First synthesis and
+placement at full size* in runs/ gives the count by unit.
+
+The floorplan takes the synthesized cell area (16,292 um2 in run 2) and the 11,236 um2 of the macros at
+53%, with the height set by the two macro rows, and gives a core of 278.8 x 186.3 um (aspect 1.50) in a
+die of 283.1 x 190.6 um. The outline is not frozen yet: it joins the sign-off limits at RTL freeze.
 
 
 Verification plan

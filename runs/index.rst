@@ -1,0 +1,42 @@
+Runs
+====
+
+One row a build of the full design. Slack is setup at SS with ideal clocks until the clock tree is built.
+Cell area excludes the macros. Each row names the commit of the RTL and scripts that it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - 1
+     - cac28f7
+     - placed, chains stitched
+     - -462
+     - -65.6
+     - not timed
+     - not routed
+     - not routed
+     - 100,159
+     - 16,364
+     - *First synthesis and placement at full size*
+   * - 2
+     - d9176c7
+     - placed, chains stitched
+     - -320
+     - -90.1
+     - not timed
+     - not routed
+     - not routed
+     - 99,349
+     - 16,292
+     - *First synthesis and placement at full size*, Fixes
