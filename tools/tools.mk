@@ -4,6 +4,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
+POPPY ?= poppy
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
@@ -15,9 +16,12 @@ SLOW_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIM
     $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) $(LIB_DIR)/fakeram_256x128.lib
 
 # The versions go into every stamp, so a new tool reruns the steps it runs.
-GATESYN_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
-LAYPNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null)
-EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
+SYNTHESIS_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+LAYOUT_VERSION := $(shell $(LAYPNR) -version 2>/dev/null)
+EQUIVALENCE_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
+
+# Files of the equivalence step beside its netlists
+EQUIVALENCE_FILES := tools/eqcheck.yaml tools/remove_port.tcl
 
 # Synthesis: $(call synthesize,OUT_DIR). Under --no-guess a constraint that matches nothing, or
 # anything that synthesis would drop or guess, ends the run.
@@ -44,17 +48,17 @@ endef
 # folder with its inputs one folder below. Scan is compared with scan_en held at 0, and the scan
 # outputs, which the RTL ties low, are taken off both sides.
 define equivalence
-rm -rf $(BUILD)/eqcheck && mkdir -p $(BUILD)/eqcheck/in
+rm -rf $(BUILD)/equivalence && mkdir -p $(BUILD)/equivalence/in
 $(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) -I $(RTL_INCLUDE) --remove-port scan_out \
-    --findings $(BUILD)/eqcheck/in/reference.findings -o $(BUILD)/eqcheck/in/reference.v $(RTL) \
-    > $(BUILD)/eqcheck/reference.log 2>&1 || { tail -20 $(BUILD)/eqcheck/reference.log; false; }
-tclsh tools/remove_port.tcl $(1) $(BUILD)/eqcheck/in/netlist.v scan_out
-cp -r $(BUILD)/synth/stages $(BUILD)/eqcheck/in/stages
+    --findings $(BUILD)/equivalence/in/reference.findings -o $(BUILD)/equivalence/in/reference.v $(RTL) \
+    > $(BUILD)/equivalence/reference.log 2>&1 || { tail -20 $(BUILD)/equivalence/reference.log; false; }
+tclsh tools/remove_port.tcl $(1) $(BUILD)/equivalence/in/netlist.v scan_out
+cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/in/stages
 @sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|' \
-    -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,]|]|' tools/eqcheck.yaml > $(BUILD)/eqcheck/job.yaml
-cd $$(realpath $(BUILD)/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+    -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,]|]|' tools/eqcheck.yaml > $(BUILD)/equivalence/job.yaml
+cd $$(realpath $(BUILD)/equivalence) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
     || { tail -12 eqcheck.log | cut -c1-400; false; }
-grep -o "Verdict: .*" $(BUILD)/eqcheck/eqcheck.log | cut -c1-200
+grep -o "Verdict: .*" $(BUILD)/equivalence/eqcheck.log | cut -c1-200
 endef
 
 # Constraints and taps of the placed design: $(call early_signoff,DEF)
@@ -65,4 +69,36 @@ endef
 # The project's floorplan and scan check, on the open timer's reading of the DEF
 define floorplan_check
 FLOORPLAN_DEF=$(1) PLACED_DEF=$(2) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+endef
+
+# Simulation of the project's own benches. The simulator runs in four states and exits 1 on $error
+# and $fatal. A run passes only where the bench printed its PASS line, so one that is cut short or
+# never starts fails, and SIM_TIMEOUT bounds its wall-clock time in seconds.
+SIM_TIMEOUT ?= 300
+CELL_MODELS := $(wildcard $(ASAP7)/verilog/stdcell/asap7sc7p5t_*.v) $(ASAP7)/verilog/stdcell/empty.v
+SIM_OPTIONS = --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) -I $(RTL_INCLUDE) \
+    $(addprefix -v ,$(CELL_MODELS))
+
+define simulation_result
+@grep -E "^[a-z -]+: " $(1)
+@grep -qE "^[a-z -]+: PASS" $(1) || { echo "no PASS line in $(1)"; false; }
+endef
+
+# On the RTL: $(call simulate_rtl,LOG,TOP,FILES[,PLUSARGS])
+define simulate_rtl
+@mkdir -p $(dir $(1))
+timeout $(SIM_TIMEOUT) $(POPPY) sim --top $(2) $(SIM_OPTIONS) $(3) $(4) > $(1) 2>&1 \
+    || { echo "simulation failed with exit code $$?, log in $(1)"; grep -v "^ *Time:" $(1) | tail -20; false; }
+$(call simulation_result,$(1))
+endef
+
+# On a netlist: $(call simulate_netlist,LOG,TOP,NETLIST,FILES[,PLUSARGS]), without timing and with
+# GATE_LEVEL defined for the bench. The kit's cell models are RVT only, so the simulated copy of the
+# netlist gives every LVT and SLVT cell the name of its RVT twin, whose function is the same.
+define simulate_netlist
+@mkdir -p $(dir $(1))
+sed -E 's/^( [A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(3) > $(basename $(1)).v
+timeout $(SIM_TIMEOUT) $(POPPY) sim --top $(2) $(SIM_OPTIONS) -nospecify -DGATE_LEVEL $(basename $(1)).v $(4) $(5) \
+    > $(1) 2>&1 || { echo "simulation failed with exit code $$?, log in $(1)"; grep -v "^ *Time:" $(1) | tail -20; false; }
+$(call simulation_result,$(1))
 endef
