@@ -1,4 +1,4 @@
-# mimo_demod: synthesis and layout through global placement, and the checks that CI runs
+# mimo_demod: synthesis, layout to GDS, and the checks that CI runs
 
 DESIGN := mimo_demod
 BUILD ?= build/$(DESIGN)
@@ -12,7 +12,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan_swap power_grid slices global_place placed
-.PHONY: picture model-tests rtl-checks eqcheck early check-floorplan ci clean FORCE
+.PHONY: picture model-tests rtl-checks equivalence early check-floorplan scan-shift four-state ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: placed
@@ -29,21 +29,21 @@ endef
 LAYOUT_COMMON := tools/layout_stage.tcl flow/setup.tcl flow/settings.tcl $(SDC) /opt/signoff/sdc.tcl
 
 $(BUILD)/stamps/synth: $(RTL) $(wildcard $(RTL_INCLUDE)/*.vh) $(SDC) /opt/signoff/sdc.tcl tools/synthesis.tcl FORCE
-	$(call stamp,$(GATESYN_VERSION) $(RTL))
+	$(call stamp,$(SYNTHESIS_VERSION) $(RTL))
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl FORCE
-	$(call stamp,$(LAYPNR_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 $(BUILD)/stamps/scan_swap: $(BUILD)/1_floorplan.odb $(LAYOUT_COMMON) flow/scan_swap.tcl FORCE
-	$(call stamp,$(LAYPNR_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 $(BUILD)/stamps/power_grid: $(BUILD)/2_scan_swap.odb $(LAYOUT_COMMON) flow/power_grid.tcl FORCE
-	$(call stamp,$(LAYPNR_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 $(BUILD)/stamps/slices: $(BUILD)/3_power_grid.odb $(LAYOUT_COMMON) flow/slice_placement.tcl FORCE
-	$(call stamp,$(LAYPNR_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 $(BUILD)/stamps/global_place: $(BUILD)/4_slices.odb $(LAYOUT_COMMON) flow/global_placement.tcl FORCE
-	$(call stamp,$(LAYPNR_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
 $(BUILD)/stamps/placed: $(BUILD)/5_global_place.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl FORCE
-	$(call stamp,$(LAYPNR_VERSION))
-$(BUILD)/stamps/eqcheck: $(BUILD)/6_placed.v $(BUILD)/synth/synth.v $(RTL) tools/eqcheck.yaml tools/remove_port.tcl FORCE
-	$(call stamp,$(GATESYN_VERSION) $(EQCHECK_VERSION))
+	$(call stamp,$(LAYOUT_VERSION))
+$(BUILD)/stamps/equivalence: $(BUILD)/6_placed.v $(BUILD)/synth/synth.v $(RTL) $(EQUIVALENCE_FILES) FORCE
+	$(call stamp,$(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION))
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -75,6 +75,27 @@ placed: $(BUILD)/6_placed.odb
 $(BUILD)/6_placed.odb $(BUILD)/6_placed.def $(BUILD)/6_placed.v &: $(BUILD)/stamps/placed
 	$(call layout,scan_stitch,$(BUILD)/5_global_place.odb,placement clocked timed)
 
+repaired: $(BUILD)/7_repaired.odb
+$(BUILD)/7_repaired.odb $(BUILD)/7_repaired.def &: $(BUILD)/stamps/repaired
+	$(call layout,placement_repair,$(BUILD)/6_placed.odb,placement clocked)
+
+cts: $(BUILD)/8_cts.odb
+$(BUILD)/8_cts.odb $(BUILD)/8_cts.def &: $(BUILD)/stamps/cts
+	$(call layout,clock_tree,$(BUILD)/7_repaired.odb,placement clocked)
+
+routed: $(BUILD)/9_route.odb
+$(BUILD)/9_route.odb $(BUILD)/9_route.def &: $(BUILD)/stamps/routed
+	$(call layout,route,$(BUILD)/8_cts.odb,placement routed)
+
+final: $(BUILD)/10_final.odb
+$(BUILD)/10_final.odb $(BUILD)/10_final.def $(BUILD)/10_final.v &: $(BUILD)/stamps/final
+	$(call layout,finish,$(BUILD)/9_route.odb,placement routed)
+
+# GDS: the final DEF merged with the cells' layouts
+gds: $(BUILD)/10_final.gds
+$(BUILD)/10_final.gds: $(BUILD)/stamps/gds
+	$(call stream_gds,$(BUILD)/10_final.def,$@)
+
 # Checks
 rtl-checks:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/rtl-checks
@@ -82,8 +103,8 @@ rtl-checks:
 model-tests:
 	python3 -m pytest -q tests/test_model.py
 
-eqcheck: $(BUILD)/eqcheck/passed
-$(BUILD)/eqcheck/passed: $(BUILD)/stamps/eqcheck
+equivalence: $(BUILD)/equivalence/passed
+$(BUILD)/equivalence/passed: $(BUILD)/stamps/equivalence
 	$(call equivalence,$(BUILD)/6_placed.v)
 	touch $@
 
@@ -93,8 +114,38 @@ early: $(BUILD)/6_placed.def
 check-floorplan: $(BUILD)/6_placed.def
 	$(call floorplan_check,$(BUILD)/2_scan_swap.def,$(BUILD)/6_placed.def)
 
+# Own checks of the routed design: SLVT share, slice regions, and the clock tree at each corner and
+# mode. CHECK_DEF names another design to check.
+CHECK_DEF ?= $(BUILD)/10_final.def
+check-vt-share: $(CHECK_DEF)
+	$(call vt_share_check,$(CHECK_DEF))
+
+check-slices: $(CHECK_DEF)
+	$(call slice_check,$(CHECK_DEF))
+
+report-clocks: $(CHECK_DEF)
+	$(call clock_report,$(CHECK_DEF))
+
+# Simulation of the stitched netlist, the placed one until a routed one is given
+SIM_NETLIST ?= $(BUILD)/6_placed.v
+SRAM_MODEL := tb/models/fakeram_256x128.v
+
+# Chain lengths as the stitch reported them, and every flop of the netlist, which the chains must hold
+SCAN_LOG ?= $(BUILD)/logs/scan_stitch.log
+SCAN_LENGTHS = $(shell sed -n 's/^scan stitch: chain \([0-9]*\), \([0-9]*\) flops$$/+length\1=\2/p' $(SCAN_LOG))
+SCAN_FLOPS = $(shell grep -cE '^ S?DF[FHL]' $(SIM_NETLIST))
+
+scan-shift: $(SIM_NETLIST)
+	$(call simulate_netlist,$(BUILD)/scan_shift/shift.log,scan_shift_tb,$(SIM_NETLIST),\
+	    $(SRAM_MODEL) tests/scan/scan_shift_tb.sv,$(SCAN_LENGTHS) +flops=$(SCAN_FLOPS))
+
+four-state: $(SIM_NETLIST)
+	$(call simulate_rtl,$(BUILD)/four_state/rtl.log,four_state_tb,$(SRAM_MODEL) $(RTL) tests/xprop/four_state_tb.sv)
+	$(call simulate_netlist,$(BUILD)/four_state/netlist.log,four_state_tb,$(SIM_NETLIST),\
+	    $(SRAM_MODEL) tests/xprop/four_state_tb.sv)
+
 # CI: every step runs, those after a failed layout are counted as failed, and the last line sums up.
-CI_STEPS := model-tests rtl-checks placed eqcheck early check-floorplan
+CI_STEPS := model-tests rtl-checks placed equivalence early check-floorplan scan-shift four-state
 ci:
 	@passed=0; failed=0; layout=ok; \
 	for step in $(CI_STEPS); do \

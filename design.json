@@ -66,7 +66,7 @@
       "+test=dx16",
       "+test=channels",
       "+test=config +gaps=30 +seed=4",
-      "+test=reset +gaps=20 +seed=5",
+      "+test=reset +gaps=20 +stall=40 +seed=5",
       "+test=priming",
       "+test=overwrite +stall=85 +seed=6"
     ]

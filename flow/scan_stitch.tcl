@@ -110,8 +110,11 @@ if {[llength $stages]} {
 }
 
 # Eight chains of nearly equal length; scan_in[k] drives the first SI, each QN the next SI, and the
-# last QN goes to scan_out[k] through a buffer of its own. SDFH has only QN, so each link inverts.
-set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+# last QN goes to scan_out[k] through an AND gate with scan_en. SDFH has only QN, so each link inverts.
+# The gate holds scan_out low outside shift, as the RTL ties it, because a chain may end on a data
+# flop without reset whose output is unknown after reset.
+set buffer_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set end [lindex $ends $chain]
@@ -139,8 +142,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             $iterm disconnect
         }
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_gate_$chain"]
     [$buffer findITerm A] connect $previous
+    [$buffer findITerm B] connect $scan_enable
     [$buffer findITerm Y] connect $out
     set pin [$port getBBox]
     $buffer setLocation [$pin xMin] [$core yMin]

@@ -463,20 +463,19 @@ def case_numerics():
             s.add(model.pack_tag(model.KIND_PILOT, column * s.dx, symbol, 0, rng.randrange(2)),
                   model.pack_received(values))
 
-    def steep_symbol(symbol, weak):
-        # second transmitter much stronger than the first and the two columns aligned, so that the
-        # slope of ordering A saturates
+    def steep_symbol(symbol, weak, strong):
+        # second transmitter much stronger than the first and the two columns nearly aligned, so that
+        # the slope of ordering A saturates or comes close to it
         for column in s.pilot_columns(symbol):
             sign = -1 if (((column // s.dy) & 1) ^ ((s.sign_pattern >> (symbol & 3)) & 1)) else 1
             values = []
             for path in range(2):
-                strong = complex(rng.gauss(0, 300), rng.gauss(0, 300))
-                v = strong * (weak * cmath.exp(1j * (0.7 + path)) + sign)
+                v = strong[path] * (weak * cmath.exp(1j * (0.7 + path)) + sign)
                 values += [model.sat(int(v.real), 12), model.sat(int(v.imag), 12)]
             s.add(model.pack_tag(model.KIND_PILOT, column * s.dx, symbol, 0, 0), model.pack_received(values))
 
     symbol = 0
-    for weak, scale in ((0.02, 16), (0.05, 64), (0.1, 256), (-0.03, 4096)):
+    for weak, scale in ((0.02, 16), (0.05, 64), (0.085, 256), (0.1, 256), (0.12, 1024), (-0.03, 4096)):
         s.write(model.ADDR_PILOT_GAIN, 512)
         s.write(model.ADDR_CONSTELLATION, 1 | (2 << 2))
         s.write(model.ADDR_LLR_SCALE1, scale)
@@ -485,11 +484,19 @@ def case_numerics():
             s.write(model.ADDR_COMBINE + n, value)
         s.write(model.ADDR_HOP_LENGTH, 0)
         s.write(model.ADDR_HOP, 256)
+        strong = [complex(rng.gauss(0, 300), rng.gauss(0, 300)) for _ in range(2)]
         for n in range(4):
-            steep_symbol(symbol, weak)
+            steep_symbol(symbol, weak, strong)
             symbol = (symbol + 1) & 0xFF
+        # data sent through the same channel, in grid units (the stored entries are the pilots / 8)
         for n in range(16):
-            values = raw(rng.choice([20, 200, 1000]))
+            s1 = complex(2 * rng.randrange(4) - 3, 2 * rng.randrange(4) - 3)
+            s2 = complex(2 * rng.randrange(8) - 7, 2 * rng.randrange(8) - 7)
+            values = []
+            for path in range(2):
+                v = strong[path] / 8 * (weak * cmath.exp(1j * (0.7 + path)) * s1 + s2)
+                v += complex(rng.gauss(0, 2), rng.gauss(0, 2))
+                values += [model.sat(int(round(v.real)), 12), model.sat(int(round(v.imag)), 12)]
             s.add(model.pack_tag(model.KIND_DATA, rng.randrange(0, s.last_column * s.dx + 1), (symbol - 1) & 0xFF, 0),
                   model.pack_received(values))
     for block in range(24):

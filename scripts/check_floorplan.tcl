@@ -337,7 +337,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$fault eq "" && $last ne "" && [synchronizer $last]} {
         set fault "it ends on the synchronizer stage [$last getName]"
     }
-    # The end of the chain reaches scan_out[k] directly or through one buffer.
+    # The end of the chain reaches scan_out[k] directly, or through one buffer or the AND gate with scan_en.
     set reached 0
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq "scan_out\[$chain\]"} {
@@ -346,7 +346,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$inst getMaster] getName] ne "" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [[$inst getMaster] getName] ne "" && [regexp {^(BUF|AND2)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     foreach bterm [[$out getNet] getBTerms] {

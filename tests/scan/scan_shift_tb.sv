@@ -1,0 +1,142 @@
+// Scan shift through every chain of the stitched netlist
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  localparam int Chains = 8;
+  localparam int ResetCycles = 4;
+  localparam int SettleCycles = 3;
+  localparam int MarginCycles = 64;
+  localparam int MatchSamples = 64;
+  localparam int MaxLength = 8192;
+  localparam int MaxCycles = 2 * MaxLength + MarginCycles;
+  localparam real PeriodNs = 10.0;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+  wire fft_ready;
+  wire llr_valid;
+  wire [95:0] llr_data;
+  wire [24:0] llr_tag;
+
+  mimo_demod dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .fft_valid(1'b0),
+    .fft_ready(fft_ready),
+    .fft_data(48'd0),
+    .fft_tag(27'd0),
+    .llr_valid(llr_valid),
+    .llr_ready(1'b0),
+    .llr_data(llr_data),
+    .llr_tag(llr_tag),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  always #(PeriodNs / 2.0) clk = ~clk;
+
+  initial begin : watchdog
+    #((MaxCycles + 4 * MarginCycles) * PeriodNs);
+    $fatal(1, "scan shift: FAIL, time-out");
+  end
+
+  int expected_length [Chains];
+  int flops = 0;
+  int longest = 0;
+  int cycles = 0;
+  int errors = 0;
+  logic sent [Chains][MaxCycles];
+  logic seen [Chains][MaxCycles];
+
+  // Polarity (0 or 1) at which chain k's output follows its input delayed by length cycles over
+  // the rest of the run, or -1
+  function automatic int polarity_at(int k, int length);
+    logic first;
+    if (cycles - length < MatchSamples)
+      return -1;
+    first = seen[k][length] ^ sent[k][0];
+    if ($isunknown(first))
+      return -1;
+    for (int t = length; t < cycles; t++)
+      if ((seen[k][t] ^ sent[k][t - length]) !== first)
+        return -1;
+    return int'(first);
+  endfunction
+
+  initial begin : run
+    automatic int measured_total = 0;
+    automatic bit [31:0] state = 32'h2545_f491;
+
+    // Expected chain lengths and the scan flop count
+    for (int k = 0; k < Chains; k++) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", k), expected_length[k]))
+        $fatal(1, "scan shift: FAIL, no +length%0d", k);
+      if (expected_length[k] < 1 || expected_length[k] > MaxLength)
+        $fatal(1, "scan shift: FAIL, chain %0d length %0d out of range", k, expected_length[k]);
+      if (expected_length[k] > longest)
+        longest = expected_length[k];
+    end
+    if (!$value$plusargs("flops=%d", flops) || flops < 1)
+      $fatal(1, "scan shift: FAIL, no +flops");
+    cycles = 2 * longest + MarginCycles;
+
+    // Reset in functional mode, then rst_n stays high
+    repeat (ResetCycles + 1) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (SettleCycles) @(negedge clk);
+    scan_en = 1'b1;
+    @(negedge clk);
+
+    // One random pattern, long enough to fill the longest chain and flush it out again
+    for (int t = 0; t < cycles; t++) begin
+      for (int k = 0; k < Chains; k++)
+        seen[k][t] = scan_out[k];
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      scan_in = state[7:0];
+      for (int k = 0; k < Chains; k++)
+        sent[k][t] = scan_in[k];
+      @(negedge clk);
+    end
+    $display("scan shift: %0d cycles at %0.1f ns", cycles, PeriodNs);
+
+    // Each chain must delay by its length and invert once per flop, since the scan flop has only QN.
+    // Where it doesn't, the delay that it does show is searched for.
+    for (int k = 0; k < Chains; k++) begin
+      automatic int length = expected_length[k];
+      automatic int polarity = polarity_at(k, length);
+      if (polarity == length % 2) begin
+        $display("scan shift: chain %0d, %0d flops, %0s", k, length, polarity ? "inverting" : "not inverting");
+        measured_total += length;
+        continue;
+      end
+      errors++;
+      length = 0;
+      for (int delay = 1; delay + MatchSamples <= cycles && length == 0; delay++) begin
+        polarity = polarity_at(k, delay);
+        if (polarity >= 0)
+          length = delay;
+      end
+      if (length == 0)
+        $error("scan shift: chain %0d is broken, its output follows its input at no delay up to %0d cycles", k,
+               cycles - MatchSamples);
+      else
+        $error("scan shift: chain %0d shifts through %0d stages, %0s, where %0d flops were stitched", k, length,
+               polarity ? "inverting" : "not inverting", expected_length[k]);
+    end
+
+    if (errors != 0)
+      $fatal(1, "scan shift: FAIL, %0d of %0d chains", errors, Chains);
+    if (measured_total != flops)
+      $fatal(1, "scan shift: FAIL, the chains hold %0d of the netlist's %0d flops", measured_total, flops);
+    $display("scan shift: PASS, %0d chains, %0d flops", Chains, flops);
+    $finish;
+  end
+
+endmodule
