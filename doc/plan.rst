@@ -850,9 +850,10 @@ to 6 comes near the estimate. We keep the planned four lanes, which leave a quar
 at 256QAM (128 cycles against 172.4), where three would leave 1%. The run record *First synthesis and
 placement at full size* in runs/ gives the count by unit.
 
-The floorplan takes the synthesized cell area (16,292 um2 in run 2) and the 11,236 um2 of the macros at
-53%, with the height set by the two macro rows, and gives a core of 278.8 x 186.3 um (aspect 1.50) in a
-die of 283.1 x 190.6 um. The outline is not frozen yet: it joins the sign-off limits at RTL freeze.
+The floorplan takes the synthesized cell area (16,394 um2 in run 3) and the 11,236 um2 of the macros at
+53%. With the height set by the macro rows alone (171 um) the aspect would be 1.76, over the limit, so
+the height grows to the aspect of 1.49 and leaves an 18.8 um channel between the two SRAM rows: a core
+of 279.0 x 186.8 um in a die of 283.3 x 191.2 um. The outline is not frozen yet: it joins the sign-off limits at RTL freeze.
 
 
 Verification plan

@@ -109,3 +109,13 @@ The same RTL with ``MIMO_LANES`` at 3 synthesized to 94,537 cells (19,306 regist
 (20,242) at 4 in the build of the same commit, both by synthesis's own count. A lane with its share of
 the sequencer and merge is about 4,800 cells, so even three lanes stay near twice the estimate, and the
 lane count is kept at four.
+
+Third build
+-----------
+
+With the merge operand register, the local configuration copies and ``llr_valid`` from its flop, the
+third build (still without a repair stage) read a worst setup slack of -138 ps and a TNS of -24.3 ns at
+placement, from -320 ps and -90.1 ns. Synthesis gave 100,025 cells (20,382 registers), a core of
+279.0 x 186.8 um (aspect 1.49) and a die of 283.3 x 191.2 um. Because the macro rows alone would give a
+171 um core and an aspect of 1.76, over the limit of 1.5, the floorplan grows the height and leaves an
+18.8 um channel between the two SRAM rows, as the plan allows for larger designs.

@@ -40,3 +40,14 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - 99,349
      - 16,292
      - *First synthesis and placement at full size*, Fixes
+   * - 3
+     - d8cba65
+     - placed, chains stitched
+     - -138
+     - -24.3
+     - not timed
+     - not routed
+     - not routed
+     - 100,025
+     - 16,394
+     - *First synthesis and placement at full size*, Fixes

@@ -11,7 +11,7 @@ candidate lanes for detection.
 *Placed design of run 2 (macros in two facing rows in the west, lane and merge regions in the east).*
 
 **Status: not signed off.** The design is placed on its floorplan; clock tree, routing and sign-off are
-open. The figures below come from commit d9176c7 (run 2 in runs/index.rst) unless the row says
+open. The figures below come from commit d8cba65 (run 3 in runs/index.rst) unless the row says
 otherwise.
 
 | Target | Specification | Measured | Source |
@@ -19,21 +19,22 @@ otherwise.
 | Function, bit-exact with the reference model | every bench run | 12 of 12 runs pass | `signoff --only bench` |
 | Cycles per 256QAM cell | at most 172.4 | 128.0 | bench `FIGURE cell_cycles` |
 | Lanes | 3 to 6, nearest 50,000 cells | 4 (no setting comes near) | runs/first_placement.rst |
-| Cells | about 50,000 (estimate) | 99,349 | synthesis, run 2 |
-| Clock | 1.0 GHz at SS | -320 ps at placement, before repair | run 2 |
-| Utilization | 53% | 53% at floorplan | run 2 |
-| Core outline, aspect 1 to 1.5 | | 278.8 x 186.3 um, 1.50 | run 2 |
+| Cells | about 50,000 (estimate) | 100,025 | synthesis, run 3 |
+| Clock | 1.0 GHz at SS | -138 ps at placement, before repair | run 3 |
+| Utilization | 53% | 53% at floorplan | run 3 |
+| Core outline, aspect 1 to 1.5 | | 279.0 x 186.8 um, 1.49 | run 3 |
 | SLVT share | at most 28% | 14.8% after synthesis | run 1 |
-| Line and branch coverage | 90% | 99.5% and 94.7% | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 76.7% and 100% | `signoff --only mutants` |
+| Line and branch coverage | 90% | 99.5% and 96.2% | `signoff --only coverage` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 80.0% and 100% | `signoff --only mutants` |
 | Hold at FF, IR drop, DRC, LVS | | not run yet | |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst), the review table
 (doc/design_review.rst), the reference model and its cases, the RTL of every unit at full size, the
-self-checking bench, coverage, synthesis, floorplan, scan chains, slice regions and placement, and
-equivalence of the placed netlist with the RTL.
+self-checking bench, coverage, synthesis, floorplan, scan chains, slice regions and placement,
+equivalence of the placed netlist with the RTL, the scan shift simulation through all eight chains and
+the four-state simulation from an unknown start (both on the placed netlist of run 3).
 
 Open, each listed in signoff/pending: setup timing at placement (the target is -50 ps), the mutant
 score over all modules, and everything after placement (clock tree, routing, GDS, timing with
