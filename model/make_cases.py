@@ -421,23 +421,21 @@ def case_priming():
 
 
 def case_overwrite():
-    """Dy 4: the last data cells of a symbol, then every pilot of symbol n+5 back to back (the order rule
-    allows it), run under heavy back-pressure so that the data cells stall inside the block."""
+    """Dy 4: data cells of symbol n fill the block, the last one at the first refreshed column of symbol n+5, and every pilot of
+    symbol n+5 follows it at once (the order rule allows it). Under back-pressure the last data cell is
+    taken in before it can read its words, and the first pilot of n+5 rewrites a slot that it reads."""
     s = Stream(9)
+    s.channel = Channel(s.rng, drift=0.04)
     s.configure_pilots(4, 4, 23)
-    s.configure_detection(3, 2)
-    nxt = prime(s, 0)
-    for n in range(3):
-        symbol = (nxt + n) & 0xFF
-        s.pilots(symbol)
-        data_symbol = (symbol - 3) & 0xFF
-        top = s.last_column * s.dx
-        for carrier in [top - 9, top - 5, top - 2, top - 1, top]:
-            s.data(data_symbol, carrier)
-        s.pilots((symbol + 1) & 0xFF)
-        s.pilots((symbol + 2) & 0xFF)
-        s.pilots((symbol + 3) & 0xFF)
-        nxt = (nxt + 3) & 0xFF
+    s.configure_detection(3, 3)
+    prime(s, 0, symbols=10)
+    for n in range(6, 10):
+        s.pilots((n + 4) & 0xFF)
+        # enough cells to fill every stage and queue behind the interpolator
+        for carrier in sorted(s.rng.choice(range(40, 93)) for _ in range(34)):
+            s.data(n, carrier)
+        s.data(n, 4 * ((n + 1) % 4) + 1)
+        s.pilots((n + 5) & 0xFF)
     return s
 
 
