@@ -521,6 +521,65 @@ def case_numerics():
             carrier = rng.randrange(0, s.last_column * s.dx + 1)
             s.add(model.pack_tag(model.KIND_DATA, carrier, (symbol - 1) & 0xFF, int(n == 0)),
                   model.pack_received(values))
+
+    def flat_symbol(symbol, entries):
+        # The same entries at every column.  With a gain of 512 each pilot is 8 (h_r0 + s h_r1), and
+        # separation gives the entries back exactly at interior and edge columns alike.
+        for column in s.pilot_columns(symbol):
+            sign = -1 if (((column // s.dy) & 1) ^ ((s.sign_pattern >> (symbol & 3)) & 1)) else 1
+            values = []
+            for path in range(2):
+                first = entries[2 * path]
+                second = entries[2 * path + 1]
+                values += [8 * (first[axis] + sign * second[axis]) for axis in range(2)]
+            s.add(model.pack_tag(model.KIND_PILOT, column * s.dx, symbol, 0, 0), model.pack_received(values))
+
+    # Flat channels stored exactly, for corners that drawn channels do not reach: a Gram column whose
+    # four entries all saturate to -2048 (pivot 2^24), odd pivots with a small determinant, and a
+    # slope whose Q part saturates high.
+    flat_channels = (
+        ([(-128, -128), (127, 127), (-128, -128), (70, 100)], (2047, 0, 2047, 256), (-512, 0), (0, 2), (4096, 16)),
+        ([(-2, 4), (1, -8), (-6, -1), (1, 3)], (256, 0, 0, 256), (256, 0), (0, 1), (16000, 1000)),
+        ([(12, 11), (-112, 122), (-6, -3), (32, -62)], (256, 0, 0, 256), (256, 0), (2, 2), (300, 4096)),
+    )
+    for entries, combine, hop, consts, scales in flat_channels:
+        writes = [(model.ADDR_PILOT_GAIN, 512), (model.ADDR_CONSTELLATION, consts[0] | (consts[1] << 2)),
+                  (model.ADDR_LLR_SCALE1, scales[0]), (model.ADDR_LLR_SCALE2, scales[1]),
+                  (model.ADDR_HOP_LENGTH, 0), (model.ADDR_HOP, (hop[0] & 0x3FF) | ((hop[1] & 0x3FF) << 16))]
+        writes += [(model.ADDR_COMBINE + n, value & 0xFFF) for n, value in enumerate(combine)]
+        registers = model.Registers()
+        for address, value in writes:
+            s.write(address, value)
+            registers.write(address, value)
+        for n in range(4):
+            flat_symbol(symbol, entries)
+            symbol = (symbol + 1) & 0xFF
+
+        # Data through the channel.  A pivot of 2^24 gives a lower weight of 65535, which saturates
+        # nearly every metric, so there we draw received values until the upper layer's LLRs are not
+        # all zero.
+        channel = [(4 * i, 4 * q) for i, q in entries]
+        heff = model.effective_channel(channel, hop[0], hop[1], registers.combine)
+        levels = [2 << consts[0], 2 << consts[1]]
+        saturated = combine[0] == 2047
+        sent = 0
+        while sent < 4:
+            if saturated:
+                values = raw(2047)
+            else:
+                points = [complex(2 * rng.randrange(n) - (n - 1), 2 * rng.randrange(n) - (n - 1)) for n in levels]
+                values = []
+                for path in range(2):
+                    v = sum(complex(*heff[path][stream]) * points[stream] for stream in range(2))
+                    v += complex(rng.randint(-2, 2), rng.randint(-2, 2))
+                    values += [model.sat(int(round(v.real)), 12), model.sat(int(round(v.imag)), 12)]
+            received = ((values[0], values[1]), (values[2], values[3]))
+            if saturated and not any(model.detect(received, channel, 0, registers)[8:]):
+                continue
+            carrier = rng.randrange(0, s.last_column * s.dx + 1)
+            s.add(model.pack_tag(model.KIND_DATA, carrier, (symbol - 1) & 0xFF, int(sent == 0)),
+                  model.pack_received(values))
+            sent += 1
     return s
 
 
