@@ -128,8 +128,10 @@ run yet; where a row's cover includes one of them, that part is marked planned.
        symbol 11 replaces symbol 3 at column 1727, and its LLRs are wrong with no erasure.
      - serious
      - A pilot waits at the input until every earlier data cell has read its channel entries.
-     - Bench run overwrite: the last data cells of a symbol, then every pilot of symbol n + Dy + 1 back
-       to back, under back-pressure (passes)
+     - Bench run overwrite: about 34 data cells of symbol n fill the block under back-pressure, the last
+       at the first refreshed column of symbol n + 5, and every pilot of n + 5 follows it at once, on a
+       channel that changes quickly over symbols (passes; with the wait removed from the input unit it
+       fails at output 33)
    * - S4
      - Dy 2. Reset ends, or a pilot-path register is written, halfway through the pilots of symbol 0.
        Symbols 1 to 3 follow and the counter reaches 4, so a data cell of symbol 1 at column 0 uses
