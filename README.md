@@ -25,7 +25,7 @@ otherwise.
 | Core outline, aspect 1 to 1.5 | | 279.0 x 186.8 um, 1.49 | run 3 |
 | SLVT share | at most 28% | 14.8% after synthesis | run 1 |
 | Line and branch coverage | 90% | 99.5% and 96.2% | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 80.0% and 100% | `signoff --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90.0% (27 of 30) and 100% | `signoff --only mutants` |
 | Hold at FF, IR drop, DRC, LVS | | not run yet | |
 
 ## What is closed and what is open
@@ -33,11 +33,11 @@ otherwise.
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst), the review table
 (doc/design_review.rst), the reference model and its cases, the RTL of every unit at full size, the
 self-checking bench, coverage, synthesis, floorplan, scan chains, slice regions and placement,
-equivalence of the placed netlist with the RTL, the scan shift simulation through all eight chains and
+the mutant score, equivalence of the placed netlist with the RTL, the scan shift simulation through all eight chains and
 the four-state simulation from an unknown start (both on the placed netlist of run 3).
 
-Open, each listed in signoff/pending: setup timing at placement (the target is -50 ps), the mutant
-score over all modules, and everything after placement (clock tree, routing, GDS, timing with
+Open, each listed in signoff/pending: setup timing at placement (the target is -50 ps) and
+everything after placement (clock tree, routing, GDS, timing with
 parasitics, power, IR drop, DRC and LVS). The cell count is twice the estimate; runs/first_placement.rst
 gives the breakdown and the reason.
 
