@@ -38,10 +38,23 @@ endef
 define layout
 @mkdir -p $(BUILD)/logs
 RESULTS=$(BUILD) THREADS=$(THREADS) SDC=$(SDC) $(if $(filter %.v,$(2)),NETLIST,DATABASE)=$(2) STAGE=flow/$(1).tcl \
-    END_CHECKS='$(3)' $(LAYPNR) --no-guess -exit tools/layout_stage.tcl > $(BUILD)/logs/$(1).log 2>&1 \
-    || { tail -30 $(BUILD)/logs/$(1).log; false; }
-@grep -h "^floorplan:\|^power grid:\|^scan \|^slice placement:\|^placed design:\|The run ends" $(BUILD)/logs/$(1).log
+    END_CHECKS='$(3)' $(LAYPNR) --no-guess --allow $(LAYOUT_ALLOW) $(LAYOUT_OPTIONS_$(1)) -exit tools/layout_stage.tcl \
+    > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; false; }
+@grep -h "^floorplan:\|^power grid:\|^scan \|^slice placement:\|^placed design:\|^placement repair:\|^clock tree:\|^route:\|^finish:\|The run ends" \
+    $(BUILD)/logs/$(1).log
 endef
+
+# Messages that --no-guess lets pass. From the clock tree on, a stage loads both corners: the SRAM's
+# one typical view is then read for each, the fast SIMPLE_RVT view has an extra arc on four XOR cells
+# that the slow view lacks and that is left unused, and the end checks time the first corner where a
+# command names none. The detailed router holds no metal density rules of the technology LEF, which
+# belong to fill that the flow does not add.
+LAYOUT_ALLOW := STA-1140:fakeram_256x128,STA-1122:asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407,STA-1556,DRT-9890
+
+# Router options of single stages, which go into their stamps. High effort takes the repairs further
+# at placement and behind the clock tree, for about twice their time.
+LAYOUT_OPTIONS_placement_repair := -effort high
+LAYOUT_OPTIONS_clock_tree := -effort high
 
 # Equivalence of the last netlist of the layout with the RTL: $(call equivalence,NETLIST)
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real
@@ -69,6 +82,38 @@ endef
 # The project's floorplan and scan check, on the open timer's reading of the DEF
 define floorplan_check
 FLOORPLAN_DEF=$(1) PLACED_DEF=$(2) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+endef
+
+# The project's checks of a routed DEF under the open timer: SLVT share, slice regions, and the clock
+# tree, in a session for each mode since a port delay with a reference pin can't be read twice
+define vt_share_check
+CHECK_DEF=$(1) $(OPENROAD) -exit -no_init scripts/check_vt_share.tcl
+endef
+
+define slice_check
+CHECK_DEF=$(1) SLICE_REPORT=$(BUILD)/logs/slice_regions.txt $(OPENROAD) -exit -no_init scripts/check_slice_regions.tcl
+endef
+
+define clock_report
+for mode in func shift; do \
+    CHECK_DEF=$(1) SDC=$(SDC) SIGNOFF_MODE=$$mode $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_clocks.tcl \
+        > $(BUILD)/logs/clocks_$$mode.log 2>&1; status=$$?; \
+    grep -h "^clocks:\|^PASS\|^FAIL\|^Error" $(BUILD)/logs/clocks_$$mode.log; \
+    [ $$status -eq 0 ] || exit 1; \
+done
+endef
+
+# GDS: $(call stream_gds,DEF,GDS). KLayout's Python module reads the DEF with the platform's layer
+# map and merges the cells' layouts; the SRAM has none and stays an empty cell.
+STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
+STREAM_VERSION := $(shell $(STREAM_PYTHON) -c "import klayout.db; print(klayout.db.__version__)" 2>/dev/null)
+define stream_gds
+@mkdir -p $(BUILD)/logs
+$(STREAM_PYTHON) flow/stream_gds.py --def $(1) --gds $(2) --tech $(ASAP7)/KLayout/asap7.lyt \
+    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef --allow-empty 'fakeram_.*' \
+    $(foreach flavour,L R SL,--cells $(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+    > $(BUILD)/logs/stream_gds.log 2>&1 || { tail -20 $(BUILD)/logs/stream_gds.log; false; }
+@grep -h "^stream:" $(BUILD)/logs/stream_gds.log
 endef
 
 # Simulation of the project's own benches. The simulator runs in four states and exits 1 on $error
