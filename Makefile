@@ -13,6 +13,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan scan_swap power_grid slices global_place placed
 .PHONY: picture model-tests rtl-checks equivalence early check-floorplan scan-shift four-state ci clean FORCE
+.PHONY: repaired cts routed final gds check-vt-share check-slices report-clocks
 .DELETE_ON_ERROR:
 
 all: placed
@@ -42,6 +43,16 @@ $(BUILD)/stamps/global_place: $(BUILD)/4_slices.odb $(LAYOUT_COMMON) flow/global
 	$(call stamp,$(LAYOUT_VERSION))
 $(BUILD)/stamps/placed: $(BUILD)/5_global_place.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION))
+$(BUILD)/stamps/repaired: $(BUILD)/6_placed.odb $(LAYOUT_COMMON) flow/placement_repair.tcl flow/slice_groups.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_placement_repair))
+$(BUILD)/stamps/cts: $(BUILD)/7_repaired.odb $(LAYOUT_COMMON) flow/clock_tree.tcl flow/slice_groups.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_clock_tree))
+$(BUILD)/stamps/routed: $(BUILD)/8_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/slice_groups.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_route))
+$(BUILD)/stamps/final: $(BUILD)/9_route.odb $(LAYOUT_COMMON) flow/finish.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_finish))
+$(BUILD)/stamps/gds: $(BUILD)/10_final.def flow/stream_gds.py FORCE
+	$(call stamp,$(STREAM_VERSION))
 $(BUILD)/stamps/equivalence: $(BUILD)/6_placed.v $(BUILD)/synth/synth.v $(RTL) $(EQUIVALENCE_FILES) FORCE
 	$(call stamp,$(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION))
 

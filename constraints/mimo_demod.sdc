@@ -67,6 +67,14 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# scan_en switches only between shift and capture, at the shift rate. The layout times it free on the
+# functional clock, so its paths get the ten cycles of the shift period and keep their hold check at
+# the launching edge.
+if {$mode eq "layout"} {
+    set_multicycle_path -setup 10 -from [get_ports scan_en]
+    set_multicycle_path -hold 9 -from [get_ports scan_en]
+}
+
 # Reset
 # rst_n is asynchronous and reaches only the synchronizer in u_reset, so its paths have a bound of one
 # period in place of a budget and no hold check.

@@ -13,13 +13,27 @@ foreach flavour {L R SL} {
 }
 read_lef $platform/lef/$macro_master.lef
 
-# Slow corner, where setup is timed
-foreach flavour {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
-    }
+# Corners: the slow one, where setup is timed, and from the clock tree on the fast one too, for
+# hold. A stage names them in corners before it sources this file. The SRAM has a typical view only,
+# which serves both.
+if {![info exists corners]} {
+    set corners slow
 }
-read_liberty $lib_dir/$macro_master.lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+# The fast SIMPLE_RVT view also stands under a second name, so each group is read by its release.
+set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
+    set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach flavour {LVT RVT SLVT} {
+        dict for {group release} $releases {
+            read_liberty {*}$scene [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_$release.lib*]
+        }
+    }
+    read_liberty {*}$scene $lib_dir/$macro_master.lib
+}
 
 # Flops and clock gates stay LVT, and the smallest drives are barred as in synthesis.
 set_dont_use {
@@ -36,6 +50,9 @@ if {[info exists ::env(NETLIST)]} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 read_sdc $::env(SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 
 # Wires
 source $platform/setRC.tcl

@@ -1,8 +1,13 @@
 include = "signoff/mimo_demod.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/mimo_demod"
+
 [files]
 synth = "build/mimo_demod/synth/synth.v"
+def = "$layout/10_final.def"
+gds = "$layout/10_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

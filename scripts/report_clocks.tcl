@@ -1,0 +1,209 @@
+# Clock tree of mimo_demod in one mode, at the slow, fast and typical corners: insertion delay and
+# skew at the registers, the port registers against the mean arrival, the SRAMs' advance on the
+# registers that launch into them, and the clock-pin slew. CHECK_DEF is the routed design, SDC the
+# constraints and SIGNOFF_MODE the mode.
+
+source flow/settings.tcl
+
+# Bounds of the check: port registers within the window of the mean arrival at every corner, and
+# clock pins within the slew limit at the typical corner, both as sign-off holds them on ASAP7.
+set port_window 30.0
+set typical_slew_limit 60.0
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set mode $::env(SIGNOFF_MODE)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/$macro_master.lef
+
+set corners {slow fast typical}
+define_corners {*}$corners
+set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach corner $corners {
+    set process [dict get {slow SS fast FF typical TT} $corner]
+    foreach flavour {LVT RVT SLVT} {
+        dict for {group release} $releases {
+            read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_$release.lib*]
+        }
+    }
+    read_liberty -corner $corner $lib_dir/$macro_master.lib
+}
+read_def $::env(CHECK_DEF)
+
+# Extracted wires, read for each corner; a design without routes gets estimates from placement.
+source $platform/setRC.tcl
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file rootname $::env(CHECK_DEF)]_clocks.spef
+    write_spef $spef
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+} else {
+    puts "clocks: $::env(CHECK_DEF) has no routes, so wires are estimated from placement"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+if {!$routed} {
+    estimate_parasitics -placement
+}
+
+set failures 0
+proc verdict {ok text} {
+    global failures
+    if {$ok} {
+        puts "PASS  $text"
+    } else {
+        puts "FAIL  $text"
+        incr failures
+    }
+}
+
+# The rising clock arrival at a pin at one corner, midway between early and late, or ""
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Register clock pins: flops and clock gates, the SRAMs apart
+set register_pins {}
+set sram_pins {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} {
+        lappend sram_pins $pin
+    } else {
+        lappend register_pins $pin
+    }
+}
+verdict [expr {[llength $register_pins] > 0}] "$mode: [llength $register_pins] register clock pins, [llength $sram_pins] SRAM clock pins"
+
+# A built tree: the clock port drives the root buffer and little else
+set root_loads [llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]]
+verdict [expr {$root_loads <= 4}] "$mode: clk drives $root_loads pins at the port"
+
+# Port registers: those that take a data input or drive an output. The clock and the reset are no
+# data, and scan_en is held by case analysis in both modes.
+set port_cells {}
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_name $port] in {clk rst_n scan_en}} {
+        continue
+    }
+    foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+        dict set port_cells [get_full_name $cell] 1
+    }
+}
+foreach port [get_ports -filter "direction == output"] {
+    foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+        dict set port_cells [get_full_name $cell] 1
+    }
+}
+
+# The registers that launch into each SRAM
+set sram_launch [dict create]
+foreach pin $sram_pins {
+    set sram [get_cells -of_objects $pin]
+    set launch {}
+    foreach cell [get_fanin -to [get_pins -of_objects $sram -filter "direction == input"] -startpoints_only -only_cells] {
+        set clock [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $clock]} {
+            lappend launch $clock
+        }
+    }
+    dict set sram_launch [get_full_name $pin] $launch
+}
+
+foreach corner $corners {
+    set times {}
+    set untimed 0
+    set arrival [dict create]
+    foreach pin $register_pins {
+        set time [clock_arrival $pin $corner]
+        if {$time eq ""} {
+            incr untimed
+            continue
+        }
+        lappend times $time
+        dict set arrival [get_full_name $pin] $time
+    }
+    verdict [expr {!$untimed}] "$mode $corner: $untimed register clock pins without a clock arrival"
+    if {![llength $times]} {
+        continue
+    }
+    set average [mean $times]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    puts [format "clocks: %s %s insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+        $mode $corner $earliest $latest $average [expr {$latest - $earliest}]]
+
+    with_output_to_variable text [list report_clock_skew -setup -scenes $corner -digits 1]
+    if {[regexp {([-\d.]+) setup skew} $text -> skew]} {
+        puts [format "clocks: %s %s skew between related registers %.1f ps" $mode $corner $skew]
+    }
+
+    # Port registers against the mean
+    set worst 0.0
+    set worst_name ""
+    foreach name [dict keys $port_cells] {
+        if {[dict exists $arrival $name/CLK]} {
+            set off [expr {[dict get $arrival $name/CLK] - $average}]
+            if {abs($off) > abs($worst)} {
+                set worst $off
+                set worst_name $name
+            }
+        }
+    }
+    verdict [expr {abs($worst) <= $port_window}] [format "%s %s: port registers within %.1f ps of the mean, worst %+.1f ps (%s)" \
+        $mode $corner $port_window $worst $worst_name]
+
+    # SRAM advance
+    foreach pin $sram_pins {
+        set time [clock_arrival $pin $corner]
+        set launch {}
+        foreach register [dict get $sram_launch [get_full_name $pin]] {
+            if {[dict exists $arrival [get_full_name $register]]} {
+                lappend launch [dict get $arrival [get_full_name $register]]
+            }
+        }
+        if {$time eq "" || ![llength $launch]} {
+            verdict 0 "$mode $corner: [get_full_name $pin] has no clock arrival or no launching register"
+            continue
+        }
+        puts [format "clocks: %s %s %s %.1f ps ahead of its launching registers" \
+            $mode $corner [get_full_name $pin] [expr {[mean $launch] - $time}]]
+    }
+
+    # Clock-pin slew
+    set slew 0.0
+    foreach pin $register_pins {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    puts [format "clocks: %s %s largest clock-pin slew %.1f ps" $mode $corner $slew]
+    if {$corner eq "typical"} {
+        verdict [expr {$slew <= $typical_slew_limit}] [format "%s typical: clock-pin slew %.1f ps, limit %.1f ps" \
+            $mode $slew $typical_slew_limit]
+    }
+}
+
+puts "[expr {$failures ? "FAILED" : "PASSED"}]: clock report in $mode, $failures failures"
+exit [expr {$failures ? 1 : 0}]
