@@ -12,7 +12,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan_swap power_grid slices global_place placed
-.PHONY: picture model-tests rtl-checks equivalence early check-floorplan scan-shift four-state ci clean FORCE
+.PHONY: signoff full-signoff picture model-tests rtl-checks equivalence early check-floorplan scan-shift four-state ci clean FORCE
 .PHONY: repaired cts routed final gds check-vt-share check-slices report-clocks
 .DELETE_ON_ERROR:
 
@@ -169,6 +169,24 @@ ci:
 	    else \
 	        failed=$$((failed + 1)); echo "FAILED: $$step"; \
 	        if [ $$step = placed ]; then layout=failed; fi; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Sign-off: the whole build to GDS, the sign-off command and the project's own checks on the final
+# layout. Every step runs; the last line sums up.
+SIGNOFF_STEPS := gds check-vt-share check-slices report-clocks scan-shift four-state full-signoff
+full-signoff: $(BUILD)/10_final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step SIM_NETLIST=$(BUILD)/10_final.v SCAN_LOG=$(BUILD)/logs/scan_stitch.log; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "FAILED: $$step"; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

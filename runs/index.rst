@@ -51,3 +51,14 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - 100,025
      - 16,394
      - *First synthesis and placement at full size*, Fixes
+   * - 4
+     - 50ef6db
+     - routed, filled, GDS, full sign-off
+     - -39.5 (router), -28 (sign-off)
+     - -1.06 (router), -0.42 (sign-off)
+     - +9.4 (router), met (sign-off, FF)
+     - 0
+     - 0 router violations; GDS check failed
+     - 115,608
+     - 29,342 (design area)
+     - *First full pass to GDS and sign-off*

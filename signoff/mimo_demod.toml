@@ -27,12 +27,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized by u_reset"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "asynchronous reset pin, synchronized by u_reset; held inactive while shifting"
-
 # scan ports in functional mode, where scan_en is held low by case analysis
 [[timing.port]]
 name = ["scan_*"]

@@ -6,40 +6,50 @@ of both transmitters, and sends sixteen 6-bit max-log LLRs per data cell to the 
 is one flat block in ASAP7 at 1.0 GHz with eight 256x128 SRAMs for the channel estimates and four
 candidate lanes for detection.
 
-![Placed design](doc/images/placed.png)
+![Routed design](doc/images/routed.png)
 
-*Placed design of run 2 (macros in two facing rows in the west, lane and merge regions in the east).*
+*Routed design of run 4: the eight SRAMs in two facing rows in the west, preprocessing in the middle,
+lane and merge regions in the east.*
 
-**Status: not signed off.** The design is placed on its floorplan; clock tree, routing and sign-off are
-open. The figures below come from commit d8cba65 (run 3 in runs/index.rst) unless the row says
-otherwise.
+**Status: not signed off.** The first full pass to GDS and sign-off (run 4, commit 50ef6db) ended in
+SIGNOFF FAIL, with 23 checks passed and six failed: setup at SS, clock-pin slew at TT, DRC and LVS
+(the GDS does not match the database), the record of figures, and a wrong crossing entry, since
+removed. runs/first_full_pass.rst gives the report lines and the next fixes, and signoff/pending lists
+each open item. The figures below come from run 4 unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Function, bit-exact with the reference model | every bench run | 12 of 12 runs pass | `signoff --only bench` |
+| Function, bit-exact with the reference model | every bench run | 12 of 12 runs pass, RTL and both netlists | sign-off bench, gatesim |
 | Cycles per 256QAM cell | at most 172.4 | 128.0 | bench `FIGURE cell_cycles` |
 | Lanes | 3 to 6, nearest 50,000 cells | 4 (no setting comes near) | runs/first_placement.rst |
-| Cells | about 50,000 (estimate) | 100,025 | synthesis, run 3 |
-| Clock | 1.0 GHz at SS | -138 ps at placement, before repair | run 3 |
-| Utilization | 53% | 53% at floorplan | run 3 |
-| Core outline, aspect 1 to 1.5 | | 279.0 x 186.8 um, 1.49 | run 3 |
-| SLVT share | at most 28% | 14.8% after synthesis | run 1 |
-| Line and branch coverage | 90% | 99.5% and 96.2% | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90.0% (27 of 30) and 100% | `signoff --only mutants` |
-| Hold at FF, IR drop, DRC, LVS | | not run yet | |
+| Cells | about 50,000 (estimate) | 100,025 synthesized, 115,608 final | run 4 |
+| Setup at SS, 1.0 GHz | 0 ps or better | -28 ps, 38 endpoints | sign-off slack |
+| Hold at FF | 0 ps or better | +8.8 ps | sign-off slack |
+| Port registers against the mean clock arrival | within 30 ps | met | sign-off clocks |
+| Clock-pin slew at TT | at most 60 ps | 63.0 ps on 104 pins | sign-off clocks |
+| Utilization | 53% at the floorplan | 53% | run 4 |
+| Core outline, aspect 1 to 1.5 | | 279.0 x 186.8 um, 1.49 | run 4 |
+| SLVT share | at most 28% | 12.5% | own check on run 4 |
+| Slice registers outside their region | none | none of 7,314 | own check on run 4 |
+| Static IR drop | at most 2% per rail | passed | sign-off ir |
+| Power on the workload | | 51.1 mW (estimate, SRAMs typical only) | sign-off power |
+| Line and branch coverage | 90% | 99.5% and 96.0% | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90.0% (27 of 30) and 100% | sign-off mutants |
+| Routing | no violation, M1 to M7 | passed | sign-off routing |
+| DRC, LVS | | failed: the GDS does not match the database | sign-off drc, lvs |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst), the review table
 (doc/design_review.rst), the reference model and its cases, the RTL of every unit at full size, the
-self-checking bench, coverage, synthesis, floorplan, scan chains, slice regions and placement,
-the mutant score, equivalence of the placed netlist with the RTL, the scan shift simulation through all eight chains and
-the four-state simulation from an unknown start (both on the placed netlist of run 3).
+self-checking bench, coverage and the mutant score, the layout through routing with no router
+violation, hold, port timing, IR drop, equivalence and the RTL match of the final netlist, the scan
+shift simulation through all eight chains and the four-state simulation from an unknown start (both on
+the final netlist of run 4).
 
-Open, each listed in signoff/pending: setup timing at placement (the target is -50 ps) and
-everything after placement (clock tree, routing, GDS, timing with
-parasitics, power, IR drop, DRC and LVS). The cell count is twice the estimate; runs/first_placement.rst
-gives the breakdown and the reason.
+Open, each listed in signoff/pending: setup at SS, clock-pin slew, the GDS's fillers (DRC and LVS),
+the SRAM clock advance of the north row, and the record of figures. RTL freeze is not declared yet.
+The cell count is twice the estimate; runs/first_placement.rst gives the breakdown and the reason.
 
 ## Running it
 
@@ -48,6 +58,8 @@ versions, which step each one runs and how. `build/` holds every result; it may 
 elsewhere.
 
     make placed          # synthesis, floorplan, scan, power grid, slice regions, placement
+    make gds             # on to repair, clock tree, routing, fill and GDS
+    make signoff         # the whole build, the sign-off command and the own checks on the final layout
     make ci              # the checks of every landing (the test command; .ci/run calls it)
     python3 model/make_cases.py    # rewrites tests/cases/ from the reference model
 
