@@ -81,3 +81,7 @@ passed, the four-state simulation passed (it watched only the 23 clock gates sti
 of 260, since repair resized the rest), the SLVT share passed, the slice-region check passed, and the
 clock report failed on 58 register clock pins without a clock arrival in its own timer session and on
 the 73 ps clock-pin slew at its typical corner.
+
+A second whole run on the same layout, with the shift-mode crossing entry removed, wrote the main
+figures to runs/signoff.csv (``--record``) and passed 24 checks, with slack, clocks, drc and lvs open
+as listed in the pending file.

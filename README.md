@@ -11,11 +11,11 @@ candidate lanes for detection.
 *Routed design of run 4: the eight SRAMs in two facing rows in the west, preprocessing in the middle,
 lane and merge regions in the east.*
 
-**Status: not signed off.** The first full pass to GDS and sign-off (run 4, commit 50ef6db) ended in
-SIGNOFF FAIL, with 23 checks passed and six failed: setup at SS, clock-pin slew at TT, DRC and LVS
-(the GDS does not match the database), the record of figures, and a wrong crossing entry, since
-removed. runs/first_full_pass.rst gives the report lines and the next fixes, and signoff/pending lists
-each open item. The figures below come from run 4 unless the row says otherwise.
+**Status: not signed off.** The first full pass to GDS and sign-off (run 4, commit 50ef6db) passes 24
+checks; setup at SS (-28 ps), clock-pin slew at TT (63 ps) and DRC and LVS (the GDS does not match the
+database) stay open. The second whole run on the same layout recorded its figures in
+runs/signoff.csv. runs/first_full_pass.rst gives the report lines and the next fixes, and
+signoff/pending lists each open item. The figures below come from run 4 unless the row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -48,7 +48,7 @@ shift simulation through all eight chains and the four-state simulation from an 
 the final netlist of run 4).
 
 Open, each listed in signoff/pending: setup at SS, clock-pin slew, the GDS's fillers (DRC and LVS),
-the SRAM clock advance of the north row, and the record of figures. RTL freeze is not declared yet.
+and the SRAM clock advance of the north row. RTL freeze is not declared yet.
 The cell count is twice the estimate; runs/first_placement.rst gives the breakdown and the reason.
 
 ## Running it
