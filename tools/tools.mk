@@ -104,13 +104,14 @@ done
 endef
 
 # GDS: $(call stream_gds,DEF,GDS). KLayout's Python module reads the DEF with the platform's layer
-# map and merges the cells' layouts; the SRAM has none and stays an empty cell.
+# map and the LEFs, and merges the cells' layouts; the SRAM has none and stays an empty cell.
 STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
 STREAM_VERSION := $(shell $(STREAM_PYTHON) -c "import klayout.db; print(klayout.db.__version__)" 2>/dev/null)
 define stream_gds
 @mkdir -p $(BUILD)/logs
 $(STREAM_PYTHON) flow/stream_gds.py --def $(1) --gds $(2) --tech $(ASAP7)/KLayout/asap7.lyt \
-    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef --allow-empty 'fakeram_.*' \
+    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,--lef $(ASAP7)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    --lef $(ASAP7)/lef/fakeram_256x128.lef --allow-empty 'fakeram_.*' \
     $(foreach flavour,L R SL,--cells $(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
     > $(BUILD)/logs/stream_gds.log 2>&1 || { tail -20 $(BUILD)/logs/stream_gds.log; false; }
 @grep -h "^stream:" $(BUILD)/logs/stream_gds.log
