@@ -28,6 +28,42 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leaf sizes
+# A few leaves come out loaded so heavily that their registers' clock edge passes sign-off's slew
+# limit at the typical corner. Their buffers take the next size of the list until the slow edge is
+# within the bound that keeps the typical one under the limit.
+for {set round 0} {$round < 3} {incr round} {
+    set slow_leaves {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {[get_property $pin slew_max] <= $clock_leaf_slew} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver]} {
+            dict set slow_leaves [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set grown 0
+    foreach name [dict keys $slow_leaves] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set size [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+        if {$size >= 0 && $size < [llength $clock_buffers] - 1} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$size + 1}]]]
+            incr grown
+        }
+    }
+    estimate_parasitics -placement
+    puts "clock tree: $grown leaf buffers one size larger"
+    if {!$grown} {
+        break
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # The clock arrival at a pin, midway between its early and late edge, at one corner
 proc clock_arrival {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]

@@ -14,9 +14,10 @@ puts [format "route: global route, worst setup slack %.1f ps, total %.1f ps, wor
 # Repair on the global routes
 # The routes show the merge's long vertical wires longer than placement took them. Buffers there
 # brought back overflow at the seam between the lanes and the merge, so setup is repaired by sizes
-# and thresholds alone. Hold buffers follow, and the design is routed again from scratch, which left
+# and thresholds alone, with a margin for sign-off's extraction, which read about 12 ps worse than
+# the router's. Hold buffers follow, and the design is routed again from scratch, which left
 # less overflow than an update of the routes.
-repair_timing -setup -sequence {size vt_swap}
+repair_timing -setup -setup_margin $setup_margin_routed -sequence {size vt_swap}
 repair_design -slew_margin $slew_margin_routed
 repair_timing -hold -hold_margin $hold_margin
 puts "route: [join_slice_groups] buffers and inverters join the slice regions"

@@ -29,6 +29,7 @@ set supply_width 1.6
 set signal_layers M1-M7
 set clock_layers M4-M7
 set slew_margin_routed 10
+set setup_margin_routed 20
 
 # Placement
 set place_density 0.62
@@ -40,13 +41,14 @@ set slice_units {lane {^g_lane\[(\d+)\]\.u_lane\.} merge {^u_(merge|output)\.}}
 set slice_words {minima 18 part_low 18 part_high 18 carry 18 difference 19 llr 6 held_a 6}
 
 # Placement repair
-set setup_margin_placed 80
+set setup_margin_placed 120
 set slvt_share_max 0.28
 
 # Clock tree
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 20
+set clock_leaf_slew 55
 set sram_clock_advance 90
 set sram_clock_tolerance 15
 set sram_clock_buffer BUFx4_ASAP7_75t_L

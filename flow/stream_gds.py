@@ -14,17 +14,18 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt)")
-    parser.add_argument("--lef", required=True, help="technology LEF")
+    parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then the cells' LEFs")
     parser.add_argument("--cells", action="append", default=[], help="GDS of a cell library")
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout (regular expression)")
     args = parser.parse_args()
 
     # The technology file names its LEF relative to the DEF's folder, and a DEF read from elsewhere
-    # then loses its vias with a warning only. The LEF is therefore given by its absolute path.
+    # then loses its vias with a warning only, so the LEFs are given by absolute paths. The cells'
+    # LEFs give their sizes: without them a flipped cell (FS) lands one row height too low.
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = [os.path.abspath(args.lef)]
+    options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in args.lef]
 
     layout = db.Layout()
     layout.read(args.def_file, options)
@@ -33,8 +34,8 @@ def main():
         sys.exit(f"stream: the DEF gives {len(tops)} top cells")
     top = tops[0]
 
-    # The DEF reader makes a stand-in for each cell that the technology LEF lacks. Stand-ins are
-    # emptied, and reading a library fills those of the same name with the cell's own layout.
+    # The DEF reader draws each cell from its LEF. Those drawings are emptied, and reading a library
+    # fills the cells of the same name with their own layout; the SRAM has none and stays empty.
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
