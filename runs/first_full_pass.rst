@@ -85,3 +85,16 @@ the 73 ps clock-pin slew at its typical corner.
 A second whole run on the same layout, with the shift-mode crossing entry removed, wrote the main
 figures to runs/signoff.csv (``--record``) and passed 24 checks, with slack, clocks, drc and lvs open
 as listed in the pending file.
+
+Run 5 (partial sign-off)
+------------------------
+
+The flow was then changed at the causes above: the GDS stream now reads the cell LEFs, so flipped cells
+keep their rows; the SRAMs get buffers of their own from the ungated tree; a repair runs after global
+route; and the slice density fell from 0.6 to 0.4 against 405 overflowing edges at the seam between the
+lanes and the merge. Sign-off run with ``--only slack,clocks,electrical,routing,drc,lvs`` on that layout
+(118,617 cells, 19.4% SLVT): setup +14.6 ps at SS, hold +9.6 ps at FF, clock-pin slew 50 ps at TT,
+routing and lvs pass. Open: three DRC markers of V0.M1.AUX.3 (router wire on M1 at a cell's via, with
+116 of 580 windows checked), three pins of one merge net over the 320 ps slew limit (380 ps at SS), and
+the north SRAM row 46 to 52 ps ahead at SS against about 90. The pending list still describes run 4
+until a whole run on this layout records its figures.
