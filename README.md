@@ -15,7 +15,10 @@ lane and merge regions in the east.*
 checks; setup at SS (-28 ps), clock-pin slew at TT (63 ps) and DRC and LVS (the GDS does not match the
 database) stay open. The second whole run on the same layout recorded its figures in
 runs/signoff.csv. runs/first_full_pass.rst gives the report lines and the next fixes, and
-signoff/pending lists each open item. The figures below come from run 4 unless the row says otherwise.
+signoff/pending lists each open item. A later layout of the committed flow (run 5, partial sign-off)
+meets setup (+14.6 ps) and hold and passes clocks and LVS, with three DRC markers and three slew
+misses left; no whole run has recorded it yet. The figures below come from run 4 unless the row says
+otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
