@@ -40,7 +40,7 @@ define layout
 RESULTS=$(BUILD) THREADS=$(THREADS) SDC=$(SDC) $(if $(filter %.v,$(2)),NETLIST,DATABASE)=$(2) STAGE=flow/$(1).tcl \
     END_CHECKS='$(3)' $(LAYPNR) --no-guess --allow $(LAYOUT_ALLOW) $(LAYOUT_OPTIONS_$(1)) -exit tools/layout_stage.tcl \
     > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; false; }
-@grep -h "^floorplan:\|^power grid:\|^scan \|^slice placement:\|^placed design:\|^placement repair:\|^clock tree:\|^route:\|^finish:\|The run ends" \
+@grep -h "^floorplan:\|^power grid:\|^scan \|^slice placement:\|^placed design:\|^placement repair:\|^clock tree:\|^route:\|^eco:\|^finish:\|The run ends" \
     $(BUILD)/logs/$(1).log
 endef
 
@@ -48,8 +48,9 @@ endef
 # one typical view is then read for each, the fast SIMPLE_RVT view has an extra arc on four XOR cells
 # that the slow view lacks and that is left unused, and the end checks time the first corner where a
 # command names none. The detailed router holds no metal density rules of the technology LEF, which
-# belong to fill that the flow does not add.
-LAYOUT_ALLOW := STA-1140:fakeram_256x128,STA-1122:asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407,STA-1556,DRT-9890
+# belong to fill that the flow does not add. The repair on extracted wires checks antennas after each
+# round, and the kit's LEF has no antenna rules to check them by.
+LAYOUT_ALLOW := STA-1140:fakeram_256x128,STA-1122:asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407,STA-1556,DRT-9890,ANT-9700
 
 # Router options of single stages, which go into their stamps. High effort takes the repairs further
 # at placement and behind the clock tree, for about twice their time.
