@@ -12,8 +12,8 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan_swap power_grid slices global_place placed
-.PHONY: signoff full-signoff picture model-tests rtl-checks equivalence early check-floorplan scan-shift four-state ci clean FORCE
-.PHONY: repaired cts routed final gds check-vt-share check-slices report-clocks
+.PHONY: signoff full-signoff picture picture-routed model-tests rtl-checks equivalence early check-floorplan scan-shift four-state ci clean FORCE
+.PHONY: repaired cts routed eco final gds check-vt-share check-slices report-clocks
 .DELETE_ON_ERROR:
 
 all: placed
@@ -27,7 +27,7 @@ define stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-LAYOUT_COMMON := tools/layout_stage.tcl flow/setup.tcl flow/settings.tcl $(SDC) /opt/signoff/sdc.tcl
+LAYOUT_COMMON := tools/layout_stage.tcl tools/router_hooks.tcl flow/setup.tcl flow/settings.tcl $(SDC) /opt/signoff/sdc.tcl
 
 $(BUILD)/stamps/synth: $(RTL) $(wildcard $(RTL_INCLUDE)/*.vh) $(SDC) /opt/signoff/sdc.tcl tools/synthesis.tcl FORCE
 	$(call stamp,$(SYNTHESIS_VERSION) $(RTL))
@@ -49,9 +49,11 @@ $(BUILD)/stamps/cts: $(BUILD)/7_repaired.odb $(LAYOUT_COMMON) flow/clock_tree.tc
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_clock_tree))
 $(BUILD)/stamps/routed: $(BUILD)/8_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/slice_groups.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_route))
-$(BUILD)/stamps/final: $(BUILD)/9_route.odb $(LAYOUT_COMMON) flow/finish.tcl FORCE
+$(BUILD)/stamps/eco: $(BUILD)/9_route.odb $(LAYOUT_COMMON) flow/eco.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_eco))
+$(BUILD)/stamps/final: $(BUILD)/10_eco.odb $(LAYOUT_COMMON) flow/finish.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_finish))
-$(BUILD)/stamps/gds: $(BUILD)/10_final.def flow/stream_gds.py FORCE
+$(BUILD)/stamps/gds: $(BUILD)/11_final.def flow/stream_gds.py FORCE
 	$(call stamp,$(STREAM_VERSION))
 $(BUILD)/stamps/equivalence: $(BUILD)/6_placed.v $(BUILD)/synth/synth.v $(RTL) $(EQUIVALENCE_FILES) FORCE
 	$(call stamp,$(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION))
@@ -98,14 +100,18 @@ routed: $(BUILD)/9_route.odb
 $(BUILD)/9_route.odb $(BUILD)/9_route.def &: $(BUILD)/stamps/routed
 	$(call layout,route,$(BUILD)/8_cts.odb,placement routed)
 
-final: $(BUILD)/10_final.odb
-$(BUILD)/10_final.odb $(BUILD)/10_final.def $(BUILD)/10_final.v &: $(BUILD)/stamps/final
-	$(call layout,finish,$(BUILD)/9_route.odb,placement routed)
+eco: $(BUILD)/10_eco.odb
+$(BUILD)/10_eco.odb $(BUILD)/10_eco.def &: $(BUILD)/stamps/eco
+	$(call layout,eco,$(BUILD)/9_route.odb,placement routed route_violations)
+
+final: $(BUILD)/11_final.odb
+$(BUILD)/11_final.odb $(BUILD)/11_final.def $(BUILD)/11_final.v &: $(BUILD)/stamps/final
+	$(call layout,finish,$(BUILD)/10_eco.odb,placement routed route_violations)
 
 # GDS: the final DEF merged with the cells' layouts
-gds: $(BUILD)/10_final.gds
-$(BUILD)/10_final.gds: $(BUILD)/stamps/gds
-	$(call stream_gds,$(BUILD)/10_final.def,$@)
+gds: $(BUILD)/11_final.gds
+$(BUILD)/11_final.gds: $(BUILD)/stamps/gds
+	$(call stream_gds,$(BUILD)/11_final.def,$@)
 
 # Checks
 rtl-checks:
@@ -127,7 +133,7 @@ check-floorplan: $(BUILD)/6_placed.def
 
 # Own checks of the routed design: SLVT share, slice regions, and the clock tree at each corner and
 # mode. CHECK_DEF names another design to check.
-CHECK_DEF ?= $(BUILD)/10_final.def
+CHECK_DEF ?= $(BUILD)/11_final.def
 check-vt-share: $(CHECK_DEF)
 	$(call vt_share_check,$(CHECK_DEF))
 
@@ -176,14 +182,16 @@ ci:
 
 # Sign-off: the whole build to GDS, the sign-off command and the project's own checks on the final
 # layout. Every step runs; the last line sums up.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_STEPS := gds check-vt-share check-slices report-clocks scan-shift four-state full-signoff
-full-signoff: $(BUILD)/10_final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+SIGNOFF_FLAGS ?=
+full-signoff: $(BUILD)/11_final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step SIM_NETLIST=$(BUILD)/10_final.v SCAN_LOG=$(BUILD)/logs/scan_stitch.log; then \
+	    if $(MAKE) --no-print-directory $$step SIM_NETLIST=$(BUILD)/11_final.v SCAN_LOG=$(BUILD)/logs/scan_stitch.log; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); echo "FAILED: $$step"; \
@@ -192,10 +200,14 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Picture of the placed design for the README
+# Pictures of the placed and the final design for the README
 picture: $(BUILD)/6_placed.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/6_placed.def LAYOUT_PNG=$(CURDIR)/doc/images/placed.png \
 	    LAYOUT_WIDTH=900 $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+picture-routed: $(BUILD)/11_final.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/11_final.def LAYOUT_PNG=$(CURDIR)/doc/images/routed.png \
+	    LAYOUT_WIDTH=900 $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

@@ -823,7 +823,8 @@ Placement, from west to east:
   the macros end about 125 um from the west core edge.
 * Preprocessing sits east of the macros, then the lane regions stacked north to south, then the merge
   and the output flops against the east edge.
-* Each lane has its own region, sized from its placed area at about 60% density. The slice placement
+* Each lane has its own region, sized from its placed area at 40% density. The first routed layout
+  used 60% and overflowed in global routing at the seam between the lanes and the merge. The slice placement
   script puts each lane's registers and running minima in columns ordered by bit, and the merge
   registers in a region of their own. The placer puts the rest around them. In the routed database no
   slice register may lie outside its region.
@@ -832,7 +833,9 @@ The FFT input (77 pins) is placed on the west edge, the LLR output (123 pins) on
 clock, reset and scan (19 pins) on the south edge. On a 171 um edge 123 pins are about 1.4 um apart, far above
 the routing pitch.
 
-Signals use M1 to M7, and M8 and M9 carry the SoC's grid. The block's grid has M1 and M2 rails, straps on
+Signals use M1 to M7, and M8 and M9 carry the SoC's grid. A net whose M1 wire crosses one of its own
+cell pins at right angles is routed again on M2 to M7, because the V0 cut under the crossing would no
+longer be exactly as wide as the M1 around it (V0.M1.AUX.3). The block's grid has M1 and M2 rails, straps on
 M5 to M7, and M8 and M9 straps at the SoC's pitch as its supply pins. The M5 straps cross the M4 supply
 pins of the macros. Static IR drop must stay within 2% of the supply on each rail, with each SRAM taken
 as 1.5 mW (estimate).

@@ -7,9 +7,9 @@ filler_placement $filler_masters
 global_connect
 check_placement
 
-write_db $results/10_final.odb
-write_def $results/10_final.def
-write_verilog -remove_cells $filler_masters $results/10_final.v
+write_db $results/11_final.odb
+write_def $results/11_final.def
+write_verilog -remove_cells $filler_masters $results/11_final.v
 
 # Timing on extracted wires
 # Extraction drops the router's patches, so it comes after the files are written.

@@ -26,10 +26,11 @@ global_route -congestion_report_file $results/9_congestion.rpt -congestion_itera
 estimate_parasitics -global_routing
 
 # Slew on the new routes
-# Some merge nets come out of the second route longer, over the slew limit, so their few buffers go
-# in as an update of the routes.
+# Some merge nets come out of the second route longer, over the slew limit, and detailed routing
+# adds up to a quarter more (380 ps against the 320 ps limit in run 5). Their few buffers go in with
+# that margin, as an update of the routes.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin_routed
+repair_design -slew_margin 25
 puts "route: [join_slice_groups] buffers and inverters join the slice regions"
 detailed_placement
 global_route -end_incremental
@@ -45,7 +46,7 @@ repair_antennas
 # Detailed route
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $results/9_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-check_wiring
+check_routes
 
 write_db $results/9_route.odb
 write_def $results/9_route.def

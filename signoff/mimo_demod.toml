@@ -6,8 +6,8 @@ layout = "build/mimo_demod"
 
 [files]
 synth = "build/mimo_demod/synth/synth.v"
-def = "$layout/10_final.def"
-gds = "$layout/10_final.gds"
+def = "$layout/11_final.def"
+gds = "$layout/11_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
