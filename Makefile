@@ -156,10 +156,13 @@ scan-shift: $(SIM_NETLIST)
 	$(call simulate_netlist,$(BUILD)/scan_shift/shift.log,scan_shift_tb,$(SIM_NETLIST),\
 	    $(SRAM_MODEL) tests/scan/scan_shift_tb.sv,$(SCAN_LENGTHS) +flops=$(SCAN_FLOPS))
 
+# Every clock gate of the netlist, of whatever size, is watched.
+CLOCK_GATES = $(shell grep -cE '^ ICG' $(SIM_NETLIST))
+
 four-state: $(SIM_NETLIST)
 	$(call simulate_rtl,$(BUILD)/four_state/rtl.log,four_state_tb,$(SRAM_MODEL) $(RTL) tests/xprop/four_state_tb.sv)
 	$(call simulate_netlist,$(BUILD)/four_state/netlist.log,four_state_tb,$(SIM_NETLIST),\
-	    $(SRAM_MODEL) tests/xprop/four_state_tb.sv)
+	    $(SRAM_MODEL) tests/xprop/four_state_tb.sv,+clock_gates=$(CLOCK_GATES))
 
 # CI: every step runs, those after a failed layout are counted as failed, and the last line sums up.
 CI_STEPS := model-tests rtl-checks placed equivalence early check-floorplan scan-shift four-state

@@ -113,12 +113,15 @@ module four_state_tb;
 
   initial begin : run
     longint sent_at;
+    int expected_gates;
 
     // Clock runs on the unknown state before reset
     repeat (LeadCycles) @(negedge clk);
 
     if (gates == 0)
       fail("no clock gate found to watch");
+    if ($value$plusargs("clock_gates=%d", expected_gates) && gates != expected_gates)
+      fail($sformatf("%0d clock gates watched of the %0d in the netlist", gates, expected_gates));
     $display("four-state: watching %0d clock gates", gates);
     rst_n = 1'b0;
     edges_since_fall = 0;
@@ -183,6 +186,15 @@ endmodule
 
 `ifdef GATE_LEVEL
 bind ICGx1_ASAP7_75t_R clock_gate_probe probe (.clk(CLK), .enable(ENA), .test_enable(SE));
+bind ICGx2_ASAP7_75t_R clock_gate_probe probe (.clk(CLK), .enable(ENA), .test_enable(SE));
+bind ICGx2p67DC_ASAP7_75t_R clock_gate_probe probe (.clk(CLK), .enable(ENA), .test_enable(SE));
+bind ICGx3_ASAP7_75t_R clock_gate_probe probe (.clk(CLK), .enable(ENA), .test_enable(SE));
+bind ICGx4_ASAP7_75t_R clock_gate_probe probe (.clk(CLK), .enable(ENA), .test_enable(SE));
+bind ICGx4DC_ASAP7_75t_R clock_gate_probe probe (.clk(CLK), .enable(ENA), .test_enable(SE));
+bind ICGx5_ASAP7_75t_R clock_gate_probe probe (.clk(CLK), .enable(ENA), .test_enable(SE));
+bind ICGx5p33DC_ASAP7_75t_R clock_gate_probe probe (.clk(CLK), .enable(ENA), .test_enable(SE));
+bind ICGx6p67DC_ASAP7_75t_R clock_gate_probe probe (.clk(CLK), .enable(ENA), .test_enable(SE));
+bind ICGx8DC_ASAP7_75t_R clock_gate_probe probe (.clk(CLK), .enable(ENA), .test_enable(SE));
 `else
 bind clock_gate clock_gate_probe probe (.clk(clk), .enable(enable), .test_enable(test_enable));
 `endif
