@@ -93,10 +93,16 @@ proc launch_arrival {inst corner} {
 }
 
 # SRAM clock taps
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the ungated tree net whose slow
-# arrival puts the pin the advance ahead of the registers that launch into the SRAM. That is about
-# the level that feeds the clock gates. The SRAM then reads earlier, and at the fast corner its inputs
-# still meet hold. The taps are measured and moved until each is within the tolerance.
+# Each SRAM gets a buffer of its own, fed from the ungated tree net whose slow arrival, with the
+# buffers and wire of its branch, puts the pin the advance ahead of the registers that launch into
+# the SRAM. The north row lies farthest from the root, where every tree net is late, so its taps come
+# from nets farther away. A long branch is repeated every branch_step um. Unrepeated, its wire delay
+# stayed the same at the fast corner while the tree's got shorter, and the north row fell behind its
+# registers there. Arrivals are measured, and the taps chosen again with the measured error, until
+# each is within the tolerance.
+set branch_step 40.0
+set branch_rate 0.1
+
 set tree_nets {}
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
@@ -105,78 +111,124 @@ while {[llength $pending]} {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
             set next [[$inst findITerm Y] getNet]
-            lappend tree_nets $next $inst
+            set points {}
+            foreach load [$next getITerms] {
+                lassign [$load getAvgXY] found x y
+                lappend points [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+            }
+            lappend tree_nets $next $inst $points
             lappend pending $next
         }
     }
 }
 
-# The tree net whose arrival is nearest the wanted one, for a branch to the point x y, in microns
+# Buffers on a branch of the given length
+proc branch_stages {distance} {
+    upvar #0 branch_step branch_step
+    expr {max(1, int(ceil($distance / $branch_step)))}
+}
+
+# The tree net, and the point on it, for a branch to the pin at x y that should arrive at wanted
 proc tree_tap {x y wanted} {
-    upvar #0 tree_nets tree_nets dbu dbu
-    set best ""
+    upvar #0 tree_nets tree_nets branch_rate branch_rate sram_buffer_delay buffer_delay
+    set best {}
     set best_cost 1e9
-    foreach {net driver} $tree_nets {
+    foreach {net driver points} $tree_nets {
         set time [clock_arrival [get_pins [$driver getName]/Y] slow]
         if {$time eq ""} {
             continue
         }
         set distance 1e9
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found pin_x pin_y
-            set distance [expr {min($distance, abs($pin_x / $dbu - $x) + abs($pin_y / $dbu - $y))}]
+        foreach {point_x point_y} $points {
+            set length [expr {abs($point_x - $x) + abs($point_y - $y)}]
+            if {$length < $distance} {
+                set distance $length
+                set near [list $point_x $point_y]
+            }
         }
-        # A micron of branch counts as a quarter picosecond, about what it adds to the net's delay.
-        set cost [expr {abs($wanted - $time) + 0.25 * $distance}]
+        # A short branch wins a tie.
+        set arrival [expr {$time + [branch_stages $distance] * $buffer_delay + $branch_rate * $distance}]
+        set cost [expr {abs($wanted - $arrival) + 0.05 * $distance}]
         if {$cost < $best_cost} {
-            set best $net
+            set best [list $net $distance {*}$near]
             set best_cost $cost
         }
     }
     return $best
 }
 
-set sram_buffers {}
-foreach {inst net} $sram_clocks {
+# The branch of one SRAM, from the last buffer beside its pin back to the tree net
+proc tap_sram {inst wanted} {
+    upvar #0 dbu dbu macro_halo macro_halo sram_clock_buffer sram_clock_buffer
     set box [[$inst findITerm clk] getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set side [expr {$pin_x > double([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 / $dbu ? 1 : -1}]
-    set wanted [expr {[launch_arrival $inst slow] - $sram_clock_advance - $sram_buffer_delay}]
-    [$inst findITerm clk] connect [tree_tap $pin_x $pin_y $wanted]
+    set pin_x [expr {$pin_x + $side * 2 * $macro_halo}]
+    lassign [tree_tap $pin_x $pin_y $wanted] net distance tap_x tap_y
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+    }
+    $pin connect $net
+
     set name [string map {. _} [$inst getName]]
-    lappend sram_buffers $inst [insert_buffer -buffer_cell $sram_clock_buffer \
-        -load_pins [get_pins [$inst getName]/clk] -location [list [expr {$pin_x + $side * 2 * $macro_halo}] $pin_y] \
-        -buffer_name ${name}_clock -net_name ${name}_clock]
+    set stages [branch_stages $distance]
+    set loads [get_pins [$inst getName]/clk]
+    set buffers {}
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set share [expr {double($stage) / $stages}]
+        set location [list [expr {$pin_x + ($tap_x - $pin_x) * $share}] [expr {$pin_y + ($tap_y - $pin_y) * $share}]]
+        set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads -location $location \
+            -buffer_name ${name}_clock -net_name ${name}_clock]
+        lappend buffers $buffer
+        set loads [get_pins [get_full_name $buffer]/A]
+    }
+    return $buffers
 }
+
+set sram_buffers {}
+set sram_offsets {}
+foreach {inst net} $sram_clocks {
+    set wanted [expr {[launch_arrival $inst slow] - $sram_clock_advance}]
+    lappend sram_buffers $inst [tap_sram $inst $wanted]
+    dict set sram_offsets $inst 0.0
+}
+detailed_placement
 estimate_parasitics -placement
 
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
+    set retapped {}
     set moved 0
-    foreach {inst buffer} $sram_buffers {
+    foreach {inst buffers} $sram_buffers {
         set error [expr {[launch_arrival $inst slow] - [clock_arrival [get_pins [$inst getName]/clk] slow] - $sram_clock_advance}]
         if {abs($error) <= $sram_clock_tolerance} {
+            lappend retapped $inst $buffers
             continue
         }
-        set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
-        set input [$buffer findITerm A]
-        set wanted [expr {[clock_arrival [get_pins [$buffer getName]/A] slow] + $error}]
-        lassign [$buffer getLocation] x y
-        set net [tree_tap [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $wanted]
-        if {$net ne [$input getNet]} {
-            $input disconnect
-            $input connect $net
-            incr moved
+        # A tap that arrived too late by the error is looked for that much earlier.
+        dict set sram_offsets $inst [expr {[dict get $sram_offsets $inst] + $error}]
+        set wanted [expr {[launch_arrival $inst slow] - $sram_clock_advance + [dict get $sram_offsets $inst]}]
+        foreach stage $buffers {
+            set old [[ord::get_db_block] findInst [get_full_name $stage]]
+            set output [[$old findITerm Y] getNet]
+            odb::dbInst_destroy $old
+            odb::dbNet_destroy $output
         }
+        lappend retapped $inst [tap_sram $inst $wanted]
+        incr moved
     }
+    set sram_buffers $retapped
+    detailed_placement
     estimate_parasitics -placement
     if {!$moved} {
         break
     }
 }
-foreach {inst buffer} $sram_buffers {
-    set tap [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm A] getNet]
-    set line "clock tree: [$inst getName] on [$tap getName]"
+foreach {inst buffers} $sram_buffers {
+    set buffer [[ord::get_db_block] findInst [get_full_name [lindex $buffers end]]]
+    set tap [[$buffer findITerm A] getNet]
+    set line "clock tree: [$inst getName] on [$tap getName] by [llength $buffers] buffers"
     foreach corner $corners {
         set pin [get_pins [$inst getName]/clk]
         append line [format ", %s %.1f ps ahead" $corner [expr {[launch_arrival $inst $corner] - [clock_arrival $pin $corner]}]]
