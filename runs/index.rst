@@ -62,3 +62,36 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - 115,608
      - 29,342 (design area)
      - *First full pass to GDS and sign-off*
+   * - 5
+     - 29398fe
+     - routed, filled, GDS, partial sign-off
+     - +4.5 (router), +14.6 (sign-off)
+     - 0
+     - +9.7 (router), +9.6 (sign-off, FF)
+     - 0
+     - 0 router violations; 3 deck markers (V0.M1.AUX.3)
+     - 118,617
+     - 29,633 (design area)
+     - *First full pass to GDS and sign-off*, Run 5
+   * - 6
+     - dbacbae
+     - routed, repaired on extracted wires, GDS, whole sign-off (PASS)
+     - +11.5 (router), +13.5 (sign-off)
+     - 0
+     - +10.2 (router), +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 118,691
+     - 18,186 (sign-off, no fill or taps)
+     - *First full pass to GDS and sign-off*, Run 6
+   * - 7
+     - d1ee0ab
+     - routed, repaired on extracted wires, GDS, whole sign-off (PASS)
+     - +11.3 (router), +18.2 (sign-off)
+     - 0
+     - +10.2 (router), +9.5 (sign-off, FF)
+     - 0
+     - 0
+     - 118,033
+     - 18,081 (sign-off, no fill or taps)
+     - *First full pass to GDS and sign-off*, Run 7
