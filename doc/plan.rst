@@ -727,7 +727,11 @@ registers that launch their inputs, by about 45 ps at FF and about 90 ps at SS. 
 a macro input then sets 45 ps of advance plus the launching flop's clock-to-Q and wire against the
 macro's 50 ps hold and the 8 ps uncertainty. The clock-to-Q covers the remaining 13 ps, so no hold
 buffers are needed, and the read path gains the advance. The setup of the macro inputs loses it, which is harmless
-because their registers sit beside the pins. The macro has a typical view only (218 ps clock to output,
+because their registers sit beside the pins. Each macro's clock pin has a buffer of its own, on a
+branch from the ungated tree net that gives the advance. The north row lies farthest from the clock
+root, where every tree net arrives late, so its branches start on nets near the root and are repeated
+about every 40 um. The repeated branch speeds up at FF with the tree, where a long unrepeated wire
+would not. The macro has a typical view only (218 ps clock to output,
 50 ps setup and hold), so the read path of about 307 ps of the 1,000 ps period and the hold margin are
 estimates. The constraints derate the macro's own arcs by 10% at every corner for the same reason.
 
@@ -856,7 +860,38 @@ placement at full size* in runs/ gives the count by unit.
 The floorplan takes the synthesized cell area (16,394 um2 in run 3) and the 11,236 um2 of the macros at
 53%. With the height set by the macro rows alone (171 um) the aspect would be 1.76, over the limit, so
 the height grows to the aspect of 1.49 and leaves an 18.8 um channel between the two SRAM rows: a core
-of 279.0 x 186.8 um in a die of 283.3 x 191.2 um. The outline is not frozen yet: it joins the sign-off limits at RTL freeze.
+of 279.0 x 186.8 um in a die of 283.3 x 191.2 um. This outline is frozen with the RTL (see *RTL freeze*).
+
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit 349557b, the RTL of runs 3 to 7, with four lanes (``MIMO_LANES``
+= 4). The reports of the first full pass asked for no RTL change. Its one timing miss (-28 ps at SS in
+run 4, from the determinant reciprocal into the lane-parameter product) closed with layout changes,
+and every later run met setup and hold. From now on an RTL change needs a reason from a report, a
+review or a failing test, and the run record names it.
+
+.. list-table:: Outline at RTL freeze (run 7)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Die
+     - Core
+   * - Width
+     - 283.338 um
+     - 279.018 um
+   * - Height
+     - 191.160 um
+     - 186.840 um
+   * - Area
+     - 54,162.9 um2
+     - 52,131.7 um2
+
+The synthesized cells and the macros take 53% of the core at the floorplan. The routed layout of run
+7 holds 118,033 cells, against the 50,000-cell estimate and 100,017 after synthesis, and its
+placed cells, taps and macros use 56.7% of the core.
 
 
 Verification plan

@@ -8,67 +8,87 @@ candidate lanes for detection.
 
 ![Routed design](doc/images/routed.png)
 
-*Routed design of run 4: the eight SRAMs in two facing rows in the west, preprocessing in the middle,
+*Routed design of run 7: the eight SRAMs in two facing rows in the west, preprocessing in the middle,
 lane and merge regions in the east.*
 
-**Status: not signed off.** The first full pass to GDS and sign-off (run 4, commit 50ef6db) passes 24
-checks; setup at SS (-28 ps), clock-pin slew at TT (63 ps) and DRC and LVS (the GDS does not match the
-database) stay open. The second whole run on the same layout recorded its figures in
-runs/signoff.csv. runs/first_full_pass.rst gives the report lines and the next fixes, and
-signoff/pending lists each open item. A later layout of the committed flow (run 5, partial sign-off)
-meets setup (+14.6 ps) and hold and passes clocks and LVS, with three DRC markers and three slew
-misses left; no whole run has recorded it yet. The figures below come from run 4 unless the row says
-otherwise.
+**Status: signed off.** The layout of run 7 (commit d1ee0ab, built by `make gds`) passes the whole
+sign-off with SIGNOFF PASS (28 checks), and its figures are in runs/signoff.csv. The run record
+*First full pass to GDS and sign-off* in runs/ gives the report lines of runs 4 to 7, and
+signoff/pending lists what stays open. The RTL is frozen (see below). The figures below come from run
+7.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Function, bit-exact with the reference model | every bench run | 12 of 12 runs pass, RTL and both netlists | sign-off bench, gatesim |
 | Cycles per 256QAM cell | at most 172.4 | 128.0 | bench `FIGURE cell_cycles` |
-| Lanes | 3 to 6, nearest 50,000 cells | 4 (no setting comes near) | runs/first_placement.rst |
-| Cells | about 50,000 (estimate) | 100,025 synthesized, 115,608 final | run 4 |
-| Setup at SS, 1.0 GHz | 0 ps or better | -28 ps, 38 endpoints | sign-off slack |
-| Hold at FF | 0 ps or better | +8.8 ps | sign-off slack |
-| Port registers against the mean clock arrival | within 30 ps | met | sign-off clocks |
-| Clock-pin slew at TT | at most 60 ps | 63.0 ps on 104 pins | sign-off clocks |
-| Utilization | 53% at the floorplan | 53% | run 4 |
-| Core outline, aspect 1 to 1.5 | | 279.0 x 186.8 um, 1.49 | run 4 |
-| SLVT share | at most 28% | 12.5% | own check on run 4 |
-| Slice registers outside their region | none | none of 7,314 | own check on run 4 |
-| Static IR drop | at most 2% per rail | passed | sign-off ir |
-| Power on the workload | | 51.1 mW (estimate, SRAMs typical only) | sign-off power |
-| Line and branch coverage | 90% | 99.5% and 96.0% | sign-off coverage |
+| Lanes | 3 to 6, nearest 50,000 cells | 4 (no setting comes near) | run record *First synthesis and placement at full size* |
+| Cells | about 50,000 (estimate) | 100,017 synthesized, 118,033 final | sign-off size, placement |
+| Setup at SS, 1.0 GHz | 0 ps or better | +18.2 ps | sign-off slack |
+| Hold at FF | 0 ps or better | +9.5 ps | sign-off slack |
+| Port registers against the mean clock arrival | within 30 ps | 27.4 ps | sign-off clocks |
+| Clock-pin slew at TT | at most 60 ps | 43.8 ps | sign-off clocks |
+| SRAM clock advance at SS and FF | about 90 ps and 45 ps | 63 to 102 ps and 49 to 72 ps | own clock report |
+| Utilization | 53% at the floorplan | 56.7% routed | sign-off placement |
+| Core outline, aspect 1 to 1.5 | | 279.0 x 186.8 um, 1.49 | sign-off placement |
+| SLVT share | at most 28% | 13.2% | own check |
+| Slice registers outside their region | none | none of 7,314 | own check |
+| Static IR drop | at most 2% per rail | 0.60% | sign-off ir |
+| Power on the workload | | 51.6 mW (estimate, SRAMs typical only) | sign-off power |
+| Line and branch coverage | 90% | 100% and 97.6% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90.0% (27 of 30) and 100% | sign-off mutants |
 | Routing | no violation, M1 to M7 | passed | sign-off routing |
-| DRC, LVS | | failed: the GDS does not match the database | sign-off drc, lvs |
+| DRC, LVS | no marker, no open or short | passed | sign-off drc, lvs |
+
+## RTL freeze
+
+The RTL is frozen as of commit 349557b with four lanes (`MIMO_LANES` = 4). The first full pass asked
+for no RTL change, since its timing miss closed in the layout. The outline from run 7 is a die of
+283.338 x 191.160 um (54,162.9 um2) and a core of 279.018 x 186.840 um (52,131.7 um2), at 53%
+utilization at the floorplan and 56.7% routed, with 118,033 cells against the 50,000-cell estimate.
+*Chrysolite-MIMO specification*, section *RTL freeze*, gives the reasons. From now on an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst), the interface (doc/interface.rst), the review table
-(doc/design_review.rst), the reference model and its cases, the RTL of every unit at full size, the
-self-checking bench, coverage and the mutant score, the layout through routing with no router
-violation, hold, port timing, IR drop, equivalence and the RTL match of the final netlist, the scan
-shift simulation through all eight chains and the four-state simulation from an unknown start (both on
-the final netlist of run 4).
+Closed: the specification, the interface and the review table (in doc/), the reference model and
+its cases, the RTL of every unit at full size, the self-checking bench, coverage and the mutant
+score, the layout to a filled GDS, timing at every corner in both modes, DRC, LVS, IR drop,
+equivalence and the RTL match of the final netlist, the scan shift simulation through all eight
+chains and the four-state simulation from an unknown start (both on the final netlist).
 
-Open, each listed in signoff/pending: setup at SS, clock-pin slew, the GDS's fillers (DRC and LVS),
-and the SRAM clock advance of the north row. RTL freeze is not declared yet.
-The cell count is twice the estimate; runs/first_placement.rst gives the breakdown and the reason.
+Open, in signoff/pending: the SRAM clock advance of h10_b0 (63 ps at SS, with its branch already on
+the root net) and of the h00 pair (73 and 74 ps), and the cell count, twice the estimate (the run
+record *First synthesis and placement at full size* gives the breakdown and the reason).
+
+Not covered, and written down here rather than as failures:
+
+- The drc check runs the deck on 116 of the die's 580 windows, as it does at this size. A partial run
+  on run 6 with another draw of windows passed too; the other windows were not checked.
+- The rtl check rests 2,699 of its 62,502 compare points on random simulation. The equivalence check
+  of the final netlist is a full proof.
+- The flow's own constraint mode gives `scan_en` paths ten cycles, the shift period. Sign-off times
+  them in full in both modes, and no proof or assertion backs the ten cycles.
+- Three of the 30 mutants survive. The run record *Mutant draw on the RTL* argues that none of them
+  changes an output; the sign-off proof did not finish on them.
 
 ## Running it
 
 The tools are the sign-off command `signoff` and the programs that tools/README.rst lists with their
 versions, which step each one runs and how. `build/` holds every result; it may be a link to a folder
-elsewhere.
+elsewhere. The block is flat, so there is no hierarchy of partitions and no flat-timing script.
 
     make placed          # synthesis, floorplan, scan, power grid, slice regions, placement
-    make gds             # on to repair, clock tree, routing, fill and GDS
+    make gds             # on to repair, clock tree, routing, repair on extracted wires, fill and GDS
+    make picture-routed  # doc/images/routed.png from the final layout
     make signoff         # the whole build, the sign-off command and the own checks on the final layout
+                         # (SIGNOFF_FLAGS=--record writes runs/signoff.csv)
     make ci              # the checks of every landing (the test command; .ci/run calls it)
     python3 model/make_cases.py    # rewrites tests/cases/ from the reference model
 
 `make ci` runs the reference model's tests, `signoff run signoff/mimo_demod.toml` on the RTL checks,
 the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off on the
-placed DEF and the floorplan check, and ends with a line `N passed, N failed`.
+placed DEF, the floorplan check, and the scan shift and four-state simulations of the placed netlist,
+and ends with a line `N passed, N failed`.
 
 ## Layout of the repository
 
