@@ -5,7 +5,8 @@ Chrysolite-MIMO design review
 Before design work the plan was read against the requirements alone and broken where it could be, by
 working concrete cases through it: ordinary streaming, limits, errors and mode changes, and the budgets
 recomputed across boundaries and corners. Every fault was shown with a failing case. Rows R1 to R9 come
-from that review and rows S1 to S5 from a second reading of the plan. Each fault is fixed in
+from that review, rows S1 to S5 from a second reading of the plan, and rows T1 to T5 from a review of
+the first full pass to GDS. Each fault is fixed in
 *Chrysolite-MIMO specification* and *Chrysolite-MIMO interface*, and closes when the test or run named
 beside it passes.
 
@@ -151,6 +152,15 @@ run yet; where a row's cover includes one of them, that part is marked planned.
      - ``tests/test_model.py::test_precoding_order`` and
        ``test_decisions_follow_transmitted_bits`` (both pass), and every bench run, whose stimulus is
        built in the transmitter's order (pass)
+   * - T1
+     - Lane count. The specification sets it to the accepted count, from 3 to 6, whose first synthesis
+       comes nearest the 50,000-cell estimate. Three lanes gave 94,537 cells and four 99,349 on the same
+       RTL, yet the block was frozen at four.
+     - serious
+     - ``MIMO_LANES`` is 3, and the planned size is the synthesized count at three lanes, by unit. The
+       RTL was frozen again at that change.
+     - The workload's ``FIGURE cell_cycles`` (170.67) and ``FIGURE lanes`` (3) under the locked goals,
+       and the bench builds at four, five and six lanes (all pass), and sign-off's size check
 
 The first review also recomputed and found consistent the memory size (2,048 x 4 x 2 x 16 bits =
 8 x 256 x 128), the bus widths, the bank alternation across the symbol wrap, the overwrite of

@@ -70,9 +70,8 @@ the east edge, in input order. A configuration cell writes one register.
      - Reset synchronizer, ICG with test enable, SRAM macro
 
 The RTL is Verilog, one module per file under rtl/. The lane count is ``MIMO_LANES`` in
-rtl/mimo_params.vh, which the testbench includes as well. It is 4 as planned. The first synthesis
-showed that no value from 3 to 6 comes near 50,000 cells, so the planned value stays (see *Figures set
-by the first synthesis*).
+rtl/mimo_params.vh, which the testbench includes as well. It is 3, the accepted count whose first
+synthesis comes nearest the 50,000-cell estimate (see *Figures set by the first synthesis*).
 
 
 Number formats
@@ -619,11 +618,11 @@ cells per second, which is 172.4 cycles per cell at 1 GHz.
      - Cycles per cell
      - Cells per second
      - Margin against 172.4
-   * - 3
+   * - 3 (built)
      - 170.7
      - 5.86 million
      - 1.0%
-   * - 4 (planned)
+   * - 4 (first plan)
      - 128
      - 7.81 million
      - 25.8%
@@ -636,7 +635,8 @@ cells per second, which is 172.4 cycles per cell at 1 GHz.
      - 11.7 million
      - 50.5%
 
-Three lanes leave only 1%, so the packing must be free of bubbles. Four lanes never take a cell more
+Three lanes leave only 1%, so the packing must be free of bubbles, and it is: a group closes over two
+cycles where the lanes straddle it, with no idle lane between orderings or cells. Four lanes never take a cell more
 often than every two cycles (QPSK on both streams, 8 candidates), so at three and four lanes the lanes
 alone set the rate. At five or six lanes a QPSK cell would be held at two cycles by preprocessing, and
 the interval must be revisited if the first synthesis favours them.
@@ -848,19 +848,71 @@ as 1.5 mW (estimate).
 Figures set by the first synthesis
 ==================================
 
-The first synthesis at full size, with four lanes, gave 100,159 cells, 20,136 of them registers, which
-is twice the 50,000-cell estimate. Preprocessing takes 44,811 of them: its three reciprocal square roots,
-the matched filter and Gram terms on 26-bit words and the lane-parameter products with 16-bit
-reciprocals need 53 multipliers at an initiation interval of two. A lane with its share of the
-sequencer and merge costs about 4,800 cells, and three lanes gave 94,537 cells, so no lane count from 3
-to 6 comes near the estimate. We keep the planned four lanes, which leave a quarter of the cycle budget
-at 256QAM (128 cycles against 172.4), where three would leave 1%. The run record *First synthesis and
-placement at full size* in runs/ gives the count by unit.
+The lane count is the accepted count, from 3 to 6, whose first synthesis comes nearest the
+50,000-cell estimate. A lane with its share of the sequencer and merge costs about 4,800 cells, so three
+lanes are nearest: 94,537 cells against 99,349 at four, from the same RTL (run record *First synthesis
+and placement at full size*, section *LANES trial*). Three lanes meet the throughput target with 1% to
+spare (170.7 cycles per 256QAM cell against 172.4).
 
-The floorplan takes the synthesized cell area (16,394 um2 in run 3) and the 11,236 um2 of the macros at
-53%. With the height set by the macro rows alone (171 um) the aspect would be 1.76, over the limit, so
-the height grows to the aspect of 1.49 and leaves an 18.8 um channel between the two SRAM rows: a core
-of 279.0 x 186.8 um in a die of 283.3 x 191.2 um. This outline is frozen with the RTL (see *RTL freeze*).
+No lane count comes near the estimate, because preprocessing alone needs about 45,000 cells. Its three
+reciprocal square roots, the matched filter and Gram terms on 26-bit words and the lane-parameter
+products with 16-bit reciprocals need 53 multipliers at an initiation interval of two. The interval
+cannot grow: a QPSK cell on both streams leaves the three lanes after 8 / 3 = 2.7 cycles, so
+preprocessing must take a cell every two cycles. The 50,000-cell estimate is therefore replaced by the
+synthesized count at three lanes as the planned size:
+
+.. list-table:: Planned size: synthesis of the frozen RTL, cells counted by instance name
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Cells
+     - Registers
+   * - Preprocessing
+     - 45,375
+     - 7,394
+   * - Three candidate lanes
+     - 16,093
+     - 2,856
+   * - Merge
+     - 11,200
+     - 2,403
+   * - Pilot separation
+     - 5,669
+     - 993
+   * - Interpolation
+     - 5,381
+     - 1,146
+   * - Pilot writer
+     - 2,181
+     - 613
+   * - Output
+     - 2,090
+     - 1,103
+   * - Sequencer
+     - 1,932
+     - 621
+   * - Channel memory (capture registers)
+     - 1,262
+     - 1,030
+   * - Input
+     - 914
+     - 643
+   * - Cell queue
+     - 765
+     - 502
+   * - Top level (port logic, reset synchronizer)
+     - 1,675
+     - 2
+   * - Total
+     - 94,537
+     - 19,306
+
+The floorplan takes the synthesized cell area (15,450 um2 after the scan swap) and the 11,236 um2 of
+the macros at 53%. With the height set by the macro rows alone (171 um) the aspect would be 1.72, over
+the limit, so the height grows to the aspect of 1.49 and leaves a 15.6 um channel between the two SRAM
+rows: a core of 274.3 x 183.6 um in a die of 278.6 x 187.9 um. This outline is frozen with the RTL
+(see *RTL freeze*).
 
 
 RTL freeze

@@ -2,5 +2,5 @@
 
 // candidate lane count, overridable from the build
 `ifndef MIMO_LANES
-`define MIMO_LANES 4
+`define MIMO_LANES 3
 `endif

@@ -64,8 +64,8 @@ sdc = ["constraints/mimo_demod.sdc"]
 [[extra_bench]]
 top = "mimo_demod_tb"
 files = ["tb/mimo_demod_tb.sv"]
-defines = { MIMO_LANES = "3" }
-plusargs = ["+test=workload +figures", "+test=constellations +gaps=20 +stall=30 +seed=13"]
+defines = { MIMO_LANES = "4" }
+plusargs = ["+test=workload +figures", "+test=constellations +gaps=20 +stall=30 +seed=14"]
 
 [[extra_bench]]
 top = "mimo_demod_tb"

@@ -3,7 +3,7 @@
 Chrysolite-MIMO (`mimo_demod`) is the 2x2 MIMO demodulator of an ATSC 3.0 receiver. It takes OFDM
 cells from two cross-polar receive paths after the FFT, estimates the channel from the scattered pilots
 of both transmitters, and sends sixteen 6-bit max-log LLRs per data cell to the time deinterleaver. It
-is one flat block in ASAP7 at 1.0 GHz with eight 256x128 SRAMs for the channel estimates and four
+is one flat block in ASAP7 at 1.0 GHz with eight 256x128 SRAMs for the channel estimates and three
 candidate lanes for detection.
 
 ![Routed design](doc/images/routed.png)
@@ -11,7 +11,9 @@ candidate lanes for detection.
 *Routed design of run 7: the eight SRAMs in two facing rows in the west, preprocessing in the middle,
 lane and merge regions in the east.*
 
-**Status: signed off.** The layout of run 7 (commit d1ee0ab, built by `make gds`) passes the whole
+**Status: not signed off at three lanes.** The lane count went from four to three, the count whose
+first synthesis comes nearest the cell estimate, and the three-lane layout has not been signed off
+yet. The figures below are those of four lanes. The layout of run 7 (commit d1ee0ab, built by `make gds`) passes the whole
 sign-off with SIGNOFF PASS (28 checks), and its figures are in runs/signoff.csv. The run record
 *First full pass to GDS and sign-off* in runs/ gives the report lines of runs 4 to 7, and
 signoff/pending lists what stays open. The RTL is frozen (see below). The figures below come from run
@@ -21,7 +23,7 @@ signoff/pending lists what stays open. The RTL is frozen (see below). The figure
 |---|---|---|---|
 | Function, bit-exact with the reference model | every bench run | 12 of 12 runs pass, RTL and both netlists | sign-off bench, gatesim |
 | Cycles per 256QAM cell | at most 172.4 | 128.0 | bench `FIGURE cell_cycles` |
-| Lanes | 3 to 6, nearest 50,000 cells | 4 (no setting comes near) | run record *First synthesis and placement at full size* |
+| Lanes | 3 to 6, nearest 50,000 cells | 3 (94,537 cells against 99,349 at four) | run record *First synthesis and placement at full size* |
 | Cells | about 50,000 (estimate) | 100,017 synthesized, 118,033 final | sign-off size, placement |
 | Setup at SS, 1.0 GHz | 0 ps or better | +18.2 ps | sign-off slack |
 | Hold at FF | 0 ps or better | +9.5 ps | sign-off slack |
@@ -41,11 +43,9 @@ signoff/pending lists what stays open. The RTL is frozen (see below). The figure
 
 ## RTL freeze
 
-The RTL is frozen as of commit 349557b with four lanes (`MIMO_LANES` = 4). The first full pass asked
-for no RTL change, since its timing miss closed in the layout. The outline from run 7 is a die of
-283.338 x 191.160 um (54,162.9 um2) and a core of 279.018 x 186.840 um (52,131.7 um2), at 53%
-utilization at the floorplan and 56.7% routed, with 118,033 cells against the 50,000-cell estimate.
-*Chrysolite-MIMO specification*, section *RTL freeze*, gives the reasons. From now on an RTL change
+The RTL was frozen as of commit 349557b with four lanes and is being frozen again with three lanes
+(`MIMO_LANES` = 3), the count that the sizing rule gives. *Chrysolite-MIMO specification*, section
+*RTL freeze*, gives the reasons. From now on an RTL change
 needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
