@@ -30,12 +30,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Test mode
+# Shift leaves scan_en free, so that its own paths and both the data and the scan input of every flop
+# are timed on the shift clock.
 if {$mode eq "func"} {
-    # Scan shift is off in functional operation.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # Every flop and clock gate is held in shift.
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # Drivers and loads at the boundary
