@@ -54,7 +54,9 @@ set sram_clock_tolerance 15
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_delay 20
 set setup_margin_tree 30
-set hold_margin 10
+# Hold repair keeps 4 ps in hand. The repair on extracted wires read hold within 1 ps of sign-off's in
+# run 7, where a 10 ps margin cost about 5,400 buffers on short register-to-register paths.
+set hold_margin 4
 
 # Finish
 # Each flavour needs fillers of its own threshold implant beside it.
