@@ -918,13 +918,12 @@ rows: a core of 274.3 x 183.6 um in a die of 278.6 x 187.9 um. This outline is f
 RTL freeze
 ==========
 
-The RTL is frozen as of commit 349557b, the RTL of runs 3 to 7, with four lanes (``MIMO_LANES``
-= 4). The reports of the first full pass asked for no RTL change. Its one timing miss (-28 ps at SS in
-run 4, from the determinant reciprocal into the lane-parameter product) closed with layout changes,
-and every later run met setup and hold. From now on an RTL change needs a reason from a report, a
-review or a failing test, and the run record names it.
+The RTL is frozen as of commit 8cfcfe1, with three lanes (``MIMO_LANES`` = 3). It was first frozen at
+commit 349557b with four lanes, and the one change since is the lane count, which the sizing rule in
+*Figures set by the first synthesis* gives. The function is otherwise unchanged. From now on an RTL
+change needs a reason from a report, a review or a failing test, and the run record names it.
 
-.. list-table:: Outline at RTL freeze (run 7)
+.. list-table:: Outline at RTL freeze (floorplan of commit 8cfcfe1)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -932,18 +931,18 @@ review or a failing test, and the run record names it.
      - Die
      - Core
    * - Width
-     - 283.338 um
-     - 279.018 um
+     - 278.586 um
+     - 274.266 um
    * - Height
-     - 191.160 um
-     - 186.840 um
+     - 187.920 um
+     - 183.600 um
    * - Area
-     - 54,162.9 um2
-     - 52,131.7 um2
+     - 52,351.9 um2
+     - 50,355.2 um2
 
-The synthesized cells and the macros take 53% of the core at the floorplan. The routed layout of run
-7 holds 118,033 cells, against the 50,000-cell estimate and 100,017 after synthesis, and its
-placed cells, taps and macros use 56.7% of the core.
+The aspect is 1.49, and the two SRAM rows leave a 15.6 um channel between them. The synthesized cells
+and the macros take 53% of the core at the floorplan. The sign-off configuration holds the die area to
+this outline.
 
 
 Verification plan

@@ -43,9 +43,11 @@ signoff/pending lists what stays open. The RTL is frozen (see below). The figure
 
 ## RTL freeze
 
-The RTL was frozen as of commit 349557b with four lanes and is being frozen again with three lanes
-(`MIMO_LANES` = 3), the count that the sizing rule gives. *Chrysolite-MIMO specification*, section
-*RTL freeze*, gives the reasons. From now on an RTL change
+The RTL is frozen as of commit 8cfcfe1 with three lanes (`MIMO_LANES` = 3), the count that the sizing
+rule gives; the earlier freeze at commit 349557b had four. The outline at the floorplan is a die of
+278.586 x 187.920 um (52,351.9 um2) and a core of 274.266 x 183.600 um (50,355.2 um2), aspect 1.49, at
+53% utilization, and sign-off holds the die area to it. *Chrysolite-MIMO specification*, section *RTL
+freeze*, gives the reasons. From now on an RTL change
 needs a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
