@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan scan_swap power_grid slices global_place placed
 .PHONY: signoff full-signoff picture picture-routed model-tests rtl-checks equivalence early check-floorplan scan-shift four-state ci clean FORCE
-.PHONY: repaired cts routed eco final gds check-vt-share check-slices report-clocks
+.PHONY: repaired cts routed eco final gds check-vt-share check-slices report-clocks cell-kinds
 .DELETE_ON_ERROR:
 
 all: placed
@@ -143,6 +143,10 @@ check-slices: $(CHECK_DEF)
 report-clocks: $(CHECK_DEF)
 	$(call clock_report,$(CHECK_DEF))
 
+# Cells of the layout by the step that added them, for the run record
+cell-kinds: $(CHECK_DEF)
+	CHECK_DEF=$(CHECK_DEF) SYNTH_NETLIST=$(BUILD)/synth/synth.v $(OPENROAD) -exit -no_init scripts/cell_kinds.tcl
+
 # Simulation of the stitched netlist, the placed one until a routed one is given
 SIM_NETLIST ?= $(BUILD)/6_placed.v
 SRAM_MODEL := tb/models/fakeram_256x128.v
@@ -163,6 +167,12 @@ four-state: $(SIM_NETLIST)
 	$(call simulate_rtl,$(BUILD)/four_state/rtl.log,four_state_tb,$(SRAM_MODEL) $(RTL) tests/xprop/four_state_tb.sv)
 	$(call simulate_netlist,$(BUILD)/four_state/netlist.log,four_state_tb,$(SIM_NETLIST),\
 	    $(SRAM_MODEL) tests/xprop/four_state_tb.sv,+clock_gates=$(CLOCK_GATES))
+
+# The scan shift run with scan_en moved once out of its window. It must fail on the timing rule.
+.PHONY: scan-shift-broken
+scan-shift-broken: $(SIM_NETLIST)
+	$(call simulate_netlist,$(BUILD)/scan_shift/broken.log,scan_shift_tb,$(SIM_NETLIST),\
+	    $(SRAM_MODEL) tests/scan/scan_shift_tb.sv,$(SCAN_LENGTHS) +flops=$(SCAN_FLOPS) +break_scan_en_rule)
 
 # CI: every step runs, those after a failed layout are counted as failed, and the last line sums up.
 CI_STEPS := model-tests rtl-checks placed equivalence early check-floorplan scan-shift four-state

@@ -413,3 +413,30 @@ Scan
 ``scan_en`` is 0 in operation and 1 in scan shift at 100 MHz. The eight chains run from ``scan_in[i]``
 to ``scan_out[i]``. They are stitched in the layout, so in the RTL ``scan_out`` is tied low. The chains
 invert from stage to stage, because the scan flop has only a QN output.
+
+The tester changes ``scan_en`` only while ``clk`` is high, within the limits below. Each change then
+reaches the SE pin of every flop and the test enable of every clock gate before the first rising edge
+that uses the new value, and the edge before the change still sees the old value.
+
+.. list-table:: ``scan_en`` changes
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Limit
+     - Value
+   * - From the last rising edge of ``clk`` to the change
+     - 1 ns to 4 ns
+   * - From the change to the next rising edge of ``clk``
+     - at least 6 ns
+   * - Each value held, before and after a change
+     - at least 10 ns
+
+The 4 ns is the scan input budget, 40% of the 10 ns shift period. The 1 ns keeps the change clear of
+the clock's arrival at the registers, from which the budgets are counted. The 10 ns is one shift period,
+or ten periods of the functional clock, and the layout flow gives ``scan_en`` the same time as a
+multicycle path of ten cycles on the 1 ns clock, with its hold check at the launching edge. For example,
+the scan testbench raises ``scan_en`` 2 ns after a rising edge, and the edge 8 ns later is the first
+shift.
+
+In shift mode ``scan_en`` is not held by case analysis, so sign-off times the paths from it, and both the
+data and the scan input of every flop, on the 10 ns clock. In ``func`` it is held at 0.

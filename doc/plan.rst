@@ -699,8 +699,8 @@ There is one clock, ``clk``, and no other clock or generated clock. The constrai
      - Operation, setup at SS, hold at FF
    * - ``shift``
      - 10 ns
-     - 1
-     - Scan shift at 100 MHz, hold repaired at FF
+     - free
+     - Scan shift at 100 MHz, hold repaired at FF, and the paths from ``scan_en`` timed
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with 5% OCV. The sign-off corners are
 SS at 0.63 V and 100 C for setup, FF for hold, and TT for power and IR drop.

@@ -12,6 +12,13 @@ module scan_shift_tb;
   localparam int MaxCycles = 2 * MaxLength + MarginCycles;
   localparam real PeriodNs = 10.0;
 
+  // scan_en window after a rising edge of clk, and its shortest stable time
+  localparam real ScanEnEarliestNs = 1.0;
+  localparam real ScanEnLatestNs = 4.0;
+  localparam real ScanEnSettleNs = PeriodNs - ScanEnLatestNs;
+  localparam real ScanEnStableNs = PeriodNs;
+  localparam real ScanEnDriveNs = 2.0;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic scan_en = 1'b0;
@@ -53,6 +60,75 @@ module scan_shift_tb;
   logic sent [Chains][MaxCycles];
   logic seen [Chains][MaxCycles];
 
+  // scan_en timing rule, checked on the bench's own stimulus
+  bit break_scan_en_rule = 1'b0;
+  bit clock_started = 1'b0;
+  bit scan_en_waiting = 1'b0;
+  int scan_en_changes = 0;
+  int scan_en_errors = 0;
+  realtime last_rise = 0.0;
+  realtime last_change = 0.0;
+  realtime earliest_offset = PeriodNs;
+  realtime latest_offset = 0.0;
+  realtime shortest_settle = PeriodNs;
+  realtime shortest_stable = MaxCycles * PeriodNs;
+
+  always @(posedge clk) begin
+    if (scan_en_waiting) begin
+      automatic realtime settle = $realtime - last_change;
+      assert (settle >= ScanEnSettleNs)
+      else begin
+        scan_en_errors++;
+        $error("scan shift: scan_en changed %0.2f ns before the next rising edge of clk, %0.1f ns needed", settle,
+               ScanEnSettleNs);
+      end
+      if (settle < shortest_settle)
+        shortest_settle = settle;
+      scan_en_waiting = 1'b0;
+    end
+    last_rise = $realtime;
+    clock_started = 1'b1;
+  end
+
+  // A change in the time step of a clock edge fails whichever process runs first: either clk is not
+  // yet high, or last_rise still holds the previous edge.
+  always @(scan_en) begin
+    automatic realtime offset = $realtime - last_rise;
+    automatic realtime stable = $realtime - last_change;
+    scan_en_changes++;
+    assert (clock_started && clk === 1'b1 && offset >= ScanEnEarliestNs && offset <= ScanEnLatestNs)
+    else begin
+      scan_en_errors++;
+      $error("scan shift: scan_en changed %0.2f ns after the rising edge of clk with clk at %b, outside %0.1f to %0.1f ns",
+             offset, clk, ScanEnEarliestNs, ScanEnLatestNs);
+    end
+    assert (stable >= ScanEnStableNs)
+    else begin
+      scan_en_errors++;
+      $error("scan shift: scan_en held for %0.2f ns before a change, %0.1f ns needed", stable, ScanEnStableNs);
+    end
+    if (offset < earliest_offset)
+      earliest_offset = offset;
+    if (offset > latest_offset)
+      latest_offset = offset;
+    if (stable < shortest_stable)
+      shortest_stable = stable;
+    last_change = $realtime;
+    scan_en_waiting = 1'b1;
+  end
+
+  // With +break_scan_en_rule the first change comes at the falling edge, 1 ns late.
+  task automatic drive_scan_en(logic value);
+    if (break_scan_en_rule) begin
+      @(negedge clk);
+      break_scan_en_rule = 1'b0;
+    end else begin
+      @(posedge clk);
+      #(ScanEnDriveNs);
+    end
+    scan_en = value;
+  endtask
+
   // Polarity (0 or 1) at which chain k's output follows its input delayed by length cycles over
   // the rest of the run, or -1
   function automatic int polarity_at(int k, int length);
@@ -84,12 +160,13 @@ module scan_shift_tb;
     if (!$value$plusargs("flops=%d", flops) || flops < 1)
       $fatal(1, "scan shift: FAIL, no +flops");
     cycles = 2 * longest + MarginCycles;
+    break_scan_en_rule = $test$plusargs("break_scan_en_rule");
 
     // Reset in functional mode, then rst_n stays high
     repeat (ResetCycles + 1) @(negedge clk);
     rst_n = 1'b1;
     repeat (SettleCycles) @(negedge clk);
-    scan_en = 1'b1;
+    drive_scan_en(1'b1);
     @(negedge clk);
 
     // One random pattern, long enough to fill the longest chain and flush it out again
@@ -105,6 +182,13 @@ module scan_shift_tb;
       @(negedge clk);
     end
     $display("scan shift: %0d cycles at %0.1f ns", cycles, PeriodNs);
+
+    // Back to functional mode, held long enough for the stable time to be met
+    drive_scan_en(1'b0);
+    #(ScanEnStableNs);
+    @(posedge clk);
+    $display("scan shift: scan_en changed %0d times, %0.2f to %0.2f ns after a rising edge, %0.2f ns or more before the next, held %0.2f ns or more",
+             scan_en_changes, earliest_offset, latest_offset, shortest_settle, shortest_stable);
 
     // Each chain must delay by its length and invert once per flop, since the scan flop has only QN.
     // Where it doesn't, the delay that it does show is searched for.
@@ -135,6 +219,8 @@ module scan_shift_tb;
       $fatal(1, "scan shift: FAIL, %0d of %0d chains", errors, Chains);
     if (measured_total != flops)
       $fatal(1, "scan shift: FAIL, the chains hold %0d of the netlist's %0d flops", measured_total, flops);
+    if (scan_en_errors != 0)
+      $fatal(1, "scan shift: FAIL, %0d breaches of the scan_en timing rule", scan_en_errors);
     $display("scan shift: PASS, %0d chains, %0d flops", Chains, flops);
     $finish;
   end
