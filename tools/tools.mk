@@ -149,3 +149,31 @@ timeout $(SIM_TIMEOUT) $(POPPY) sim --top $(2) $(SIM_OPTIONS) -nospecify -DGATE_
     > $(1) 2>&1 || { echo "simulation failed with exit code $$?, log in $(1)"; grep -v "^ *Time:" $(1) | tail -20; false; }
 $(call simulation_result,$(1))
 endef
+
+# Hand-off views of the final layout: $(call write_views,LOG,CORNERS,MODE,PARTS), one router session
+# for each corner or mode, with PARTS from abstract, netlists, model and constraints. The logs stay
+# beside the views, so that a finished run's own folders are left as they were.
+define write_views
+@mkdir -p $(VIEWS)/logs
+VIEWS=$(VIEWS) DATABASE=$(BUILD)/11_final.odb SDC=$(SDC) THREADS=$(THREADS) VIEW_CORNERS='$(2)' SIGNOFF_MODE=$(3) \
+    VIEW_PARTS='$(4)' $(LAYPNR) --no-guess --allow $(LAYOUT_ALLOW) -exit flow/views.tcl \
+    > $(VIEWS)/logs/$(1).log 2>&1 || { tail -30 $(VIEWS)/logs/$(1).log; false; }
+@grep -h "^views:" $(VIEWS)/logs/$(1).log
+endef
+
+# The views against the final DEF under the open timer: $(call check_views,LEF,CORNERS,LOG). At
+# each corner one session times the routed block, and a fresh one reads the abstract LEF and the
+# timing model into a small top level and compares them with it.
+define check_views
+@mkdir -p $(VIEWS)/logs
+@for corner in $(2); do \
+    VIEWS=$(VIEWS) CHECK_DEF=$(BUILD)/11_final.def CHECK_CORNER=$$corner CHECK_SIDE=block \
+        $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_views.tcl > $(VIEWS)/logs/$(3)_block_$$corner.log 2>&1 \
+        || { tail -20 $(VIEWS)/logs/$(3)_block_$$corner.log; exit 1; }; \
+    VIEWS=$(VIEWS) VIEWS_LEF=$(1) SDC=$(SDC) CHECK_DEF=$(BUILD)/11_final.def CHECK_CORNER=$$corner CHECK_SIDE=model \
+        $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_views.tcl > $(VIEWS)/logs/$(3)_$$corner.log 2>&1; \
+    status=$$?; \
+    grep -h "^PASS\|^FAIL\|^timing:\|^Error" $(VIEWS)/logs/$(3)_$$corner.log; \
+    [ $$status -eq 0 ] || exit 1; \
+done
+endef
