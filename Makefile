@@ -174,6 +174,30 @@ scan-shift-broken: $(SIM_NETLIST)
 	$(call simulate_netlist,$(BUILD)/scan_shift/broken.log,scan_shift_tb,$(SIM_NETLIST),\
 	    $(SRAM_MODEL) tests/scan/scan_shift_tb.sv,$(SCAN_LENGTHS) +flops=$(SCAN_FLOPS) +break_scan_en_rule)
 
+# Hand-off views of the final layout for the SoC, into the build folder
+VIEWS ?= $(BUILD)/views
+FINAL_FILES := $(BUILD)/11_final.odb $(BUILD)/11_final.def $(BUILD)/11_final.gds
+.PHONY: views check-views check-views-broken
+views: $(BUILD)/11_final.gds
+	@for file in $(FINAL_FILES); do [ -f $$file ] || { echo "views: $$file is missing"; exit 1; }; done
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	cp $(BUILD)/11_final.gds $(VIEWS)/$(DESIGN).gds
+	$(call write_views,slow,slow,func,abstract netlists model)
+	$(call write_views,fast,fast,func,model)
+	$(call write_views,typical,typical,func,model)
+	$(call write_views,func,slow fast,func,constraints)
+	$(call write_views,shift,slow fast,shift,constraints)
+
+# The views against the final layout at the slow and fast corners
+check-views:
+	$(call check_views,$(VIEWS)/$(DESIGN).lef,slow fast,check)
+
+# The same check on an abstract with llr_valid moved to the west edge. It must fail on that pin.
+check-views-broken:
+	mkdir -p $(VIEWS)/check
+	tclsh tests/cases/lef_pin_on_wrong_edge.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/check/broken.lef llr_valid
+	$(call check_views,$(VIEWS)/check/broken.lef,slow,broken)
+
 # CI: every step runs, those after a failed layout are counted as failed, and the last line sums up.
 CI_STEPS := model-tests rtl-checks placed equivalence early check-floorplan scan-shift four-state
 ci:
