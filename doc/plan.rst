@@ -722,18 +722,95 @@ on at most 28% of the cells, and RVT where it saves leakage.
 SRAM clock
 ----------
 
-The SRAM read data are registered beside the macro pins. The clock tree reaches the macros ahead of the
-registers that launch their inputs, by about 45 ps at FF and about 90 ps at SS. At FF the hold check of
-a macro input then sets 45 ps of advance plus the launching flop's clock-to-Q and wire against the
-macro's 50 ps hold and the 8 ps uncertainty. The clock-to-Q covers the remaining 13 ps, so no hold
-buffers are needed, and the read path gains the advance. The setup of the macro inputs loses it, which is harmless
-because their registers sit beside the pins. Each macro's clock pin has a buffer of its own, on a
-branch from the ungated tree net that gives the advance. The north row lies farthest from the clock
-root, where every tree net arrives late, so its branches start on nets near the root and are repeated
-about every 40 um. The repeated branch speeds up at FF with the tree, where a long unrepeated wire
-would not. The macro has a typical view only (218 ps clock to output,
-50 ps setup and hold), so the read path of about 307 ps of the 1,000 ps period and the hold margin are
-estimates. The constraints derate the macro's own arcs by 10% at every corner for the same reason.
+The SRAM read data are registered beside the macro pins. Each macro's clock pin has a buffer of its own,
+on a branch from the ungated tree that reaches the macro ahead of the registers that launch its inputs.
+We call this lead the advance. It is the mean clock arrival of the launching registers less the arrival
+at the macro's ``clk`` pin. The north row lies farthest from the clock root, where every tree net
+arrives late, so its branches start on nets near the root and are repeated about every 40 um. A repeated
+branch speeds up at FF with the rest of the tree, where a long unrepeated wire would not.
+
+The advance serves only the macro's own paths, and they also bound it. Clocking a macro d earlier adds d
+to the setup slack of its read paths (``clk`` to ``rd_out`` into the capture registers) and to the hold
+slack of its input paths (address, write data, ``we_in`` and ``ce_in``), and takes d from their other
+two slacks. At each corner the advance can therefore lie anywhere in a window:
+
+::
+
+   low  = advance - min(read setup slack, input hold slack)
+   high = advance + min(input setup slack, read hold slack)
+
+Each slack is the worst of its kind at that macro. They are measured on the routed and extracted layout
+with propagated clocks, the constraints' 30 ps setup and 8 ps hold uncertainty, 5% OCV and the 10%
+derate on the macro's own arcs. Setup and hold are both taken at SS and at FF. The window does not
+depend on the advance it was measured at, apart from the OCV derate on the part of the branch that
+moves. The macro has a typical view only (218 ps clock to output, 50 ps setup and hold), so every window
+is an estimate. The clock report prints the four slacks, the window and the advance of each macro at SS
+and FF in both modes, and fails where an advance lies outside its window.
+
+For example, ``u_sram_h00_b0`` in run 7 is 49.3 ps ahead at FF. Its slacks there are 752.3 ps for read
+setup, 117.2 ps for read hold, 643.0 ps for input setup and 35.2 ps for input hold, so its FF window
+runs from 49.3 - 35.2 = 14.1 ps to 49.3 + 117.2 = 166.5 ps. Setup never binds, because the capture
+registers and the input registers both sit beside the pins. At every macro the window is bounded below
+by input hold and above by read hold, at both corners. Input hold is tightest at FF, where the macro's
+50 ps hold needs the advance, and read hold at SS.
+
+The table gives the windows of run 7, the last four-lane layout. The three-lane layout replaces them.
+
+.. list-table:: SRAM windows and advance of run 7, in ps
+   :header-rows: 1
+   :widths: 24 22 12 22 12
+
+   * - SRAM
+     - SS window
+     - SS advance
+     - FF window
+     - FF advance
+   * - ``u_sram_h00_b0``
+     - -31.9 to 152.1
+     - 73.4
+     - 14.1 to 166.5
+     - 49.3
+   * - ``u_sram_h00_b1``
+     - -32.9 to 147.6
+     - 74.0
+     - 14.8 to 162.3
+     - 50.0
+   * - ``u_sram_h01_b0``
+     - -23.7 to 154.6
+     - 92.0
+     - 18.1 to 169.7
+     - 63.6
+   * - ``u_sram_h01_b1``
+     - -14.5 to 148.4
+     - 93.6
+     - 23.0 to 163.2
+     - 67.5
+   * - ``u_sram_h10_b0``
+     - -6.8 to 134.6
+     - 63.2
+     - 29.2 to 155.2
+     - 50.2
+   * - ``u_sram_h10_b1``
+     - -16.2 to 143.8
+     - 91.1
+     - 22.9 to 162.9
+     - 62.1
+   * - ``u_sram_h11_b0``
+     - -9.5 to 134.3
+     - 101.9
+     - 26.7 to 154.5
+     - 71.7
+   * - ``u_sram_h11_b1``
+     - -17.8 to 142.8
+     - 97.0
+     - 20.7 to 163.0
+     - 69.9
+
+The tree sets the advance at SS, and in run 7 each macro's FF advance was 0.67 to 0.79 times its SS
+advance. The FF floors then ask for at least 38 ps at SS in the north row (``u_sram_h11_b0``) and 32 ps
+in the south row (``u_sram_h01_b1``), and the SS ceilings allow at most 134 ps and 148 ps. One aim of
+90 ps at SS fits both rows, with 44 ps to spare below the north ceiling and at least 30 ps above the FF
+floors, so a tree within 30 ps of it keeps every macro in its window.
 
 
 Port budgets

@@ -1,7 +1,6 @@
-# Clock tree of mimo_demod in one mode, at the slow, fast and typical corners: insertion delay and
-# skew at the registers, the port registers against the mean arrival, the SRAMs' advance on the
-# registers that launch into them, and the clock-pin slew. CHECK_DEF is the routed design, SDC the
-# constraints and SIGNOFF_MODE the mode.
+# Clock tree of mimo_demod in one mode, at the slow, fast and typical corners. CHECK_DEF is the routed
+# design, SDC the constraints and SIGNOFF_MODE the mode. SRAM_WINDOW_MARGIN, in ps, narrows every SRAM's
+# window on both sides.
 
 source flow/settings.tcl
 
@@ -59,11 +58,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, as scan_en is in
-# shift, so the case is lifted here. The gates' clock delays do not depend on it.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
 if {!$routed} {
     estimate_parasitics -placement
 }
@@ -119,6 +113,18 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# The worst slack of the paths that the options select at one corner, or "" where none is timed
+proc worst_slack {corner delay args} {
+    set worst ""
+    foreach path [find_timing_paths {*}$args -path_delay $delay -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 # Register clock pins: flops and clock gates, the SRAMs apart
 set register_pins {}
 set sram_pins {}
@@ -136,7 +142,7 @@ set root_loads [llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]
 verdict [expr {$root_loads <= 4}] "$mode: clk drives $root_loads pins at the port"
 
 # Port registers: those that take a data input or drive an output. The clock and the reset are no
-# data, and scan_en is held by case analysis in both modes.
+# data, and scan_en reaches every flop.
 set port_cells {}
 foreach port [get_ports -filter "direction == input"] {
     if {[get_name $port] in {clk rst_n scan_en}} {
@@ -165,6 +171,8 @@ foreach pin $sram_pins {
     }
     dict set sram_launch [get_full_name $pin] $launch
 }
+
+set window_margin [expr {[info exists ::env(SRAM_WINDOW_MARGIN)] ? double($::env(SRAM_WINDOW_MARGIN)) : 0.0}]
 
 foreach corner $corners {
     set times {}
@@ -216,7 +224,10 @@ foreach corner $corners {
     verdict [expr {abs($worst) <= $port_window}] [format "%s %s: port registers within %.1f ps of the mean, worst %+.1f ps (%s)" \
         $mode $corner $port_window $worst $worst_name]
 
-    # SRAM advance
+    # SRAM advance and window
+    # An SRAM clocked d earlier gains d of setup slack on its read paths and of hold slack on its
+    # input paths, and loses d on the other two. Its window is the range of advance over which all
+    # four slacks stay positive. The slow and fast corners each give their own.
     foreach pin $sram_pins {
         set time [clock_arrival $pin $corner]
         set launch {}
@@ -229,8 +240,32 @@ foreach corner $corners {
             verdict 0 "$mode $corner: [get_full_name $pin] has no clock arrival or no launching register"
             continue
         }
+        set advance [expr {[mean $launch] - $time}]
         puts [format "clocks: %s %s %s %.1f ps ahead of its launching registers" \
-            $mode $corner [get_full_name $pin] [expr {[mean $launch] - $time}]]
+            $mode $corner [get_full_name $pin] $advance]
+        if {$corner eq "typical"} {
+            continue
+        }
+
+        set sram [get_cells -of_objects $pin]
+        set name [get_full_name $sram]
+        set read_setup [worst_slack $corner max -from $sram]
+        set read_hold [worst_slack $corner min -from $sram]
+        set input_setup [worst_slack $corner max -to $sram]
+        set input_hold [worst_slack $corner min -to $sram]
+        if {"" in [list $read_setup $read_hold $input_setup $input_hold]} {
+            verdict 0 "$mode $corner: $name lacks a timed read or input path"
+            continue
+        }
+        puts [format "clocks: %s %s %s slack of read setup %.1f, read hold %.1f, input setup %.1f, input hold %.1f ps" \
+            $mode $corner $name $read_setup $read_hold $input_setup $input_hold]
+        set low [expr {$advance - min($read_setup, $input_hold) + $window_margin}]
+        set high [expr {$advance + min($input_setup, $read_hold) - $window_margin}]
+        set low_bound [expr {$read_setup < $input_hold ? "read setup" : "input hold"}]
+        set high_bound [expr {$input_setup < $read_hold ? "input setup" : "read hold"}]
+        verdict [expr {$advance >= $low && $advance <= $high}] [format "%s %s: %s %.1f ps ahead, window %.1f (%s) to %.1f ps (%s)%s" \
+            $mode $corner $name $advance $low $low_bound $high $high_bound \
+            [expr {$window_margin ? [format ", narrowed by %.1f ps" $window_margin] : ""}]]
     }
 
     # Clock-pin slew
