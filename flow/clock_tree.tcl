@@ -23,6 +23,40 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# Leaf positions
+# The tree builder leaves some leaf buffers far from their registers, up to 60 um in the merge
+# columns, and the long leaf wire then passes sign-off's slew limit at the typical corner. A leaf
+# buffer farther than the reach from the centre of its registers moves to that centre.
+set pulled 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr sinks
+        }
+    }
+    if {!$sinks} {
+        continue
+    }
+    set box [$inst getBBox]
+    set centre_x [expr {$sum_x / $sinks - [$box getDX] / 2.0}]
+    set centre_y [expr {$sum_y / $sinks - [$box getDY] / 2.0}]
+    if {abs($centre_x - [$box xMin]) + abs($centre_y - [$box yMin]) > $clock_leaf_reach * $dbu} {
+        $inst setLocation [expr {round($centre_x)}] [expr {round($centre_y)}]
+        incr pulled
+    }
+}
+puts "clock tree: $pulled leaf buffers moved to their registers"
 puts "clock tree: [join_slice_groups] buffers and inverters join the slice regions"
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -32,7 +66,7 @@ estimate_parasitics -placement
 # A few leaves come out loaded so heavily that their registers' clock edge passes sign-off's slew
 # limit at the typical corner. Their buffers take the next size of the list until the slow edge is
 # within the bound that keeps the typical one under the limit.
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
     set slow_leaves {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
         if {[get_property $pin slew_max] <= $clock_leaf_slew} {

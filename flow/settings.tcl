@@ -49,6 +49,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 20
 set clock_leaf_slew 55
+set clock_leaf_reach 20
 set sram_clock_advance 90
 set sram_clock_tolerance 15
 set sram_clock_buffer BUFx4_ASAP7_75t_L
