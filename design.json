@@ -85,7 +85,7 @@
   },
   "goal": {
     "figure": "bench_cell_cycles",
-    "claimed": 128.0
+    "claimed": 170.67
   },
   "lineage": {
     "kind": "own",

@@ -27,6 +27,13 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized by u_reset"
 
+# shift leaves scan_en free, so the synchronizer's scan mux is searched too
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "asynchronous reset pin in scan shift, synchronized by u_reset as in operation"
+
 # scan ports in functional mode, where scan_en is held low by case analysis
 [[timing.port]]
 name = ["scan_*"]
