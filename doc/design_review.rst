@@ -161,6 +161,33 @@ run yet; where a row's cover includes one of them, that part is marked planned.
        RTL was frozen again at that change.
      - The workload's ``FIGURE cell_cycles`` (170.67) and ``FIGURE lanes`` (3) under the locked goals,
        and the bench builds at four, five and six lanes (all pass), and sign-off's size check
+   * - T2
+     - ``scan_en`` was timed in no mode. Both sign-off modes held it by case analysis, so no path from
+       it to the 19,306 scan-enable pins and 249 clock-gate test enables was checked, while the layout
+       gave it ten cycles with no rule behind them.
+     - serious
+     - Shift mode leaves ``scan_en`` free, so its paths and both inputs of every scan flop are timed on
+       the 10 ns clock against the 4 ns budget. *Chrysolite-MIMO interface*, section *Scan*, gives the
+       tester's rule that backs the layout's ten cycles.
+     - Sign-off slack in shift mode at SS and FF, and the scan shift bench's check of the rule, which
+       fails on a stimulus that breaks it (``make scan-shift-broken``)
+   * - T3
+     - The SRAM clock advance was held to approximate plan figures (about 90 ps at SS and 45 ps at FF),
+       so the check listed SRAMs as misses whose paths had room, and would pass one whose paths had
+       none.
+     - moderate
+     - Each SRAM's window follows from its read and input paths at SS and FF (*Chrysolite-MIMO
+       specification*, section *SRAM clock*), and the clock report holds the advance to it.
+     - The own clock report in both modes, which fails on a narrowed window
+       (``SRAM_WINDOW_MARGIN=25``)
+   * - T4
+     - The layout added about 18% to the synthesized cells (run 7: 125,459 with taps against
+       100,017), with no account of where they came from.
+     - moderate
+     - The run record breaks the cells down by the step that added them (``make cell-kinds``). Hold
+       repair keeps a 4 ps margin in place of 10 ps, which took its buffers from 5,391 to about 4,000.
+       Setup repair and taps, the two kinds over 5%, are explained in the record.
+     - Run record *Closure at three lanes*
 
 The first review also recomputed and found consistent the memory size (2,048 x 4 x 2 x 16 bits =
 8 x 256 x 128), the bus widths, the bank alternation across the symbol wrap, the overwrite of

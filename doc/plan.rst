@@ -754,9 +754,10 @@ registers and the input registers both sit beside the pins. At every macro the w
 by input hold and above by read hold, at both corners. Input hold is tightest at FF, where the macro's
 50 ps hold needs the advance, and read hold at SS.
 
-The table gives the windows of run 7, the last four-lane layout. The three-lane layout replaces them.
+The table gives the windows of run 9, the three-lane layout, from the clock report in mode ``func``
+(shift gives the same).
 
-.. list-table:: SRAM windows and advance of run 7, in ps
+.. list-table:: SRAM windows and advance of run 9, in ps
    :header-rows: 1
    :widths: 24 22 12 22 12
 
@@ -766,51 +767,51 @@ The table gives the windows of run 7, the last four-lane layout. The three-lane 
      - FF window
      - FF advance
    * - ``u_sram_h00_b0``
-     - -31.9 to 152.1
-     - 73.4
-     - 14.1 to 166.5
-     - 49.3
+     - -22.3 to 156.9
+     - 74.9
+     - 17.6 to 169.8
+     - 50.1
    * - ``u_sram_h00_b1``
-     - -32.9 to 147.6
-     - 74.0
-     - 14.8 to 162.3
-     - 50.0
+     - -28.4 to 166.1
+     - 70.2
+     - 13.6 to 177.4
+     - 47.6
    * - ``u_sram_h01_b0``
-     - -23.7 to 154.6
-     - 92.0
-     - 18.1 to 169.7
-     - 63.6
+     - -27.2 to 157.3
+     - 113.7
+     - 15.4 to 168.0
+     - 75.3
    * - ``u_sram_h01_b1``
-     - -14.5 to 148.4
-     - 93.6
-     - 23.0 to 163.2
-     - 67.5
+     - -30.7 to 162.2
+     - 70.7
+     - 12.9 to 173.7
+     - 47.2
    * - ``u_sram_h10_b0``
-     - -6.8 to 134.6
-     - 63.2
-     - 29.2 to 155.2
-     - 50.2
+     - -43.9 to 142.2
+     - 19.2
+     - 10.1 to 159.3
+     - 23.5
    * - ``u_sram_h10_b1``
-     - -16.2 to 143.8
-     - 91.1
-     - 22.9 to 162.9
-     - 62.1
+     - -0.8 to 136.3
+     - 50.1
+     - 27.7 to 155.9
+     - 41.1
    * - ``u_sram_h11_b0``
-     - -9.5 to 134.3
-     - 101.9
-     - 26.7 to 154.5
-     - 71.7
+     - -11.1 to 138.7
+     - 87.0
+     - 25.3 to 157.7
+     - 63.4
    * - ``u_sram_h11_b1``
-     - -17.8 to 142.8
-     - 97.0
-     - 20.7 to 163.0
-     - 69.9
+     - -17.0 to 152.0
+     - 85.0
+     - 21.0 to 165.5
+     - 60.0
 
-The tree sets the advance at SS, and in run 7 each macro's FF advance was 0.67 to 0.79 times its SS
-advance. The FF floors then ask for at least 38 ps at SS in the north row (``u_sram_h11_b0``) and 32 ps
-in the south row (``u_sram_h01_b1``), and the SS ceilings allow at most 134 ps and 148 ps. One aim of
-90 ps at SS fits both rows, with 44 ps to spare below the north ceiling and at least 30 ps above the FF
-floors, so a tree within 30 ps of it keeps every macro in its window.
+The tree aims at 90 ps at SS, which the four-lane layout of run 7 showed to fit both rows with about
+30 ps to spare each way. In run 9 it reached 19 to 114 ps at SS. The macro farthest from the clock root,
+``u_sram_h10_b0``, gets only 19 ps (23.5 ps at FF) even with its branch on the root net, and hold repair
+puts buffers on its inputs instead, which moves its FF floor down to 10 ps. Every macro lies inside its
+window at both corners.
 
 
 Port budgets
