@@ -1,0 +1,428 @@
+=================================
+Chrysolite-MIMO integration notes
+=================================
+
+``mimo_demod`` is the 2x2 MIMO demodulator of the ATSC 3.0 receiver. It takes OFDM cells from the FFT on
+its west edge and sends sixteen 6-bit LLRs per data cell to the time deinterleaver from its east edge.
+It is one flat ASAP7 block with one clock (``clk``, 1.0 GHz), eight ``fakeram_256x128`` SRAMs and three
+candidate lanes, which take 170.7 cycles per 256QAM cell. Synthesis of the frozen RTL gives 94,537
+cells, 19,306 of them registers. Ports and transfers are specified in *Chrysolite-MIMO interface*, and
+the function in *Chrysolite-MIMO specification*.
+
+Measured figures in these notes come from run 7, the last layout that passed the whole sign-off. That
+layout had four lanes and 118,033 cells. The three-lane layout is being built and has not been signed
+off yet (see `Open items`_).
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Outline and pins
+================
+
+The outline was fixed at RTL freeze from the floorplan of the three-lane synthesis. Run 7 had a
+slightly larger outline (283.338 x 191.160 um), because four lanes take more cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Die
+     - Core
+   * - Width
+     - 278.586 um
+     - 274.266 um
+   * - Height
+     - 187.920 um
+     - 183.600 um
+   * - Area
+     - 52,351.9 um2
+     - 50,355.2 um2
+   * - Lower-left corner
+     - 0, 0
+     - 2.160, 2.160 um
+
+The eight SRAMs stand in two rows in the west part of the core, and the lanes and the merge in the east
+part, beside the LLR pins. Signals use M1 to M7 only. Over the block, M8 and M9 carry nothing but the
+supply straps given in `Supply`_, so the SoC can route over the block on those layers between the
+straps. The north edge has no pins.
+
+Signal pins are 24 nm wide and 84 nm deep, at the die edge, at least 0.192 um apart. The positions below
+are those of the three-lane layout after placement repair, which moves the pins along their edges to
+the registers that drive or take them. No later stage moves them. Positions are measured from the die's
+lower-left corner, along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 42 10 30
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Position along the edge
+   * - West
+     - M4
+     - ``fft_valid``, ``fft_ready``, ``fft_data[47:0]``, ``fft_tag[26:0]``
+     - 77
+     - y = 83.676 to 105.948 um
+   * - East
+     - M4
+     - ``llr_valid``, ``llr_ready``, ``llr_data[95:0]``, ``llr_tag[24:0]``
+     - 123
+     - y = 30.876 to 131.868 um
+   * - South
+     - M5
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 19
+     - x = 129.756 to 246.492 um
+
+On the south edge ``clk`` lies at x = 143.388 um, ``rst_n`` at 205.980 um and ``scan_en`` at 174.684 um.
+The eight ``scan_out`` pins lie together between 173.340 and 174.876 um, and each ``scan_in`` pin near
+the first flop of its chain.
+
+
+Supply
+======
+
+``VDD`` and ``VSS`` are pins on M8 and M9 only. Their straps are the SoC's grid where it crosses the
+block, so the SoC must run its own M8 and M9 straps at the same pitch and place the block so that every
+strap of the block lies on a strap of the same net. Inside, the block has M1 and M2 rails and straps on
+M5 to M7, which the SoC does not see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 10 8 26 26 10
+
+   * - Layer
+     - Direction
+     - Pairs
+     - Width
+     - ``VSS`` strap centres
+     - ``VDD`` strap centres
+     - Span
+   * - M9
+     - vertical
+     - 13
+     - 1.6 um
+     - x = 4.16 + 21.6 k um, k = 0 to 12
+     - x = 7.36 + 21.6 k um, k = 0 to 12
+     - y = 2.151 to 185.769 um
+   * - M8
+     - horizontal
+     - 9
+     - 1.6 um
+     - y = 4.16 + 21.6 k um, k = 0 to 8
+     - y = 7.36 + 21.6 k um, k = 0 to 8
+     - x = 2.160 to 276.426 um
+
+The pitch is 21.6 um on both layers, and within a pair the ``VDD`` strap lies 3.2 um east of (or above)
+the ``VSS`` strap, with 1.6 um between them. The first ``VSS`` strap is centred 2.0 um from the core
+corner, that is 4.16 um from the die corner. For example, if the SoC's ``VSS`` M9 straps are centred at
+x = 10.0 + 21.6 n um, the block's lower-left corner must stand at x = 5.84 + 21.6 n um.
+
+The specification allows a static IR drop of 2% of the supply on each rail, and the drop inside the
+block adds to the drop of the SoC's grid down to the block's straps. Sign-off feeds the block over its
+13 M9 straps of each net as ideal supplies and measures the rest. In run 7, on the workload at TT, the
+block's own drop was 0.60% on ``VDD`` (4.19 mV) and 0.57% on ``VSS``, so the SoC's grid may drop at most
+1.40% on ``VDD`` and 1.43% on ``VSS`` at the block's straps. Both figures rest on the SRAM power
+estimate in `Power`_.
+
+
+Clock
+=====
+
+``clk`` drives one clock tree from its south pin. Every register sits one clock gate deep, so the tree
+balances gated and free branches, and the port registers arrive close to the mean. The SRAM clock pins
+are clocked ahead of their registers on purpose, which is internal to the block. Insertion delay from
+the ``clk`` pin to the register clock pins, with extracted parasitics, in run 7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Earliest
+     - Latest
+     - Mean
+   * - SS
+     - 304.3 ps
+     - 363.9 ps
+     - 337.8 ps
+   * - TT
+     - 232.7 ps
+     - 278.4 ps
+     - 256.8 ps
+   * - FF
+     - 192.1 ps
+     - 232.6 ps
+     - 210.9 ps
+
+Every port budget counts from the mean arrival, so the SoC should take ``clk`` as a sink with the mean
+as its insertion delay (337.8 ps at SS, 210.9 ps at FF) and balance the FFT's and the deinterleaver's
+registers to it. The port registers lie within 27.4 ps of the mean at SS (the block's limit is 30 ps).
+The clock must run through reset, and the same pin takes the 100 MHz shift clock in scan.
+
+
+Port timing
+===========
+
+The budgets are the specification's, as input and output delays from the mean clock arrival. The
+block's part of the 1,000 ps period is what is left after the budget and the 30 ps setup uncertainty.
+Minimum delays are 0 ps on every port, so the SoC's data at a block input must not change before the
+mean arrival, and the SoC's hold requirement at the register that takes a block output must be 0 ps
+or less from it. Any skew of the SoC's registers against the mean comes out of the SoC's part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 16 12 28
+
+   * - Ports
+     - SoC side
+     - Budget outside
+     - Block's part
+     - Worst slack in run 7 (setup at SS, hold at FF)
+   * - ``fft_valid``, ``fft_data``, ``fft_tag``
+     - Arrive by 450 ps after the mean arrival
+     - 450 ps input delay
+     - 520 ps
+     - +170.8 ps (``fft_valid``), +279.4 ps (data and tag), hold +22.5 ps
+   * - ``fft_ready``
+     - Taken within 450 ps, setup included
+     - 450 ps output delay
+     - 520 ps
+     - +363.3 ps, hold +52.4 ps
+   * - ``llr_valid``, ``llr_data``, ``llr_tag``
+     - Taken within 650 ps, setup included
+     - 650 ps output delay
+     - 320 ps
+     - +183.7 ps, hold +46.3 ps
+   * - ``llr_ready``
+     - Arrives by 650 ps after the mean arrival
+     - 650 ps input delay
+     - 320 ps
+     - +21.7 ps, hold +21.0 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 40% of the period
+     - 400 ps (``func``), 4 ns (``shift``)
+     - 60%
+     - timed in both modes
+
+``fft_ready`` leaves from a flop, and the FFT inputs go straight into the skid buffer in the west strip.
+On the LLR side the budget covers the wire across the die to the deinterleaver, with no retiming stage.
+``llr_valid``, ``llr_data`` and ``llr_tag`` leave from the output register against the east edge.
+``llr_ready`` lands on flops through one mux level only, as the load enable of the output register and
+the read pointer of the result FIFO. It must reach the block in the same cycle as the deinterleaver
+decides it. A register on ``llr_ready`` would leave the block unable to tell whether the cell on the
+port was taken, and cells would be lost or repeated. The run 7 slack on ``llr_ready`` is the smallest of
+all ports, so the SoC's path must stay within its 650 ps.
+
+Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load. A weaker
+driver or a larger load at the SoC needs the port timing repeated with the block's timing views.
+
+
+Reset
+=====
+
+``rst_n`` is active low and asynchronous at the pin. It may fall and rise at any time relative to
+``clk``, because the block samples it in two stages and releases its internal reset synchronously. It
+must be low for at least 4 rising edges of ``clk`` with the clock running, because
+every register behind the synchronizer resets synchronously. ``fft_ready`` and ``llr_valid`` are low from
+the third rising edge after ``rst_n`` falls at the latest. ``fft_ready`` rises at the third rising edge
+after ``rst_n`` rises at the earliest, so the first transfer can take place at the fourth. Inside, the
+pin's path has a bound of one period and no hold check, so the SoC needs no budget for it.
+
+A reset loses every cell in flight, and the SRAM contents stay. Data cells leave erased until 2 Dy
+complete pilot symbols have been stored. *Chrysolite-MIMO interface*, section *Reset*, gives the full
+rules.
+
+
+Scan
+====
+
+Every flop is a scan flop, in eight chains from ``scan_in[k]`` to ``scan_out[k]``, stitched by location
+in the layout. Shift runs at 100 MHz on ``clk`` with ``scan_en`` high, which also opens every clock gate.
+``scan_en`` must keep the timing rule of *Chrysolite-MIMO interface*, section *Scan*. The scan flop has
+only a QN output, so every stage inverts, and a chain of odd length gives its input back inverted at
+``scan_out``. Each ``scan_out`` leaves through an AND gate with ``scan_en``, so it is low outside shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chain
+     - Flops
+     - ``scan_out`` against ``scan_in``
+     - Chains
+   * - 0, 1, 2, 4, 5, 6
+     - 2,413
+     - inverted
+     - 6
+   * - 3, 7
+     - 2,414
+     - same polarity
+     - 2
+
+The chains hold all 19,306 flops, so 2,414 shift cycles load or unload every chain. The lengths follow
+from the flop count. The order of the flops follows the placement, and a chain stays within a
+clock-gating group where it can.
+
+
+Power
+=====
+
+On the testbench's workload (256QAM on both streams, data cells back to back, 12.8 us at 1.0 GHz), at
+TT with extracted parasitics, run 7 drew 51.6 mW. Of this, 34.6 mW is the SRAMs', and that part is an
+estimate. The ``fakeram_256x128`` has a typical view only, and sign-off adds the specification's 1.5 mW
+for each SRAM to the energy that its Liberty view gives at the pins. Leakage was 1.3 mW and the clock network
+5.7 mW. Glitch power is left out, because the activity comes from a simulation without cell delays.
+
+
+Slice placement
+===============
+
+The slice placement script places the registers of each candidate lane (the lane datapath and its
+running minima) and those of the merge and the output in bit-ordered columns, one region per unit. The
+lane regions are stacked north to south east of preprocessing, all as wide as the widest needs, and the
+merge and output region stands against the east core edge over the full height, beside the LLR pins.
+Within a unit the words follow in pipeline order (the number that ends a word's name), each with its bits
+in order. Wide flat vectors of the minimum-tracking datapath are cut into words of the widths that the
+flow's settings give (``minima`` 18 bits, ``difference`` 19, ``llr`` 6 and so on). Each region is sized
+for its unit's cells at 40% density. Every cell of a unit joins the region's group, the registers are
+stay in their columns, and the placer puts the rest of the unit around them inside the region. Later
+stages add buffers and inverters that serve a region to its group.
+
+The script works on the layout database, not on a netlist. It needs the floorplan ahead of it, with the
+SRAMs, rows and taps in place, and it finds the cells of each unit by the module path that synthesis
+keeps in the flat netlist's names (``g_lane[N].u_lane.``, ``u_merge.`` and ``u_output.``). The delivered
+netlist already holds its result. To run it again we rebuild from the RTL in a checkout, with the PDK
+platform of the installed flow (``FLOW_HOME``):
+
+::
+
+   make slices THREADS=4
+
+This runs synthesis, the floorplan, the scan swap, the power grid and the slice placement, and writes the
+database and DEF of the slice stage into build/. Each region is reported on a line of its own:
+
+::
+
+   slice placement: lane0 region 208.47 124.74 243.99 185.76, 5354 cells, 952 registers in 9 columns
+   slice placement: lane1 region 208.47 63.72 243.99 124.74, 5348 cells, 952 registers in 9 columns
+   slice placement: lane2 region 208.47 2.70 243.99 63.72, 5391 cells, 952 registers in 9 columns
+   slice placement: merge region 243.99 2.16 276.43 185.76, 13290 cells, 3506 registers in 6 columns
+
+The region boxes are x and y of the lower-left and upper-right corners in um. A routed layout is checked
+against its regions, which its DEF carries, with
+
+::
+
+   make check-slices CHECK_DEF=path/to/routed.def
+
+which lists every lane and merge register with its place and fails if one lies outside its region.
+
+The make targets run synthesis, the router and the open timer. The tool layer in tools/ lists the
+programs, their versions and which step each one runs (*Tools*, section *Steps*).
+
+
+Reference model and testbench
+=============================
+
+The reference model (model/mimo_model.py) is Python 3 with the standard library only, and gives the
+block's output bit for bit for any input stream that keeps the order rules of *Chrysolite-MIMO
+interface*, section *Order of cells*. It stops with ``ModelError`` when a data cell that is not erased
+reads a channel entry that no pilot wrote since the last restart, which is how a broken order shows. An
+SoC test can drive it cell by cell:
+
+.. code-block:: python
+
+   import sys
+   sys.path.insert(0, "model")
+   import mimo_model as model
+
+   demod = model.Demodulator()
+   demod.cell(model.pack_config(0x04, 0x5), model.pack_tag(model.KIND_CONFIG))   # 16QAM on both streams
+   # ... pilot cells with model.KIND_PILOT ...
+   samples = model.pack_received((rx0_i, rx0_q, rx1_i, rx1_q))
+   result = demod.cell(samples, model.pack_tag(model.KIND_DATA, carrier=37, symbol=5))
+   if result is not None:
+       llr_tag, llr_data = model.pack_output(*result)
+
+``cell`` returns the output cell of a data cell and ``None`` for every other kind, and ``reset`` does
+what ``rst_n`` does.
+
+The model's own tests and the testbench's cases run from the root of a checkout:
+
+::
+
+   make model-tests                 # the model against the transmitter's equations (needs pytest)
+   python3 model/make_cases.py      # writes the eleven cases into tests/cases/
+   signoff run signoff/mimo_demod.toml --only design,bench -j 4
+
+``make_cases.py`` takes another folder as its argument, and from a clean checkout it writes files equal
+to the committed ones. Each case is an input file and an expected file of hex words, one a line, after
+two comment lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - File
+     - Word
+     - Control values
+   * - NAME.in.hex
+     - {ctl[3:0], ``fft_tag``, ``fft_data``}, 20 hex digits
+     - 0 send, 1 reset of the minimum length and then send, 2 wait until the block is empty and then
+       send, 15 end
+   * - NAME.exp.hex
+     - {ctl[3:0], ``llr_tag``, ``llr_data``}, 32 hex digits
+     - 0 output cell, 1 a reset here, 15 end
+
+The last command is the sign-off command's testbench check. It builds the self-checking testbench on the
+RTL with Verilator and runs its twelve runs over the cases, each output cell compared bit for bit. The
+workload run prints ``FIGURE cell_cycles`` and ``FIGURE lanes``, 170.67 and 3 at the shipped lane count.
+
+
+Views
+=====
+
+``make views`` builds the hand-off views of the final layout into build/:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Content
+   * - GDS
+     - The final layout with the cells' layouts merged. ``fakeram_256x128`` has no layout in the kit and
+       stays an empty cell, which the SoC's SRAM layout must fill.
+   * - LEF
+     - The abstract, with the outline, the signal pins of `Outline and pins`_ and the supply pins of
+       `Supply`_
+   * - Liberty
+     - Timing views at SS and FF
+   * - Netlist
+     - The final netlist, once with the physical cells (taps and fillers) and once without
+   * - SPEF
+     - Extracted parasitics, one file per corner
+   * - SDC
+     - The ``func`` and ``shift`` modes as the timer writes them for the final layout
+
+The slice placement script and the reference model are delivered in the repository itself.
+
+
+Open items
+==========
+
+- The three-lane layout has not passed the sign-off yet, so the figures above that name run 7 are
+  those of the four-lane layout.
+- The SRAM has a typical view and no layout. Power, IR drop and the SRAM timing margins are estimates,
+  and the GDS holds an empty cell for it.
+- In run 7 three SRAMs were clocked less far ahead of their registers than planned (``h10_b0`` 63 ps,
+  ``h00_b0`` and ``h00_b1`` 73 and 74 ps at SS, against about 90 ps). This stays inside the block.
+- The block holds about twice the 50,000 cells of the first estimate, because preprocessing alone
+  needs about 45,000.
+- Run 7's DRC check ran the deck on 116 of the die's 580 windows.
