@@ -177,3 +177,28 @@ define check_views
     [ $$status -eq 0 ] || exit 1; \
 done
 endef
+
+# Unit proofs for the survivors of the mutant draw. SBY runs a job's tasks in the job's own folder,
+# and fails where a task ends other than its expect option says, undecided included.
+SBY ?= sby
+
+# $(call formal_proof,DIR,JOB) with JOB in DIR beside its files
+define formal_proof
+cd $(1) && $(SBY) -f $(2) > sby.log 2>&1 || { grep -h "summary\|DONE\|ERROR" $(1)/sby.log | tail -20; false; }
+grep -h "DONE" $(1)/sby.log
+endef
+
+# A unit's netlist, synthesized from CANDIDATE_FILES, against the reference of GOLDEN_FILES:
+# $(call unit_equivalence,DIR,TOP,GOLDEN_FILES,CANDIDATE_FILES), with the job of the flow's check
+define unit_equivalence
+rm -rf $(1) && mkdir -p $(1)/in
+$(GATESYN) ref --top $(2) $(addprefix --lib ,$(SLOW_LIBS)) -o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1 \
+    || { tail -20 $(1)/reference.log; false; }
+$(GATESYN) --top $(2) $(addprefix --lib ,$(SLOW_LIBS)) --registers keep --same-polarity --threads $(THREADS) \
+    --stages $(1)/in/stages -o $(1)/in/netlist.v $(4) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; false; }
+@sed -e 's|@TOP@|$(2)|g' -e 's|@THREADS@|$(THREADS)|' \
+    -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,]|]|' tools/eqcheck.yaml > $(1)/job.yaml
+cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+    || { tail -12 eqcheck.log | cut -c1-400; false; }
+grep -o "Verdict: .*" $(1)/eqcheck.log | cut -c1-200
+endef
