@@ -198,6 +198,49 @@ check-views-broken:
 	tclsh tests/cases/lef_pin_on_wrong_edge.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/check/broken.lef llr_valid
 	$(call check_views,$(VIEWS)/check/broken.lef,slow,broken)
 
+# Survivors of the mutant draw (runs/mutants.rst), each on its own unit, outside CI. NEWTON_PATCH and
+# LANE_PATCH name patches of tests/units that a scratch copy of the unit gets first.
+UNITS := build/mutants_unit
+NEWTON_RTL := rtl/reciprocal_sqrt.v rtl/newton_step.v rtl/rsqrt_seed.v rtl/clock_gate.v
+NEWTON_PATCH ?=
+GRAM_PROOF_FILES := rtl/gram_matrix.v rtl/clock_gate.v tests/units/formal_clock_gate.v \
+    tests/units/gram_first_gate_miter.sv tests/units/gram_first_gate.sby
+LANE_RTL := rtl/lane_parameters.v rtl/round_shift_saturate.v rtl/clock_gate.v
+LANE_PATCH ?= tests/units/lane_upper_shift.patch
+.PHONY: mutant-survivors newton-exhaustive gram-first-gate lane-upper-shift
+
+mutant-survivors: newton-exhaustive gram-first-gate lane-upper-shift
+
+# The pivot reciprocal over every mantissa against the model, about 3 s
+newton-exhaustive:
+	rm -rf $(UNITS)/newton && mkdir -p $(UNITS)/newton
+	python3 tests/units/newton_expected.py $(UNITS)/newton/expected.hex
+	$(if $(NEWTON_PATCH),cp --parents $(NEWTON_RTL) $(UNITS)/newton/)
+	$(foreach patch,$(NEWTON_PATCH),patch -s -d $(UNITS)/newton -p1 < $(patch) &&) true
+	$(call simulate_rtl,$(UNITS)/newton/newton.log,newton_exhaustive_tb,\
+	    $(if $(NEWTON_PATCH),$(addprefix $(UNITS)/newton/,$(NEWTON_RTL)),$(NEWTON_RTL)) tests/units/newton_exhaustive_tb.sv,\
+	    +expected=$(UNITS)/newton/expected.hex)
+
+# The Gram unit against its mutant, a proof and a run that must fail, about 1 minute
+gram-first-gate:
+	rm -rf $(UNITS)/gram && mkdir -p $(UNITS)/gram/mutant
+	cp $(GRAM_PROOF_FILES) $(UNITS)/gram/
+	cp --parents rtl/gram_matrix.v $(UNITS)/gram/mutant/
+	patch -s -d $(UNITS)/gram/mutant -p1 < tests/units/gram_first_gate.patch
+	sed 's/^module gram_matrix (/module gram_matrix_mutant (/' $(UNITS)/gram/mutant/rtl/gram_matrix.v \
+	    > $(UNITS)/gram/gram_matrix_mutant.v
+	$(call formal_proof,$(UNITS)/gram,gram_first_gate.sby)
+
+# The lane parameters against their mutant, each netlist against the other RTL, under a minute
+lane-upper-shift:
+	rm -rf $(UNITS)/lane && mkdir -p $(UNITS)/lane/mutant
+	cp --parents $(LANE_RTL) $(UNITS)/lane/mutant/
+	patch -s -d $(UNITS)/lane/mutant -p1 < $(LANE_PATCH)
+	$(call unit_equivalence,$(UNITS)/lane/mutant_netlist,lane_parameters,$(LANE_RTL),\
+	    $(addprefix $(UNITS)/lane/mutant/,$(LANE_RTL)))
+	$(call unit_equivalence,$(UNITS)/lane/rtl_netlist,lane_parameters,\
+	    $(addprefix $(UNITS)/lane/mutant/,$(LANE_RTL)),$(LANE_RTL))
+
 # CI: every step runs, those after a failed layout are counted as failed, and the last line sums up.
 CI_STEPS := model-tests rtl-checks placed equivalence early check-floorplan scan-shift four-state
 ci:
