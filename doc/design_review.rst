@@ -185,7 +185,7 @@ run yet; where a row's cover includes one of them, that part is marked planned.
        100,017), with no account of where they came from.
      - moderate
      - The run record breaks the cells down by the step that added them (``make cell-kinds``). Hold
-       repair keeps a 4 ps margin in place of 10 ps, which took its buffers from 5,391 to about 4,000.
+       repair keeps a 4 ps margin in place of 10 ps, which took its buffers from 5,391 to 4,466 (run 10).
        Setup repair and taps, the two kinds over 5%, are explained in the record.
      - Run record *Closure at three lanes*
 

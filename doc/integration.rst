@@ -9,9 +9,8 @@ candidate lanes, which take 170.7 cycles per 256QAM cell. Synthesis of the froze
 cells, 19,306 of them registers. Ports and transfers are specified in *Chrysolite-MIMO interface*, and
 the function in *Chrysolite-MIMO specification*.
 
-Measured figures in these notes come from run 7, the last layout that passed the whole sign-off. That
-layout had four lanes and 118,033 cells. The three-lane layout is being built and has not been signed
-off yet (see `Open items`_).
+Measured figures in these notes come from run 10, the signed-off three-lane layout, built from a clean
+checkout of commit 700f2a7 (116,068 cells with taps, 109,074 without).
 
 .. contents::
    :local:
@@ -21,8 +20,7 @@ off yet (see `Open items`_).
 Outline and pins
 ================
 
-The outline was fixed at RTL freeze from the floorplan of the three-lane synthesis. Run 7 had a
-slightly larger outline (283.338 x 191.160 um), because four lanes take more cells.
+The outline was fixed at RTL freeze from the floorplan of the three-lane synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -125,9 +123,9 @@ x = 10.0 + 21.6 n um, the block's lower-left corner must stand at x = 5.84 + 21.
 
 The specification allows a static IR drop of 2% of the supply on each rail, and the drop inside the
 block adds to the drop of the SoC's grid down to the block's straps. Sign-off feeds the block over its
-13 M9 straps of each net as ideal supplies and measures the rest. In run 7, on the workload at TT, the
-block's own drop was 0.60% on ``VDD`` (4.19 mV) and 0.57% on ``VSS``, so the SoC's grid may drop at most
-1.40% on ``VDD`` and 1.43% on ``VSS`` at the block's straps. Both figures rest on the SRAM power
+13 M9 straps of each net as ideal supplies and measures the rest. In run 10, on the workload at TT,
+the block's own drop was 0.49% on ``VDD`` (3.41 mV) and 0.44% on ``VSS`` (3.11 mV), so the SoC's grid
+may drop at most 1.51% on ``VDD`` and 1.56% on ``VSS`` at the block's straps. Both figures rest on the SRAM power
 estimate in `Power`_.
 
 
@@ -137,7 +135,7 @@ Clock
 ``clk`` drives one clock tree from its south pin. Every register sits one clock gate deep, so the tree
 balances gated and free branches, and the port registers arrive close to the mean. The SRAM clock pins
 are clocked ahead of their registers on purpose, which is internal to the block. Insertion delay from
-the ``clk`` pin to the register clock pins, with extracted parasitics, in run 7:
+the ``clk`` pin to the register clock pins, with extracted parasitics, in run 10 (own clock report):
 
 .. list-table::
    :header-rows: 1
@@ -148,21 +146,21 @@ the ``clk`` pin to the register clock pins, with extracted parasitics, in run 7:
      - Latest
      - Mean
    * - SS
-     - 304.3 ps
-     - 363.9 ps
-     - 337.8 ps
+     - 296.4 ps
+     - 376.6 ps
+     - 317.2 ps
    * - TT
-     - 232.7 ps
-     - 278.4 ps
-     - 256.8 ps
+     - 222.0 ps
+     - 292.8 ps
+     - 239.8 ps
    * - FF
-     - 192.1 ps
-     - 232.6 ps
-     - 210.9 ps
+     - 181.1 ps
+     - 246.2 ps
+     - 196.3 ps
 
 Every port budget counts from the mean arrival, so the SoC should take ``clk`` as a sink with the mean
-as its insertion delay (337.8 ps at SS, 210.9 ps at FF) and balance the FFT's and the deinterleaver's
-registers to it. The port registers lie within 27.4 ps of the mean at SS (the block's limit is 30 ps).
+as its insertion delay (317.2 ps at SS, 196.3 ps at FF) and balance the FFT's and the deinterleaver's
+registers to it. The port registers lie within 18.9 ps of the mean at SS (the block's limit is 30 ps).
 The clock must run through reset, and the same pin takes the 100 MHz shift clock in scan.
 
 
@@ -183,27 +181,27 @@ or less from it. Any skew of the SoC's registers against the mean comes out of t
      - SoC side
      - Budget outside
      - Block's part
-     - Worst slack in run 7 (setup at SS, hold at FF)
+     - Worst slack in run 10 (setup at SS, hold at FF)
    * - ``fft_valid``, ``fft_data``, ``fft_tag``
      - Arrive by 450 ps after the mean arrival
      - 450 ps input delay
      - 520 ps
-     - +170.8 ps (``fft_valid``), +279.4 ps (data and tag), hold +22.5 ps
+     - +120.4 ps (``fft_valid``), +189.3 ps (data and tag), hold +35.1 and +23.5 ps
    * - ``fft_ready``
      - Taken within 450 ps, setup included
      - 450 ps output delay
      - 520 ps
-     - +363.3 ps, hold +52.4 ps
+     - +352.7 ps, hold +61.2 ps
    * - ``llr_valid``, ``llr_data``, ``llr_tag``
      - Taken within 650 ps, setup included
      - 650 ps output delay
      - 320 ps
-     - +183.7 ps, hold +46.3 ps
+     - +97.4 ps, hold +54.2 ps
    * - ``llr_ready``
      - Arrives by 650 ps after the mean arrival
      - 650 ps input delay
      - 320 ps
-     - +21.7 ps, hold +21.0 ps
+     - +6.2 ps, hold +29.0 ps
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 40% of the period
      - 400 ps (``func``), 4 ns (``shift``)
@@ -216,8 +214,8 @@ On the LLR side the budget covers the wire across the die to the deinterleaver, 
 ``llr_ready`` lands on flops through one mux level only, as the load enable of the output register and
 the read pointer of the result FIFO. It must reach the block in the same cycle as the deinterleaver
 decides it. A register on ``llr_ready`` would leave the block unable to tell whether the cell on the
-port was taken, and cells would be lost or repeated. The run 7 slack on ``llr_ready`` is the smallest of
-all ports, so the SoC's path must stay within its 650 ps.
+port was taken, and cells would be lost or repeated. The run 10 slack on ``llr_ready`` is the smallest
+in the block, so the SoC's path must stay within its 650 ps.
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load. A weaker
 driver or a larger load at the SoC needs the port timing repeated with the block's timing views.
@@ -274,10 +272,10 @@ Power
 =====
 
 On the testbench's workload (256QAM on both streams, data cells back to back, 12.8 us at 1.0 GHz), at
-TT with extracted parasitics, run 7 drew 51.6 mW. Of this, 34.6 mW is the SRAMs', and that part is an
+TT with extracted parasitics, run 10 drew 47.8 mW. Of this, 34.6 mW is the SRAMs', and that part is an
 estimate. The ``fakeram_256x128`` has a typical view only, and sign-off adds the specification's 1.5 mW
-for each SRAM to the energy that its Liberty view gives at the pins. Leakage was 1.3 mW and the clock network
-5.7 mW. Glitch power is left out, because the activity comes from a simulation without cell delays.
+for each SRAM to the energy that its Liberty view gives at the pins. Leakage was 1.2 mW and the clock network
+4.5 mW. Glitch power is left out, because the activity comes from a simulation without cell delays.
 
 
 Slice placement
@@ -417,12 +415,11 @@ The slice placement script and the reference model are delivered in the reposito
 Open items
 ==========
 
-- The three-lane layout has not passed the sign-off yet, so the figures above that name run 7 are
-  those of the four-lane layout.
 - The SRAM has a typical view and no layout. Power, IR drop and the SRAM timing margins are estimates,
   and the GDS holds an empty cell for it.
-- In run 7 three SRAMs were clocked less far ahead of their registers than planned (``h10_b0`` 63 ps,
-  ``h00_b0`` and ``h00_b1`` 73 and 74 ps at SS, against about 90 ps). This stays inside the block.
+- The timing models carry no derates in their delay arcs, so the SoC applies its own 5%. ``rst_n`` has
+  a bound of one period inside the block that a Liberty arc cannot express, so the SoC constrains it
+  itself.
 - The block holds about twice the 50,000 cells of the first estimate, because preprocessing alone
-  needs about 45,000.
-- Run 7's DRC check ran the deck on 116 of the die's 580 windows.
+  needs about 45,000. The specification now plans the three-lane synthesis (94,537 cells).
+- Run 10's DRC check ran the deck on 107 of the die's 532 windows.

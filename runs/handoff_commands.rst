@@ -54,7 +54,9 @@ The synthesized netlist and the DEF of the slice stage came out byte for byte eq
 main checkout's build of the same commit, so the rebuild from the RTL repeats the delivered slice
 placement. Synthesis gave 94,537 cells and 19,306 registers.
 
-Not run: ``make views``, which this commit does not have yet, and the slice check on a routed
-three-lane layout, since none exists yet. The routed DEF checked above is run 7's, with four lanes,
-and its regions differ accordingly. The slice check of the clone's own DEF only confirms that the
-script left every register in its region, because the rest of the cells are not placed at that stage.
+At that commit ``make views`` did not exist yet, and no routed three-lane layout did. The routed DEF
+checked above is run 7's, with four lanes, and its regions differ accordingly. The slice check of the
+clone's own DEF only confirms that the script left every register in its region, because the rest of
+the cells are not placed at that stage. The routed three-lane layouts were checked later by ``make
+signoff`` (run 10: 0 of 6,362 slice registers outside their region), and their views by ``make views``
+and ``make check-views`` (run record *Closure at three lanes*).

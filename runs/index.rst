@@ -95,3 +95,36 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - 118,033
      - 18,081 (sign-off, no fill or taps)
      - *First full pass to GDS and sign-off*, Run 7
+   * - 8
+     - 3292cd7
+     - three lanes, routed, repaired on extracted wires, GDS, whole sign-off (FAIL: clock-pin slew, a crossing, record)
+     - +27.5 (router), +20.3 (sign-off)
+     - 0
+     - +4.1 (router), +3.8 (sign-off, FF)
+     - 0
+     - 0
+     - 109,012
+     - 16,840 (sign-off, no fill or taps)
+     - *Closure at three lanes*, Run 8
+   * - 9
+     - 6e0829e (layout), 8d96d77 (sign-off configuration)
+     - three lanes, routed, repaired on extracted wires, GDS, whole sign-off (only the record failed)
+     - +11.5 (router), +6.2 (sign-off)
+     - 0
+     - +5.1 (router), +7.8 (sign-off, FF)
+     - 0
+     - 0
+     - 109,074
+     - 16,854 (sign-off, no fill or taps)
+     - *Closure at three lanes*, Run 9
+   * - 10
+     - 700f2a7
+     - make signoff from a clean checkout, whole sign-off (PASS), recorded
+     - +11.5 (router), +6.2 (sign-off)
+     - 0
+     - +5.1 (router), +7.8 (sign-off, FF)
+     - 0
+     - 0
+     - 109,074
+     - 16,854 (sign-off, no fill or taps)
+     - *Closure at three lanes*, Run 10
