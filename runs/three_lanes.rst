@@ -125,6 +125,47 @@ The clone stood outside the folder that holds the locked limits, so its lock che
 compare and reads N/A. The lock check passed in run 9 and in every CI run, on the same files. The
 record check was N/A because the run wrote the record.
 
+Views
+-----
+
+``make views`` and ``make check-views`` ran in the same clean checkout on run 10's layout. The views
+took 63 s and the check 4 min 23 s:
+
+::
+
+   views: abstract mimo_demod.lef, 221 pins, M1 to M7 closed, M8 and M9 open but for the supply pins
+   PASS  abstract: pins by edge and layer as in the DEF (2 on M8/M9, 19 on south/M5, 77 on west/M4, 123 on east/M4)
+   PASS  timing at SS: 832 of 832 port times within 10.0 ps of the block, the largest difference 2.91 ps (llr_ready min fall required)
+   PASS  timing at FF: 832 of 832 port times within 10.0 ps of the block, the largest difference 2.41 ps (llr_ready min fall required)
+
+``make check-views-broken``, which moves ``llr_valid`` to the west edge of the abstract, failed as it
+must on the same layout (in the main checkout's copy of run 9, whose DEF is the same):
+
+::
+
+   FAIL  abstract: pin llr_valid on west/M4 in the abstract and on east/M4 in the DEF
+   FAILED: view check at SS, 2 failures
+
+``rst_n`` is not judged by the check, because the block bounds it by a maximum delay that ignores the
+clock latency, which a Liberty arc cannot express.
+
+Release run
+-----------
+
+``signoff run signoff/mimo_demod.toml --release`` ran in the main checkout at commit 2356f35, on the
+layout of run 9, whose final DEF is byte for byte run 10's. The release bars count coverage and mutants
+by the design's own bench alone, and an open item would fail it. signoff/pending is empty.
+
+::
+
+   PASS  lock         2 of 2 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS mimo_demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Cells added by the layout
 -------------------------
 

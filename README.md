@@ -11,8 +11,8 @@ candidate lanes for detection.
 *Routed design of run 10: the eight SRAMs in two facing rows in the west, preprocessing in the middle,
 the three lane regions stacked north to south and the merge region against the east edge.*
 
-**Status: signed off.** The three-lane layout of run 10 (commit 700f2a7, built by `make signoff` from
-a clean checkout with an empty build folder) passes the whole sign-off with SIGNOFF PASS (28 checks),
+**Status: signed off, release 1.0.** The three-lane layout of run 10 (commit 700f2a7, built by `make
+signoff` from a clean checkout with an empty build folder) passes the whole sign-off with SIGNOFF PASS,
 and the project's own checks pass. Its figures are in runs/signoff.csv. The run record *Closure at three
 lanes* in runs/ gives the report lines of runs 8 to 10, and signoff/pending is empty. The figures below
 come from run 10.
@@ -39,6 +39,15 @@ come from run 10.
 | Scan | eight chains, shift at 100 MHz | 8 chains, 19,306 flops shifted through | own scan shift simulation |
 | Routing | no violation, M1 to M7 | passed | sign-off routing |
 | DRC, LVS | no marker, no open or short | passed | sign-off drc, lvs |
+
+## Release 1.0
+
+Release 1.0 is commit 2356f35, with the layout of run 10 (its figures are above). `make signoff` from a
+clean checkout gave SIGNOFF PASS and the own checks passed, and `signoff run signoff/mimo_demod.toml
+--release` passed with nothing open (29 checks). The release holds the RTL, the testbench, the
+reference model with its cases, the constraints, the flow and the slice-placement script, and `make
+views` builds the hand-off views from the final layout (see *Hand-off* below). No target is open. Later
+commits change only documents, the run records and the unit checks of the mutant survivors.
 
 ## RTL freeze
 
@@ -80,6 +89,8 @@ Not covered, and written down here rather than as failures:
   mutant-survivors`) test one over every input and prove two, one of them only under the order in
   which the preprocessor feeds its unit. The control survivor is argued equivalent, not proven (run
   record *Mutant draw on the RTL*).
+- Run 10's clean checkout stood outside the folder of the locked limits, so its lock check read N/A.
+  The release run and CI compared the lock and passed.
 - Setup at SS has 6.2 ps to spare, and the hold repair keeps only 4 ps in hand, on the strength of the
   router's extraction agreeing with sign-off's within 1 ps.
 
