@@ -202,3 +202,9 @@ cd $$(realpath $(1)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
     || { tail -12 eqcheck.log | cut -c1-400; false; }
 grep -o "Verdict: .*" $(1)/eqcheck.log | cut -c1-200
 endef
+
+# $(call formal_proof_jobs,DIR,JOB,JOBS) as formal_proof, with at most JOBS tasks at a time
+define formal_proof_jobs
+cd $(1) && { $(SBY) -j $(3) -f $(2) > sby.log 2>&1 || { grep -h "summary\|DONE\|ERROR" sby.log | tail -20; false; }; }
+grep -h "DONE" $(1)/sby.log
+endef
