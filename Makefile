@@ -241,6 +241,35 @@ lane-upper-shift:
 	$(call unit_equivalence,$(UNITS)/lane/rtl_netlist,lane_parameters,\
 	    $(addprefix $(UNITS)/lane/mutant/,$(LANE_RTL)),$(LANE_RTL))
 
+# Mutant 109 at three lanes in four proofs, a cover and two copies that must fail, about 4 minutes. The
+# proofs run on copies whose clock gates are load enables.
+SEQUENCER_PROOF := build/mutant109/proof
+SEQUENCER_PROOF_RTL := rtl/candidate_sequencer.v rtl/candidate_lane.v rtl/llr_merge.v rtl/config_copy.v
+SEQUENCER_PROOF_FILES := rtl/mimo_params.vh tests/units/handoff_rules.sv tests/units/sequencer_stream_check.sv \
+    tests/units/lane_stage_check.sv tests/units/merge_spec_check.sv tests/units/sequencer_last.sby
+.PHONY: sequencer-last
+mutant-survivors: sequencer-last
+
+sequencer-last:
+	rm -rf $(SEQUENCER_PROOF) && mkdir -p $(SEQUENCER_PROOF)/mutant $(SEQUENCER_PROOF)/wrong $(SEQUENCER_PROOF)/stale
+	cp $(SEQUENCER_PROOF_FILES) $(SEQUENCER_PROOF)/
+	python3 tests/units/gate_enables.py $(SEQUENCER_PROOF) $(SEQUENCER_PROOF_RTL)
+	cp --parents rtl/candidate_sequencer.v $(SEQUENCER_PROOF)/mutant/
+	patch -s -d $(SEQUENCER_PROOF)/mutant -p1 < tests/units/sequencer_last_lane1.patch
+	python3 tests/units/gate_enables.py $(SEQUENCER_PROOF)/mutant $(SEQUENCER_PROOF)/mutant/rtl/candidate_sequencer.v
+	sed 's/^module candidate_sequencer #(/module candidate_sequencer_mutant #(/' \
+	    $(SEQUENCER_PROOF)/mutant/candidate_sequencer.v > $(SEQUENCER_PROOF)/candidate_sequencer_mutant.v
+	cp --parents rtl/candidate_sequencer.v $(SEQUENCER_PROOF)/wrong/
+	patch -s -d $(SEQUENCER_PROOF)/wrong -p1 < tests/units/sequencer_last_lane1_low.patch
+	python3 tests/units/gate_enables.py $(SEQUENCER_PROOF)/wrong $(SEQUENCER_PROOF)/wrong/rtl/candidate_sequencer.v
+	sed 's/^module candidate_sequencer #(/module candidate_sequencer_wrong #(/' \
+	    $(SEQUENCER_PROOF)/wrong/candidate_sequencer.v > $(SEQUENCER_PROOF)/candidate_sequencer_wrong.v
+	cp --parents rtl/candidate_lane.v $(SEQUENCER_PROOF)/stale/
+	patch -s -d $(SEQUENCER_PROOF)/stale -p1 < tests/units/lane_stale_minima.patch
+	python3 tests/units/gate_enables.py $(SEQUENCER_PROOF)/stale $(SEQUENCER_PROOF)/stale/rtl/candidate_lane.v
+	cp $(SEQUENCER_PROOF)/stale/candidate_lane.v $(SEQUENCER_PROOF)/candidate_lane_stale.v
+	$(call formal_proof_jobs,$(SEQUENCER_PROOF),sequencer_last.sby,$(THREADS))
+
 # CI: every step runs, those after a failed layout are counted as failed, and the last line sums up.
 CI_STEPS := model-tests rtl-checks placed equivalence early check-floorplan scan-shift four-state
 ci:

@@ -97,11 +97,114 @@ Three lanes
 -----------
 
 With three lanes (runs 8 and 9) the draw over all modules has the same three survivors, and control
-logic caught 19 of 20 (95%). The new survivor is ``u_sequencer.g_lane[1].last_q`` held at 1, which makes
-lane 1 hand off its minima after every candidate instead of at the end of its share of a group. The merge
-takes the minimum over every hand-off of a group until the one with the end flag, and each lane starts
-fresh minima after a hand-off, so the LLRs come out the same. A second group of the same ordering never
-meets the first one in a merge cycle, because a whole group of the other ordering (four candidates or
-more) lies between them. This survivor is only argued equivalent. No test or proof covers it yet, and
-it is listed here as open.
+logic caught 19 of 20 (95%). The new survivor is mutant 109, ``u_sequencer.g_lane[1].last_q`` held at 1,
+which makes lane 1 hand off its minima after every candidate instead of at the end of its share of a
+group. The merge takes the minimum over every hand-off of a group until the one with the end flag, and
+each lane starts fresh minima after a hand-off, so the LLRs should come out the same. We checked this
+first by simulation and then proved it.
 
+Simulation
+~~~~~~~~~~
+
+``tests/units/sequencer_last_lane1.patch`` makes the mutant from a scratch copy of the RTL. The
+simulator ran the twelve runs of the bench and the three cases of the extra benches
+(``+test=constellations +gaps=20 +stall=30`` with seeds 14, 15 and 16) at three lanes, on the mutant and
+on the RTL. Sign-off's bench check was also run on a scratch copy of the project with the mutant in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Runs
+     - Result
+   * - RTL
+     - 12 bench runs and 3 extra cases
+     - 15 of 15 BENCH PASS
+   * - mutant 109
+     - 12 bench runs and 3 extra cases
+     - 15 of 15 BENCH PASS
+   * - mutant 109, sign-off bench check
+     - 12 bench runs
+     - ``PASS  bench        15 of 15 items passed, 22 s``
+
+We found no stimulus that could tell the two apart, and the proof below shows that none exists while
+the constellation codes stay fixed with candidates in flight, which the input unit already ensures. So no
+case was added.
+
+Proof
+~~~~~
+
+A direct comparison of the sequencer, lanes and merge beside their mutant copies did not finish in 15
+minutes with pdr. We split it at the lanes' last stage instead. A set of hand-off rules
+(``tests/units/handoff_rules.sv``) is asserted on the sequencer's output stream and assumed by the
+check of the lanes and the merge. Each candidate carries a group number modulo 4, counted from the
+sequencer's state, whose low bit is its ordering. The rules say that a cycle's candidates come from the
+oldest group not yet ended and from the next one, the next one only in the cycle where the oldest ends.
+Only the oldest group can end, once, and its end candidate carries a last flag. A lane whose latest
+candidate lacked the last flag gets its next candidate from the same group and must not still be owed a
+last flag when that group ends. The job is ``tests/units/sequencer_last.sby``, and
+``make sequencer-last`` runs it in under 4 minutes (it is also part of ``make mutant-survivors``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - What it shows
+     - Engine
+     - Result, time
+   * - stream
+     - The sequencer and its mutant give the same valid, end, order and point, and the same last flags
+       on lanes 0 and 2. Both streams keep the rules.
+     - abc pdr after signal correspondence
+     - PASS, 216 s
+   * - stages
+     - A lane's stage 7 holds each candidate's flags seven cycles later, and reset empties it.
+     - abc pdr
+     - PASS, under 1 s
+   * - merge
+     - On any stream that keeps the rules, with last flags free beyond them, each merge path closes every
+       group three cycles after its end candidate with the minima over all of the group's candidates, and
+       the difference register holds that close's differences whenever a pair is formed.
+     - abc pdr after signal correspondence
+     - PASS, 141 s
+   * - reach
+     - Cover: a group A whose lane 1 candidates carried two last flags closes with minimum 0 at 0.
+     - smtbmc z3
+     - reached at step 5
+   * - wrong
+     - A copy with lane 1's last flag held at 0 (``sequencer_last_lane1_low.patch``) in the mutant's place.
+     - abc pdr
+     - FAIL as required, rules broken at step 3
+   * - stale
+     - Lanes that keep their minima after a hand-off (``lane_stale_minima.patch``).
+     - abc pdr
+     - FAIL as required, minima of a group A wrong at step 10
+
+The reference result of a group depends only on its candidates and not on where last flags fall beyond
+the rules. The mutant's stream differs from the RTL's only in lane 1's last flags, and both keep the
+rules, so both merges close the same groups with the same minima.
+
+The proofs rest on these abstractions:
+
+- Every lane's stage 7 registers are cut points driven by the stream, so the lane arithmetic drops out.
+- A metric is either 0 or all ones. The lanes and the merge only compare and select metrics, and no
+  control depends on them. If some 18-bit metrics gave a wrong minimum, mapping every metric at or above
+  the larger of the two results to all ones and the rest to 0 would give a wrong one too. With four
+  values the merge task had not finished after 15 minutes.
+- Only minima 0 and 1 are checked. All sixteen run the same logic, and a free label bit 0 gives them any
+  pattern of hits that another minimum can see.
+- Clock gates become load enables on copies of the RTL (``tests/units/gate_enables.py``), since a gated
+  register loads exactly when the enable was high before the edge. ``scan_en`` is 0.
+- The minima, part, carry and difference registers start at zero. A read before the first write after
+  reset would then show as a 0 where the reference has all ones.
+- The constellation codes stay fixed for a run. The input unit writes them only while the block is
+  empty, and every empty state is reached again with the new codes, since each cell moves the start
+  lane by (M1 + M2) mod 3 = 2.
+
+What stays argued is that rules shown at the sequencer's outputs also hold at stage 7, which follows
+from the stages task because the rules' monitors restart with reset as the pipeline empties. The label
+and metric that a lane forms are the same in both designs because the mutant changes only lane 1's last
+flag. The merge's registers after the difference register take their values only from it, under flags
+that are equal because the closes are. Everything is proven at three lanes only. Sign-off still counts
+mutant 109 as a survivor, and we count it as proven equivalent at three lanes under these abstractions.
+``make mutant-survivors`` now takes about five minutes.

@@ -87,8 +87,8 @@ Not covered, and written down here rather than as failures:
   outside the 4 ns input budget that the constraints give it.
 - Three mutants over all modules and one in control logic survive. Checks on their units (`make
   mutant-survivors`) test one over every input and prove two, one of them only under the order in
-  which the preprocessor feeds its unit. The control survivor is argued equivalent, not proven (run
-  record *Mutant draw on the RTL*).
+  which the preprocessor feeds its unit. The control survivor is proven equivalent at three lanes with
+  abstracted lane arithmetic and a few steps argued (run record *Mutant draw on the RTL*).
 - Run 10's clean checkout stood outside the folder of the locked limits, so its lock check read N/A.
   The release run and CI compared the lock and passed.
 - Setup at SS has 6.2 ps to spare, and the hold repair keeps only 4 ps in hand, on the strength of the
