@@ -62,3 +62,9 @@ figure = "lane_cycles"
 value = "bench_cell_cycles * bench_lanes"
 min = 511.5
 max = 512.5
+
+# outline fixed at RTL freeze: die 278.586 x 187.920 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 52351.8
+max = 52351.9

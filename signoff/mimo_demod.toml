@@ -86,8 +86,3 @@ files = ["tb/mimo_demod_tb.sv"]
 defines = { MIMO_LANES = "6" }
 plusargs = ["+test=workload +figures", "+test=constellations +gaps=20 +stall=30 +seed=16"]
 
-# outline fixed at RTL freeze: die 278.586 x 187.920 um
-[[goal]]
-figure = "die_area_um2"
-min = 52351.8
-max = 52351.9
