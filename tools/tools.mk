@@ -44,6 +44,19 @@ RESULTS=$(BUILD) THREADS=$(THREADS) SDC=$(SDC) $(if $(filter %.v,$(2)),NETLIST,D
     $(BUILD)/logs/$(1).log
 endef
 
+# The ECO times its edits on the extraction of 1.0 before it routes them, so a net whose pins have
+# changed is estimated until it is routed and extracted again.
+ECO_ALLOW = $(LAYOUT_ALLOW),STA-3192
+
+# An ECO stage, on a database of another build, into ECO_BUILD: $(call eco_layout,SCRIPT,INPUT,CHECKS)
+define eco_layout
+@mkdir -p $(ECO_BUILD)/logs
+RESULTS=$(ECO_BUILD) THREADS=$(THREADS) SDC=$(SDC) DATABASE=$(2) STAGE=$(1) END_CHECKS='$(3)' \
+    $(LAYPNR) --no-guess --allow $(ECO_ALLOW) -exit tools/layout_stage.tcl \
+    > $(ECO_BUILD)/logs/$(basename $(notdir $(1))).log 2>&1 || { tail -30 $(ECO_BUILD)/logs/$(basename $(notdir $(1))).log; false; }
+@grep -h "^eco: [0-9]\|^eco: u_\|^scan stitch:\|^eco: worst\|The run ends" $(ECO_BUILD)/logs/$(basename $(notdir $(1))).log | cut -c1-200
+endef
+
 # Messages that --no-guess lets pass. From the clock tree on, a stage loads both corners: the SRAM's
 # one typical view is then read for each, the fast SIMPLE_RVT view has an extra arc on four XOR cells
 # that the slow view lacks and that is left unused, and the end checks time the first corner where a
@@ -57,7 +70,9 @@ LAYOUT_ALLOW := STA-1140:fakeram_256x128,STA-1122:asap7sc7p5t_SIMPLE_RVT_FF_nldm
 LAYOUT_OPTIONS_placement_repair := -effort high
 LAYOUT_OPTIONS_clock_tree := -effort high
 
-# Equivalence of the last netlist of the layout with the RTL: $(call equivalence,NETLIST)
+# Equivalence of the last netlist of the layout with the RTL: $(call equivalence,NETLIST). The
+# synthesis stages are the hints, those of the build whose netlist the layout started from.
+EQUIVALENCE_STAGES ?= $(BUILD)/synth/stages
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below. Scan is compared with scan_en held at 0, and the scan
 # outputs, which the RTL ties low, are taken off both sides.
@@ -67,7 +82,7 @@ $(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SLOW_LIBS)) -I $(RTL_INCLUDE
     --findings $(BUILD)/equivalence/in/reference.findings -o $(BUILD)/equivalence/in/reference.v $(RTL) \
     > $(BUILD)/equivalence/reference.log 2>&1 || { tail -20 $(BUILD)/equivalence/reference.log; false; }
 tclsh tools/remove_port.tcl $(1) $(BUILD)/equivalence/in/netlist.v scan_out
-cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/in/stages
+cp -r $(EQUIVALENCE_STAGES) $(BUILD)/equivalence/in/stages
 @sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|' \
     -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,]|]|' tools/eqcheck.yaml > $(BUILD)/equivalence/job.yaml
 cd $$(realpath $(BUILD)/equivalence) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
@@ -155,7 +170,7 @@ endef
 # beside the views, so that a finished run's own folders are left as they were.
 define write_views
 @mkdir -p $(VIEWS)/logs
-VIEWS=$(VIEWS) DATABASE=$(BUILD)/11_final.odb SDC=$(SDC) THREADS=$(THREADS) VIEW_CORNERS='$(2)' SIGNOFF_MODE=$(3) \
+VIEWS=$(VIEWS) DATABASE=$(FINAL).odb SDC=$(SDC) THREADS=$(THREADS) VIEW_CORNERS='$(2)' SIGNOFF_MODE=$(3) \
     VIEW_PARTS='$(4)' $(LAYPNR) --no-guess --allow $(LAYOUT_ALLOW) -exit flow/views.tcl \
     > $(VIEWS)/logs/$(1).log 2>&1 || { tail -30 $(VIEWS)/logs/$(1).log; false; }
 @grep -h "^views:" $(VIEWS)/logs/$(1).log
@@ -167,10 +182,10 @@ endef
 define check_views
 @mkdir -p $(VIEWS)/logs
 @for corner in $(2); do \
-    VIEWS=$(VIEWS) CHECK_DEF=$(BUILD)/11_final.def CHECK_CORNER=$$corner CHECK_SIDE=block \
+    VIEWS=$(VIEWS) CHECK_DEF=$(FINAL).def CHECK_CORNER=$$corner CHECK_SIDE=block \
         $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_views.tcl > $(VIEWS)/logs/$(3)_block_$$corner.log 2>&1 \
         || { tail -20 $(VIEWS)/logs/$(3)_block_$$corner.log; exit 1; }; \
-    VIEWS=$(VIEWS) VIEWS_LEF=$(1) SDC=$(SDC) CHECK_DEF=$(BUILD)/11_final.def CHECK_CORNER=$$corner CHECK_SIDE=model \
+    VIEWS=$(VIEWS) VIEWS_LEF=$(1) SDC=$(SDC) CHECK_DEF=$(FINAL).def CHECK_CORNER=$$corner CHECK_SIDE=model \
         $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_views.tcl > $(VIEWS)/logs/$(3)_$$corner.log 2>&1; \
     status=$$?; \
     grep -h "^PASS\|^FAIL\|^timing:\|^Error" $(VIEWS)/logs/$(3)_$$corner.log; \
