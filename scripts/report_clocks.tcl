@@ -5,9 +5,11 @@
 source flow/settings.tcl
 
 # Bounds of the check: port registers within the window of the mean arrival at every corner, and
-# clock pins within the slew limit at the typical corner, both as sign-off holds them on ASAP7.
+# clock pins within the slew limit at the typical corner, both as sign-off holds them on ASAP7. The
+# SRAM clock pins, which sign-off leaves out, are held to the same slew limit.
 set port_window 30.0
 set typical_slew_limit 60.0
+set sram_count 8
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -136,6 +138,14 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     }
 }
 verdict [expr {[llength $register_pins] > 0}] "$mode: [llength $register_pins] register clock pins, [llength $sram_pins] SRAM clock pins"
+
+# SRAM clock pins by the macro master, so that a pin the clock no longer reaches is still read
+set sram_clock_pins {}
+foreach cell [get_cells -quiet -filter "ref_name == $macro_master"] {
+    lappend sram_clock_pins {*}[get_pins -quiet [get_full_name $cell]/clk]
+}
+verdict [expr {[llength $sram_clock_pins] == $sram_count}] \
+    "$mode: [llength $sram_clock_pins] clk pins of $macro_master instances, $sram_count expected"
 
 # A built tree: the clock port drives the root buffer and little else
 set root_loads [llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]]
@@ -280,6 +290,36 @@ foreach corner $corners {
     if {$corner eq "typical"} {
         verdict [expr {$slew <= $typical_slew_limit}] [format "%s typical: clock-pin slew %.1f ps, limit %.1f ps" \
             $mode $slew $typical_slew_limit]
+    }
+}
+
+# SRAM clock-pin slew
+foreach corner $corners {
+    set slew 0.0
+    set worst_pin none
+    set unread {}
+    foreach pin $sram_clock_pins {
+        with_output_to_variable text [list report_slews -scenes $corner -digits 3 $pin]
+        if {![regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $text -> rise fall]} {
+            lappend unread [get_full_name $pin]
+            continue
+        }
+        set pin_slew [expr {max($rise, $fall)}]
+        if {$corner eq "typical"} {
+            puts [format "clocks: %s typical %s slew %.1f ps" $mode [get_full_name $pin] $pin_slew]
+        }
+        if {$worst_pin eq "none" || $pin_slew > $slew} {
+            set slew $pin_slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    verdict [expr {![llength $unread]}] "$mode $corner: [llength $unread] SRAM clock pins without a slew[join [linsert $unread 0 {}] { }]"
+    puts [format "clocks: %s %s largest SRAM clock-pin slew %.1f ps" $mode $corner $slew]
+    if {$corner eq "typical"} {
+        set read [expr {[llength $sram_clock_pins] - [llength $unread]}]
+        verdict [expr {$read == $sram_count && $slew <= $typical_slew_limit}] \
+            [format "%s typical: SRAM clock-pin slew %.1f ps at %s, limit %.1f ps, %d of %d pins read" \
+            $mode $slew $worst_pin $typical_slew_limit $read $sram_count]
     }
 }
 

@@ -17,7 +17,11 @@ module scan_shift_tb;
   localparam real ScanEnLatestNs = 4.0;
   localparam real ScanEnSettleNs = PeriodNs - ScanEnLatestNs;
   localparam real ScanEnStableNs = PeriodNs;
-  localparam real ScanEnDriveNs = 2.0;
+  localparam real ScanEnBrokenNs = 7.0;
+
+  // scan_in alternates between the two ends of the 0 to 4 ns input budget
+  localparam real ScanInEarlyNs = 0.1;
+  localparam real ScanInLateNs = 4.0;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -53,6 +57,8 @@ module scan_shift_tb;
   end
 
   int expected_length [Chains];
+  int expected_polarity [Chains];
+  bit polarity_given [Chains];
   int flops = 0;
   int longest = 0;
   int cycles = 0;
@@ -117,14 +123,15 @@ module scan_shift_tb;
     scan_en_waiting = 1'b1;
   end
 
-  // With +break_scan_en_rule the first change comes at the falling edge, 1 ns late.
-  task automatic drive_scan_en(logic value);
+  // With +break_scan_en_rule the first change comes 7 ns after the edge, with clk low and 3 ns before
+  // the next edge, which breaks every limit of the rule but the hold time.
+  task automatic drive_scan_en(logic value, realtime offset);
+    @(posedge clk);
     if (break_scan_en_rule) begin
-      @(negedge clk);
+      #(ScanEnBrokenNs);
       break_scan_en_rule = 1'b0;
     end else begin
-      @(posedge clk);
-      #(ScanEnDriveNs);
+      #(offset);
     end
     scan_en = value;
   endtask
@@ -159,6 +166,17 @@ module scan_shift_tb;
     end
     if (!$value$plusargs("flops=%d", flops) || flops < 1)
       $fatal(1, "scan shift: FAIL, no +flops");
+
+    // Chain polarities as the stitch reported them, by default the parity of the length
+    for (int k = 0; k < Chains; k++) begin
+      polarity_given[k] = $value$plusargs($sformatf("polarity%0d=%%d", k), expected_polarity[k]);
+      if (!polarity_given[k])
+        expected_polarity[k] = expected_length[k] % 2;
+      else if (expected_polarity[k] != 0 && expected_polarity[k] != 1)
+        $fatal(1, "scan shift: FAIL, chain %0d polarity %0d is neither 0 nor 1", k, expected_polarity[k]);
+      if ($test$plusargs("require_polarity") && !polarity_given[k])
+        $fatal(1, "scan shift: FAIL, no +polarity%0d", k);
+    end
     cycles = 2 * longest + MarginCycles;
     break_scan_en_rule = $test$plusargs("break_scan_en_rule");
 
@@ -166,11 +184,13 @@ module scan_shift_tb;
     repeat (ResetCycles + 1) @(negedge clk);
     rst_n = 1'b1;
     repeat (SettleCycles) @(negedge clk);
-    drive_scan_en(1'b1);
-    @(negedge clk);
+    drive_scan_en(1'b1, ScanEnLatestNs);
 
-    // One random pattern, long enough to fill the longest chain and flush it out again
+    // One random pattern, long enough to fill the longest chain and flush it out again. scan_out is
+    // read where scan_in changes, after the edge that shifted it.
     for (int t = 0; t < cycles; t++) begin
+      @(posedge clk);
+      #(t % 2 ? ScanInEarlyNs : ScanInLateNs);
       for (int k = 0; k < Chains; k++)
         seen[k][t] = scan_out[k];
       state ^= state << 13;
@@ -179,12 +199,12 @@ module scan_shift_tb;
       scan_in = state[7:0];
       for (int k = 0; k < Chains; k++)
         sent[k][t] = scan_in[k];
-      @(negedge clk);
     end
-    $display("scan shift: %0d cycles at %0.1f ns", cycles, PeriodNs);
+    $display("scan shift: %0d cycles at %0.1f ns, scan_in changed %0.1f and %0.1f ns after the rising edge", cycles,
+             PeriodNs, ScanInLateNs, ScanInEarlyNs);
 
     // Back to functional mode, held long enough for the stable time to be met
-    drive_scan_en(1'b0);
+    drive_scan_en(1'b0, ScanEnEarliestNs);
     #(ScanEnStableNs);
     @(posedge clk);
     $display("scan shift: scan_en changed %0d times, %0.2f to %0.2f ns after a rising edge, %0.2f ns or more before the next, held %0.2f ns or more",
@@ -195,12 +215,18 @@ module scan_shift_tb;
     for (int k = 0; k < Chains; k++) begin
       automatic int length = expected_length[k];
       automatic int polarity = polarity_at(k, length);
-      if (polarity == length % 2) begin
-        $display("scan shift: chain %0d, %0d flops, %0s", k, length, polarity ? "inverting" : "not inverting");
+      if (polarity == expected_polarity[k]) begin
+        $display("scan shift: chain %0d, %0d flops, polarity %0d (%0s)%0s", k, length, polarity,
+                 polarity ? "inverting" : "not inverting", polarity_given[k] ? ", as stitched" : "");
         measured_total += length;
         continue;
       end
       errors++;
+      if (polarity >= 0) begin
+        $error("scan shift: chain %0d, %0d flops, polarity %0d where %0d was expected", k, length, polarity,
+               expected_polarity[k]);
+        continue;
+      end
       length = 0;
       for (int delay = 1; delay + MatchSamples <= cycles && length == 0; delay++) begin
         polarity = polarity_at(k, delay);

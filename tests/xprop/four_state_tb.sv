@@ -63,6 +63,7 @@ module four_state_tb;
   int edges_since_fall = -1;
   int edges_since_rise = -1;
   int gates = 0;
+  int sram_gates = 0;
   bit reset_held = 1'b0;
   bit settled = 1'b0;
   int inputs_taken = 0;
@@ -114,6 +115,7 @@ module four_state_tb;
   initial begin : run
     longint sent_at;
     int expected_gates;
+    int expected_sram_gates;
 
     // Clock runs on the unknown state before reset
     repeat (LeadCycles) @(negedge clk);
@@ -122,7 +124,14 @@ module four_state_tb;
       fail("no clock gate found to watch");
     if ($value$plusargs("clock_gates=%d", expected_gates) && gates != expected_gates)
       fail($sformatf("%0d clock gates watched of the %0d in the netlist", gates, expected_gates));
-    $display("four-state: watching %0d clock gates", gates);
+    if ($value$plusargs("sram_gates=%d", expected_sram_gates)) begin
+      if (sram_gates == 0)
+        fail("no clock gate found in front of an SRAM");
+      else if (sram_gates != expected_sram_gates)
+        fail($sformatf("%0d clock gates watched in front of SRAMs of the %0d expected", sram_gates,
+                       expected_sram_gates));
+    end
+    $display("four-state: watching %0d clock gates, %0d of them in front of SRAMs", gates, sram_gates);
     rst_n = 1'b0;
     edges_since_fall = 0;
     wait (edges_since_fall == ResetCycles);
@@ -173,7 +182,21 @@ module clock_gate_probe (
   input wire test_enable
 );
 
-  initial four_state_tb.gates++;
+  // A gate in front of an SRAM sits in its wrapper, u_sram_*, whose name the netlist keeps inside the
+  // flattened instance name. The simulator prints that name without its escape.
+  function automatic bit in_sram_wrapper(string path);
+    string wrapper = "u_sram_";
+    for (int i = 0; i + wrapper.len() <= path.len(); i++)
+      if (path.substr(i, i + wrapper.len() - 1) == wrapper)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    four_state_tb.gates++;
+    if (in_sram_wrapper($sformatf("%m")))
+      four_state_tb.sram_gates++;
+  end
 
   always @(negedge clk) begin
     if (four_state_tb.reset_held && (enable | test_enable) !== 1'b1)
