@@ -8,6 +8,8 @@ RTL_INCLUDE ?= rtl
 SDC := constraints/$(DESIGN).sdc
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+# The layout that the own checks and the views read, without its extension
+FINAL ?= $(BUILD)/11_final
 
 include tools/tools.mk
 
@@ -113,6 +115,11 @@ gds: $(BUILD)/11_final.gds
 $(BUILD)/11_final.gds: $(BUILD)/stamps/gds
 	$(call stream_gds,$(BUILD)/11_final.def,$@)
 
+# GDS of the layout that FINAL names, which another build's rule has made
+.PHONY: stream
+stream:
+	$(call stream_gds,$(FINAL).def,$(FINAL).gds)
+
 # Checks
 rtl-checks:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/rtl-checks
@@ -125,6 +132,11 @@ $(BUILD)/equivalence/passed: $(BUILD)/stamps/equivalence
 	$(call equivalence,$(BUILD)/6_placed.v)
 	touch $@
 
+# Equivalence of any netlist with the RTL, outside the stamps
+.PHONY: equivalence-of
+equivalence-of:
+	$(call equivalence,$(NETLIST))
+
 early: $(BUILD)/6_placed.def
 	$(call early_signoff,$(BUILD)/6_placed.def)
 
@@ -133,7 +145,7 @@ check-floorplan: $(BUILD)/6_placed.def
 
 # Own checks of the routed design: SLVT share, slice regions, and the clock tree at each corner and
 # mode. CHECK_DEF names another design to check.
-CHECK_DEF ?= $(BUILD)/11_final.def
+CHECK_DEF ?= $(FINAL).def
 check-vt-share: $(CHECK_DEF)
 	$(call vt_share_check,$(CHECK_DEF))
 
@@ -143,6 +155,16 @@ check-slices: $(CHECK_DEF)
 report-clocks: $(CHECK_DEF)
 	$(call clock_report,$(CHECK_DEF))
 
+# The clock report on a copy of the layout whose gate at SRAM h00_b0 is cut down to an ICGx1. It must
+# fail on that pin's slew, so the status is inverted and the FAIL line is required.
+BROKEN_CLOCKS := $(BUILD)/check/sram_gate_x1
+.PHONY: report-clocks-broken
+report-clocks-broken: $(CHECK_DEF)
+	mkdir -p $(BROKEN_CLOCKS)/logs
+	tclsh tests/cases/sram_gate_x1.tcl $(CHECK_DEF) $(BROKEN_CLOCKS)/broken.def
+	! $(MAKE) --no-print-directory report-clocks BUILD=$(BROKEN_CLOCKS) CHECK_DEF=$(BROKEN_CLOCKS)/broken.def
+	grep "^FAIL  func typical: SRAM clock-pin slew .* at u_memory.u_sram_h00_b0.u_macro/clk," $(BROKEN_CLOCKS)/logs/clocks_func.log
+
 # Cells of the layout by the step that added them, for the run record
 cell-kinds: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) SYNTH_NETLIST=$(BUILD)/synth/synth.v $(OPENROAD) -exit -no_init scripts/cell_kinds.tcl
@@ -151,37 +173,45 @@ cell-kinds: $(CHECK_DEF)
 SIM_NETLIST ?= $(BUILD)/6_placed.v
 SRAM_MODEL := tb/models/fakeram_256x128.v
 
-# Chain lengths as the stitch reported them, and every flop of the netlist, which the chains must hold
+# Chain lengths and polarities as the stitch reported them, and every flop of the netlist, which the
+# chains must hold. A log without polarity lines leaves each chain to the parity of its length, unless
+# SCAN_OPTIONS has +require_polarity.
 SCAN_LOG ?= $(BUILD)/logs/scan_stitch.log
 SCAN_LENGTHS = $(shell sed -n 's/^scan stitch: chain \([0-9]*\), \([0-9]*\) flops$$/+length\1=\2/p' $(SCAN_LOG))
+SCAN_POLARITIES = $(shell sed -n 's/^scan stitch: chain \([0-9]*\), polarity \([0-9]*\)$$/+polarity\1=\2/p' $(SCAN_LOG))
 SCAN_FLOPS = $(shell grep -cE '^ S?DF[FHL]' $(SIM_NETLIST))
+SCAN_OPTIONS ?=
+SCAN_PLUSARGS = $(SCAN_LENGTHS) $(SCAN_POLARITIES) +flops=$(SCAN_FLOPS) $(SCAN_OPTIONS)
 
 scan-shift: $(SIM_NETLIST)
 	$(call simulate_netlist,$(BUILD)/scan_shift/shift.log,scan_shift_tb,$(SIM_NETLIST),\
-	    $(SRAM_MODEL) tests/scan/scan_shift_tb.sv,$(SCAN_LENGTHS) +flops=$(SCAN_FLOPS))
+	    $(SRAM_MODEL) tests/scan/scan_shift_tb.sv,$(SCAN_PLUSARGS))
 
-# Every clock gate of the netlist, of whatever size, is watched.
+# Every clock gate of the netlist, of whatever size, is watched. FOUR_STATE_OPTIONS can add
+# +sram_gates=N, the number of them in front of SRAMs.
 CLOCK_GATES = $(shell grep -cE '^ ICG' $(SIM_NETLIST))
+FOUR_STATE_OPTIONS ?=
 
 four-state: $(SIM_NETLIST)
-	$(call simulate_rtl,$(BUILD)/four_state/rtl.log,four_state_tb,$(SRAM_MODEL) $(RTL) tests/xprop/four_state_tb.sv)
+	$(call simulate_rtl,$(BUILD)/four_state/rtl.log,four_state_tb,$(SRAM_MODEL) $(RTL) tests/xprop/four_state_tb.sv,\
+	    $(FOUR_STATE_OPTIONS))
 	$(call simulate_netlist,$(BUILD)/four_state/netlist.log,four_state_tb,$(SIM_NETLIST),\
-	    $(SRAM_MODEL) tests/xprop/four_state_tb.sv,+clock_gates=$(CLOCK_GATES))
+	    $(SRAM_MODEL) tests/xprop/four_state_tb.sv,+clock_gates=$(CLOCK_GATES) $(FOUR_STATE_OPTIONS))
 
 # The scan shift run with scan_en moved once out of its window. It must fail on the timing rule.
 .PHONY: scan-shift-broken
 scan-shift-broken: $(SIM_NETLIST)
 	$(call simulate_netlist,$(BUILD)/scan_shift/broken.log,scan_shift_tb,$(SIM_NETLIST),\
-	    $(SRAM_MODEL) tests/scan/scan_shift_tb.sv,$(SCAN_LENGTHS) +flops=$(SCAN_FLOPS) +break_scan_en_rule)
+	    $(SRAM_MODEL) tests/scan/scan_shift_tb.sv,$(SCAN_PLUSARGS) +break_scan_en_rule)
 
 # Hand-off views of the final layout for the SoC, into the build folder
 VIEWS ?= $(BUILD)/views
-FINAL_FILES := $(BUILD)/11_final.odb $(BUILD)/11_final.def $(BUILD)/11_final.gds
+FINAL_FILES := $(FINAL).odb $(FINAL).def $(FINAL).gds
 .PHONY: views check-views check-views-broken
-views: $(BUILD)/11_final.gds
+views: $(FINAL).gds
 	@for file in $(FINAL_FILES); do [ -f $$file ] || { echo "views: $$file is missing"; exit 1; }; done
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(BUILD)/11_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(FINAL).gds $(VIEWS)/$(DESIGN).gds
 	$(call write_views,slow,slow,func,abstract netlists model)
 	$(call write_views,fast,fast,func,model)
 	$(call write_views,typical,typical,func,model)
@@ -270,13 +300,67 @@ sequencer-last:
 	cp $(SEQUENCER_PROOF)/stale/candidate_lane.v $(SEQUENCER_PROOF)/candidate_lane_stale.v
 	$(call formal_proof_jobs,$(SEQUENCER_PROOF),sequencer_last.sby,$(THREADS))
 
+# Release 1.1: the SRAM clock gates as an ECO on the final database of 1.0. The RTL change is a patch
+# that a copy of rtl/ gets, and the copy is synthesized on its own for the equivalence proofs. The
+# own checks run on the ECO's layout through a second make with BUILD and FINAL pointing at it.
+BASE_BUILD := $(BUILD)
+ECO_BUILD ?= build/$(DESIGN)_eco
+ECO_PATCH := eco/sram_clock_gating.patch
+ECO_SOURCES := $(sort $(wildcard rtl/*.v))
+ECO_RTL := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(ECO_SOURCES))
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BASE_BUILD) FINAL=$(ECO_BUILD)/13_final RTL="$(ECO_RTL)" \
+    RTL_INCLUDE=$(ECO_BUILD)/rtl SCAN_LOG=$(ECO_BUILD)/logs/sram_clock_gating.log SCAN_OPTIONS=+require_polarity \
+    FOUR_STATE_OPTIONS=+sram_gates=8 SIGNOFF_CONFIG=$(ECO_CONFIG)
+.PHONY: eco-rtl eco-synth eco-layout eco-final eco-gds eco-equivalence eco-rtl-checks
+
+eco-rtl: $(ECO_RTL)
+$(ECO_BUILD)/stamps/rtl: $(ECO_SOURCES) $(wildcard rtl/*.vh) $(ECO_PATCH) FORCE
+	$(call stamp,rtl)
+$(ECO_RTL) &: $(ECO_BUILD)/stamps/rtl
+	rm -rf $(ECO_BUILD)/rtl
+	cp -r rtl $(ECO_BUILD)/rtl
+	patch -s --no-backup-if-mismatch -d $(ECO_BUILD) -p1 < $(ECO_PATCH)
+
+eco-synth: $(ECO_RTL)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" RTL_INCLUDE=$(ECO_BUILD)/rtl
+
+$(ECO_BUILD)/stamps/sram_gates: $(BASE_BUILD)/11_final.odb $(LAYOUT_COMMON) eco/sram_clock_gating.tcl eco/settings.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+$(ECO_BUILD)/stamps/eco_final: $(ECO_BUILD)/12_sram_gates.odb $(LAYOUT_COMMON) eco/finish.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+$(ECO_BUILD)/stamps/eco_gds: $(ECO_BUILD)/13_final.def flow/stream_gds.py FORCE
+	$(call stamp,$(STREAM_VERSION))
+
+eco-layout: $(ECO_BUILD)/12_sram_gates.odb
+$(ECO_BUILD)/12_sram_gates.odb $(ECO_BUILD)/12_sram_gates.def &: $(ECO_BUILD)/stamps/sram_gates
+	$(call eco_layout,eco/sram_clock_gating.tcl,$(BASE_BUILD)/11_final.odb,placement routed route_violations)
+
+eco-final: $(ECO_BUILD)/13_final.odb
+$(ECO_BUILD)/13_final.odb $(ECO_BUILD)/13_final.def $(ECO_BUILD)/13_final.v &: $(ECO_BUILD)/stamps/eco_final
+	$(call eco_layout,eco/finish.tcl,$(ECO_BUILD)/12_sram_gates.odb,placement routed route_violations)
+
+eco-gds: $(ECO_BUILD)/13_final.gds
+$(ECO_BUILD)/13_final.gds: $(ECO_BUILD)/stamps/eco_gds
+	$(ECO_MAKE) stream FINAL=$(ECO_BUILD)/13_final
+
+# The sign-off command's lock, design and bench checks on the patched RTL, in CI
+ECO_RTL_CHECKS ?= lock,design,bench
+eco-rtl-checks: $(ECO_RTL)
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_RTL_CHECKS) -j $(THREADS) --out $(ECO_BUILD)/signoff/rtl-checks
+
+# The ECO's netlist against the patched RTL
+eco-equivalence: $(ECO_BUILD)/13_final.v $(ECO_RTL)
+	$(MAKE) --no-print-directory eco-synth
+	$(ECO_MAKE) equivalence-of NETLIST=$(ECO_BUILD)/13_final.v EQUIVALENCE_STAGES=$(BASE_BUILD)/synth/stages
+
 # CI: every step runs, those after a failed layout are counted as failed, and the last line sums up.
-CI_STEPS := model-tests rtl-checks placed equivalence early check-floorplan scan-shift four-state
+CI_STEPS := model-tests rtl-checks eco-rtl-checks placed equivalence early check-floorplan scan-shift four-state
 ci:
 	@passed=0; failed=0; layout=ok; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    if [ $$step != model-tests ] && [ $$step != rtl-checks ] && [ $$step != placed ] && [ $$layout != ok ]; then \
+	    if [ $$step != model-tests ] && [ $$step != rtl-checks ] && [ $$step != eco-rtl-checks ] && [ $$step != placed ] && [ $$layout != ok ]; then \
 	        echo "not run: the layout failed"; failed=$$((failed + 1)); continue; \
 	    fi; \
 	    if $(MAKE) --no-print-directory $$step; then \
@@ -289,12 +373,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off: the whole build to GDS, the sign-off command and the project's own checks on the final
-# layout. Every step runs; the last line sums up.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Sign-off: the whole build to GDS, then the ECO of release 1.1, the sign-off command and the
+# project's own checks on each final layout. Every step runs; the last line sums up.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_STEPS := gds check-vt-share check-slices report-clocks scan-shift four-state full-signoff
+ECO_SIGNOFF_STEPS := eco-gds eco-equivalence check-vt-share check-slices report-clocks report-clocks-broken \
+    scan-shift four-state full-signoff
 SIGNOFF_FLAGS ?=
-full-signoff: $(BUILD)/11_final.gds
+full-signoff: $(FINAL).gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 signoff:
 	@passed=0; failed=0; \
@@ -304,6 +390,14 @@ signoff:
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); echo "FAILED: $$step"; \
+	    fi; \
+	done; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	    echo "=== eco $$step"; \
+	    if $(ECO_MAKE) $$step SIM_NETLIST=$(ECO_BUILD)/13_final.v; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "FAILED: eco $$step"; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
