@@ -48,10 +48,10 @@ endef
 # changed is estimated until it is routed and extracted again.
 ECO_ALLOW = $(LAYOUT_ALLOW),STA-3192
 
-# An ECO stage, on a database of another build, into ECO_BUILD: $(call eco_layout,SCRIPT,INPUT,CHECKS)
+# An ECO stage, on a database or netlist of another build, into ECO_BUILD: $(call eco_layout,SCRIPT,INPUT,CHECKS)
 define eco_layout
 @mkdir -p $(ECO_BUILD)/logs
-RESULTS=$(ECO_BUILD) THREADS=$(THREADS) SDC=$(SDC) DATABASE=$(2) STAGE=$(1) END_CHECKS='$(3)' \
+RESULTS=$(ECO_BUILD) THREADS=$(THREADS) SDC=$(SDC) $(if $(filter %.v,$(2)),NETLIST,DATABASE)=$(2) STAGE=$(1) END_CHECKS='$(3)' \
     $(LAYPNR) --no-guess --allow $(ECO_ALLOW) -exit tools/layout_stage.tcl \
     > $(ECO_BUILD)/logs/$(basename $(notdir $(1))).log 2>&1 || { tail -30 $(ECO_BUILD)/logs/$(basename $(notdir $(1))).log; false; }
 @grep -h "^eco: [0-9]\|^eco: u_\|^scan stitch:\|^eco: worst\|The run ends" $(ECO_BUILD)/logs/$(basename $(notdir $(1))).log | cut -c1-200
