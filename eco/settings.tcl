@@ -6,6 +6,9 @@
 set sram_gate_master ICGx4_ASAP7_75t_L
 set sram_enable_master OR2x2_ASAP7_75t_L
 
+# The wrapper's own gate, which the patched netlist of synthesis keeps
+set wrapper_gate_master ICGx1_ASAP7_75t_R
+
 # Rows searched above and below the pin for filler runs wide enough for a new cell
 set search_rows 6
 set search_reach 12.0

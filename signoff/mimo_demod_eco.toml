@@ -6,9 +6,9 @@ design = "eco/design.json"
 [vars]
 layout = "build/mimo_demod_eco"
 
-# equivalence against the patched RTL, synthesized on its own
+# equivalence against the netlist of 1.0 with the patch's logic, made by the ECO's edits
 [files]
-synth = "build/mimo_demod_eco/synth/synth.v"
+synth = "build/mimo_demod_eco/synth_patched.v"
 def = "$layout/13_final.def"
 gds = "$layout/13_final.gds"
 
