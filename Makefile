@@ -204,11 +204,15 @@ scan-shift-broken: $(SIM_NETLIST)
 	$(call simulate_netlist,$(BUILD)/scan_shift/broken.log,scan_shift_tb,$(SIM_NETLIST),\
 	    $(SRAM_MODEL) tests/scan/scan_shift_tb.sv,$(SCAN_PLUSARGS) +break_scan_en_rule)
 
-# Hand-off views of the final layout for the SoC, into the build folder
+# Hand-off views for the SoC, into the build folder. The release is 1.1, so views, check-views and
+# check-views-broken read the ECO's final layout; the -of targets read the layout that FINAL names.
 VIEWS ?= $(BUILD)/views
 FINAL_FILES := $(FINAL).odb $(FINAL).def $(FINAL).gds
-.PHONY: views check-views check-views-broken
-views: $(FINAL).gds
+.PHONY: views check-views check-views-broken views-of check-views-of check-views-broken-of
+views check-views check-views-broken:
+	$(ECO_MAKE) $@-of
+
+views-of: $(FINAL).gds
 	@for file in $(FINAL_FILES); do [ -f $$file ] || { echo "views: $$file is missing"; exit 1; }; done
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(FINAL).gds $(VIEWS)/$(DESIGN).gds
@@ -219,11 +223,11 @@ views: $(FINAL).gds
 	$(call write_views,shift,slow fast,shift,constraints)
 
 # The views against the final layout at the slow and fast corners
-check-views:
+check-views-of:
 	$(call check_views,$(VIEWS)/$(DESIGN).lef,slow fast,check)
 
 # The same check on an abstract with llr_valid moved to the west edge. It must fail on that pin.
-check-views-broken:
+check-views-broken-of:
 	mkdir -p $(VIEWS)/check
 	tclsh tests/cases/lef_pin_on_wrong_edge.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/check/broken.lef llr_valid
 	$(call check_views,$(VIEWS)/check/broken.lef,slow,broken)
