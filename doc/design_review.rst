@@ -5,14 +5,14 @@ Chrysolite-MIMO design review
 Before design work the plan was read against the requirements alone and broken where it could be, by
 working concrete cases through it: ordinary streaming, limits, errors and mode changes, and the budgets
 recomputed across boundaries and corners. Every fault was shown with a failing case. Rows R1 to R9 come
-from that review, rows S1 to S5 from a second reading of the plan, and rows T1 to T5 from a review of
-the first full pass to GDS. Each fault is fixed in
-*Chrysolite-MIMO specification* and *Chrysolite-MIMO interface*, and closes when the test or run named
-beside it passes.
+from that review, rows S1 to S5 from a second reading of the plan, rows T1 to T4 from a review of the
+first full pass to GDS, and rows E1 to E4 from a review of release 1.1, which adds the SRAM clock gates
+as an ECO. Each fault is fixed in *Chrysolite-MIMO specification* and *Chrysolite-MIMO interface*, and
+closes when the test or run named beside it passes.
 
-The model tests and every bench run on the RTL pass, as do the bench builds at three, five and six
-lanes. Netlist simulation, the four-state simulation and the sign-off checks after placement have not
-run yet; where a row's cover includes one of them, that part is marked planned.
+The covers of rows R1 to T4 pass as marked, and their sign-off parts passed in run 10, the sign-off of
+release 1.0. Rows E1 to E4 name the runs on the ECO layout of run 12, whose sign-off passed every check
+but equivalence and the record (see the run record *Release 1.1: SRAM clock gating as an ECO*).
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,7 @@ run yet; where a row's cover includes one of them, that part is marked planned.
      - serious
      - Every clock gate's enable includes the synchronous reset.
      - Four-state simulation from an all-unknown start at the minimum reset length, sign-off gatesim
-       from random starts and all ones (planned), and bench run reset (passes)
+       from random starts and all ones, and bench run reset (all pass)
    * - R5
      - ``llr_ready`` registered before use. In a cycle with ``llr_valid`` high the block could not tell
        whether the cell had been taken, so it repeated or lost a cell.
@@ -65,7 +65,7 @@ run yet; where a row's cover includes one of them, that part is marked planned.
      - ``llr_ready`` lands on flops through one mux level, as the output register's load enable and the
        result FIFO's read pointer.
      - Bench run mixed with random ``llr_ready``, one-cycle highs and lows included, and every cell
-       counted once (passes), and sign-off slack on the 650 ps budget (planned)
+       counted once, and sign-off slack on the 650 ps budget (both pass)
    * - R6
      - Six lanes at QPSK. Lane 2 went from (cell 0, A) to (cell 1, A) with no change of ordering and mixed
        two cells' minima, and lanes 2 and 3 had no candidate of (cell 0, B), so a merge waiting for every
@@ -92,8 +92,8 @@ run yet; where a row's cover includes one of them, that part is marked planned.
      - Preprocessing at an initiation interval of two. The lane count is set after the first synthesis,
        three lanes need bubble-free packing, and five or six would need the interval revisited.
      - Cells per unit from the first synthesis in runs/, and the sign-off goals on bench run workload,
-       ``cell_cycles`` at most 172.4 and ``cell_cycles x lanes`` within 511.5 to 512.5 (128.0 at four
-       lanes; the goals are judged in a whole sign-off run, planned)
+       ``cell_cycles`` at most 172.4 and ``cell_cycles x lanes`` within 511.5 to 512.5 (170.67 and
+       512.0 in run 10, pass)
    * - R9
      - With about 75% of the flops behind a gate (about 48 ps at SS), ungated port registers arrive
        about 36 ps ahead of the mean, outside the 30 ps window. In shift at FF, links from ungated to
@@ -102,7 +102,7 @@ run yet; where a row's cover includes one of them, that part is marked planned.
      - Every register bank with an enable is gated, FIFOs and skid buffers included, so every register
        is one gate deep. Chains are stitched within gating groups and shift hold is repaired at FF.
      - Sign-off clocks (port registers against the mean arrival) and slack in shift mode at FF, and the
-       scan shift simulation through every chain (planned)
+       scan shift simulation through every chain (all pass)
    * - S1
      - Dx = Dy = 4, data of symbol 0 interleaved with pilots of symbol 4. The pilot at column 8 opens
        word 1, which is complete only at column 12. A data cell at column 8 needs column 9 and waits
@@ -188,6 +188,49 @@ run yet; where a row's cover includes one of them, that part is marked planned.
        repair keeps a 4 ps margin in place of 10 ps, which took its buffers from 5,391 to 4,466 (run 10).
        Setup repair and taps, the two kinds over 5%, are explained in the record.
      - Run record *Closure at three lanes*
+   * - E1
+     - The ICGx1 of the ``clock_gate`` wrapper, between a branch's last BUFx4 and the SRAM's 25 fF pin,
+       adds about 75 ps at FF and 180 ps at SS. ``u_sram_h10_b0`` at FF drops from 23.5 ps of advance
+       to about -37 ps against its 10.1 ps floor, and every SRAM fails input hold at FF and SS. The
+       same gate ahead of the buffer still takes 18.4 ps from the 13.4 ps margin of the h10 SRAMs.
+     - serious
+     - An ICGx4 drives each SRAM pin from within about 3 um and adds about 12.5 ps at FF and 22 ps at
+       SS. An SRAM whose FF input hold then falls below 8 ps is tapped one tree stage earlier, or
+       else gives its branch's last buffer up to the gate. Only the h10 pair fell below (0.0 and
+       0.2 ps before routing). Their branches already start at the root net ``clknet_0_clk``, so no
+       earlier net exists, and the gates took the places of their last BUFx4 (14.1 and 14.4 ps),
+       which the frozen table excepts with that reason.
+     - ECO stage of run 12, at least 4 ps of FF input hold at every SRAM after routing (passes). Own
+       clock report on the run 12 layout at SS and FF in both modes, every SRAM inside its window,
+       smallest FF input hold 15.3 ps (passes). Sign-off slack at FF in run 12 (passes).
+   * - E2
+     - The ICGx1 into 25 fF gives about 220 ps of clock slew at TT and 357 ps at SS, past the 227 ps
+       edge of the SRAM view's tables and the 60 ps held at register clock pins. Neither sign-off's
+       clock-pin item nor the own clock report read the SRAM clock pins.
+     - serious
+     - The ICGx4 of E1. The clock report reads the slew at every SRAM clock pin and holds it to 60 ps
+       at TT (42.1 to 43.5 ps on the 1.0 database of run 11).
+     - ``make report-clocks-broken``, a copy of the run 12 layout with an ICGx1 at ``u_sram_h00_b0``
+       that reads 140 ps and must fail (fails as required). The clock report on the run 12 layout
+       (42.9 ps at most), and sign-off electrical in run 12 (passes).
+   * - E3
+     - Taking ``transfer_q`` out shortens its chain by one and reverses that chain's polarity, since
+       every link inverts. The scan shift simulation would read the 1.0 stitch log's lengths and fail,
+       and the chain table of the integration notes would be wrong.
+     - moderate
+     - The ECO traces every chain on its layout and writes each length, with a polarity line, in the
+       stitch log's format. The ECO's scan shift simulation reads them and needs a polarity for every
+       chain. *Chrysolite-MIMO integration notes*, section *Scan*, gives the new table.
+     - Scan shift simulation of the run 12 netlist, 8 chains and 19,305 flops as stitched, chain 6 at
+       2,412 flops and not inverting (passes)
+   * - E4
+     - The plan gave the gate's enable the period less the SRAM's advance, but the gate's clock pin is
+       ahead of the SRAM's by the gate's own delay.
+     - minor
+     - Wording fixed in *Chrysolite-MIMO specification*, section *SRAM clock gates*. At least 855 ps
+       remain at SS in run 12.
+     - ECO stage of run 12, setup at SS after routing with the gates' enable checks, worst +11.5 ps
+       over the block (passes). Sign-off slack at SS in run 12 (passes).
 
 The first review also recomputed and found consistent the memory size (2,048 x 4 x 2 x 16 bits =
 8 x 256 x 128), the bus widths, the bank alternation across the symbol wrap, the overwrite of
@@ -195,3 +238,7 @@ weight-zero slots by the pilots of ``n + Dy``, one read per SRAM per column chan
 for square QAM, the pin counts per edge, SRAM pin access from facing pairs, the SRAM read path (about
 307 ps of 1,000, an estimate on the typical-only SRAM model), the running minimum (about 540 ps in LVT),
 the port paths and the IR drop along the rails.
+
+The review of release 1.1 also found consistent the read data held while an SRAM clock is stopped, the
+enable shared with ``ce_in``, the enable known and open through reset, the switch between shift and
+capture, the unread transfer flop and the power estimate of about 27 mW against the 32 mW goal.

@@ -6,11 +6,15 @@ Chrysolite-MIMO integration notes
 its west edge and sends sixteen 6-bit LLRs per data cell to the time deinterleaver from its east edge.
 It is one flat ASAP7 block with one clock (``clk``, 1.0 GHz), eight ``fakeram_256x128`` SRAMs and three
 candidate lanes, which take 170.7 cycles per 256QAM cell. Synthesis of the frozen RTL gives 94,537
-cells, 19,306 of them registers. Ports and transfers are specified in *Chrysolite-MIMO interface*, and
-the function in *Chrysolite-MIMO specification*.
+cells, 19,306 of them registers, and release 1.1 has one register less. Ports and transfers are
+specified in *Chrysolite-MIMO interface*, and the function in *Chrysolite-MIMO specification*.
 
-Measured figures in these notes come from run 10, the signed-off three-lane layout, built from a clean
-checkout of commit 700f2a7 (116,068 cells with taps, 109,074 without).
+Release 1.1 is an ECO on the layout of run 10, the signed-off three-lane layout of release 1.0, built
+from a clean checkout of commit 700f2a7 (116,068 cells with taps, 109,074 without). The ECO puts a clock
+gate in front of each SRAM and removes a flop of the output unit that nothing read. Its layout is that of
+run 12, which has eight cells more than run 10 and the same outline, pins, supply wiring and placement
+of every other cell. Measured figures come from run 10 where they still hold, and the sections on the
+clock, scan and power give those of run 12.
 
 .. contents::
    :local:
@@ -126,7 +130,7 @@ block adds to the drop of the SoC's grid down to the block's straps. Sign-off fe
 13 M9 straps of each net as ideal supplies and measures the rest. In run 10, on the workload at TT,
 the block's own drop was 0.49% on ``VDD`` (3.41 mV) and 0.44% on ``VSS`` (3.11 mV), so the SoC's grid
 may drop at most 1.51% on ``VDD`` and 1.56% on ``VSS`` at the block's straps. Both figures rest on the SRAM power
-estimate in `Power`_.
+estimate in `Power`_. Release 1.1 changes no supply wiring.
 
 
 Clock
@@ -162,6 +166,11 @@ Every port budget counts from the mean arrival, so the SoC should take ``clk`` a
 as its insertion delay (317.2 ps at SS, 196.3 ps at FF) and balance the FFT's and the deinterleaver's
 registers to it. The port registers lie within 18.9 ps of the mean at SS (the block's limit is 30 ps).
 The clock must run through reset, and the same pin takes the 100 MHz shift clock in scan.
+
+In release 1.1 each SRAM clock pin is driven by a clock gate of its own, which is open for the SRAM's
+accesses, through reset and in shift. The register tree is unchanged apart from one leaf buffer that
+fed only the removed flop's gate, and the own clock report on the layout of run 12 gives the same
+insertion delays and the same 18.9 ps at the port registers.
 
 
 Port timing
@@ -215,7 +224,9 @@ On the LLR side the budget covers the wire across the die to the deinterleaver, 
 the read pointer of the result FIFO. It must reach the block in the same cycle as the deinterleaver
 decides it. A register on ``llr_ready`` would leave the block unable to tell whether the cell on the
 port was taken, and cells would be lost or repeated. The run 10 slack on ``llr_ready`` is the smallest
-in the block, so the SoC's path must stay within its 650 ps.
+in the block, so the SoC's path must stay within its 650 ps. The ECO of release 1.1 changes no port
+register, and after its routes the router's own timing gives the same worst setup and hold slack as
+run 10 (+11.5 ps and +5.1 ps).
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load. A weaker
 driver or a larger load at the SoC needs the port timing repeated with the block's timing views.
@@ -224,13 +235,14 @@ driver or a larger load at the SoC needs the port timing repeated with the block
 Reset
 =====
 
-``rst_n`` is active low and asynchronous at the pin. It may fall and rise at any time relative to
-``clk``, because the block samples it in two stages and releases its internal reset synchronously. It
-must be low for at least 4 rising edges of ``clk`` with the clock running, because
-every register behind the synchronizer resets synchronously. ``fft_ready`` and ``llr_valid`` are low from
-the third rising edge after ``rst_n`` falls at the latest. ``fft_ready`` rises at the third rising edge
-after ``rst_n`` rises at the earliest, so the first transfer can take place at the fourth. Inside, the
-pin's path has a bound of one period and no hold check, so the SoC needs no budget for it.
+``rst_n`` is active low and asynchronous at the pin, and it must keep the reset rule of
+*Chrysolite-MIMO interface*, section *Reset*. It must be low for at least 4 rising edges of ``clk``,
+with the clock running, because every register behind the two-stage synchronizer resets synchronously.
+Within that rule it may fall and rise at any time relative to ``clk``. ``fft_ready`` and ``llr_valid``
+are low from the third rising edge after ``rst_n`` falls at the latest, and ``fft_ready`` rises at the
+third rising edge after ``rst_n`` rises at the earliest, so the first transfer can take place at the
+fourth. No port accepts a transfer while the logic behind it is in reset. Inside the block, the pin's
+path has a bound of one period and no hold check, so the SoC gives ``rst_n`` no input budget.
 
 A reset loses every cell in flight, and the SRAM contents stay. Data cells leave erased until 2 Dy
 complete pilot symbols have been stored. *Chrysolite-MIMO interface*, section *Reset*, gives the full
@@ -254,28 +266,43 @@ only a QN output, so every stage inverts, and a chain of odd length gives its in
      - Flops
      - ``scan_out`` against ``scan_in``
      - Chains
-   * - 0, 1, 2, 4, 5, 6
+   * - 0, 1, 2, 4, 5
      - 2,413
      - inverted
-     - 6
+     - 5
    * - 3, 7
      - 2,414
      - same polarity
      - 2
+   * - 6
+     - 2,412
+     - same polarity
+     - 1
 
-The chains hold all 19,306 flops, so 2,414 shift cycles load or unload every chain. The lengths follow
-from the flop count. The order of the flops follows the placement, and a chain stays within a
-clock-gating group where it can.
+The table is that of release 1.1 (run 12). The chains hold all 19,305 flops, so 2,414 shift cycles load
+or unload every chain. In release 1.0 chain 6 held 2,413 flops and inverted. The ECO took the unread flop
+``u_output.transfer_q`` out of that chain and closed the chain around it, so patterns written for
+release 1.0 do not fit chain 6. The scan shift simulation of the run 12 netlist shifts through all eight
+chains with these lengths and polarities. The order of the flops follows the placement, and a chain
+stays within a clock-gating group where it can.
 
 
 Power
 =====
 
-On the testbench's workload (256QAM on both streams, data cells back to back, 12.8 us at 1.0 GHz), at
-TT with extracted parasitics, run 10 drew 47.8 mW. Of this, 34.6 mW is the SRAMs', and that part is an
-estimate. The ``fakeram_256x128`` has a typical view only, and sign-off adds the specification's 1.5 mW
-for each SRAM to the energy that its Liberty view gives at the pins. Leakage was 1.2 mW and the clock network
-4.5 mW. Glitch power is left out, because the activity comes from a simulation without cell delays.
+On the testbench's workload (256QAM on both streams, data cells back to back, 12.8 us at 1.0 GHz), at TT
+with extracted parasitics, release 1.0 drew 47.8 mW in run 10. Of this, 34.6 mW is the SRAMs', and that
+part is an estimate. The ``fakeram_256x128`` has a typical view only, and sign-off adds the
+specification's 1.5 mW for each SRAM to the energy that its Liberty view gives at the pins. Leakage was
+1.2 mW and the clock network 4.5 mW. Glitch power is left out, because the activity comes from a
+simulation without cell delays.
+
+The view of ``fakeram_256x128`` charges 1.345 pJ at every edge of its clock pin, whatever ``ce_in`` is,
+so the eight SRAM clocks alone cost 21.5 mW in release 1.0. Release 1.1 stops each SRAM's clock between
+its accesses, which leaves the SRAM clock pins toggling at 0.24% (bank 0) and 0.20% (bank 1) of the rate of ``clk`` on the
+workload. Sign-off of the run 12 layout gives 26.2 mW on the same workload, of which
+13.1 mW is the SRAMs' (estimate). The release's goal is at most 32 mW. In scan shift every
+gate is open, and the SRAMs are clocked on every shift edge as in release 1.0.
 
 
 Slice placement
@@ -288,7 +315,7 @@ merge and output region stands against the east core edge over the full height, 
 Within a unit the words follow in pipeline order (the number that ends a word's name), each with its bits
 in order. Wide flat vectors of the minimum-tracking datapath are cut into words of the widths that the
 flow's settings give (``minima`` 18 bits, ``difference`` 19, ``llr`` 6 and so on). Each region is sized
-for its unit's cells at 40% density. Every cell of a unit joins the region's group, the registers are
+for its unit's cells at 40% density. Every cell of a unit joins the region's group, the registers
 stay in their columns, and the placer puts the rest of the unit around them inside the region. Later
 stages add buffers and inverters that serve a region to its group.
 
@@ -386,7 +413,7 @@ workload run prints ``FIGURE cell_cycles`` and ``FIGURE lanes``, 170.67 and 3 at
 Views
 =====
 
-``make views`` builds the hand-off views of the final layout into build/:
+``make views`` builds the hand-off views of the release's final layout, that of the ECO, into build/:
 
 .. list-table::
    :header-rows: 1
@@ -423,3 +450,6 @@ Open items
 - The block holds about twice the 50,000 cells of the first estimate, because preprocessing alone
   needs about 45,000. The specification now plans the three-lane synthesis (94,537 cells).
 - Run 10's DRC check ran the deck on 107 of the die's 532 windows.
+- The hand-off views of release 1.1 were built and checked from the layout of run 12: the LEF's 221
+  pins match the DEF by edge and layer, and the timing views' port times lie within 0.6 ps (SS) and
+  2.4 ps (FF) of the block's own timing.

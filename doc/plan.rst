@@ -67,7 +67,8 @@ the east edge, in input order. A configuration cell writes one register.
      - Result FIFO and the output register
    * - Wrappers
      - ``reset_sync`` (``u_reset``), ``clock_gate``, ``sram_256x128``
-     - Reset synchronizer, ICG with test enable, SRAM macro
+     - Reset synchronizer, ICG with test enable, SRAM macro (behind its own clock gate from release
+       1.1)
 
 The RTL is Verilog, one module per file under rtl/. The lane count is ``MIMO_LANES`` in
 rtl/mimo_params.vh, which the testbench includes as well. It is 3, the accepted count whose first
@@ -708,7 +709,8 @@ SS at 0.63 V and 100 C for setup, FF for hold, and TT for power and IR drop.
 Every register bank with an enable is gated by a ``clock_gate`` wrapper around an ICG cell, whose test
 enable is ``scan_en``: the lanes, the preprocessing stages, the window and capture registers, the
 configuration registers, the merge, the FIFO entries and both skid buffers. Registers with no enable sit
-behind an always-enabled gate. Every register is therefore one gate deep, so the tree balances gated
+behind an always-enabled gate, and from release 1.1 each SRAM macro has a gate of its own (see *SRAM
+clock gates*). Every register is therefore one gate deep, so the tree balances gated
 and free branches, and the port registers stay within 30 ps of the mean clock arrival. With about 75%
 of the flops behind gates (about 48 ps at SS), ungated port registers would arrive about 36 ps early.
 
@@ -722,8 +724,9 @@ on at most 28% of the cells, and RVT where it saves leakage.
 SRAM clock
 ----------
 
-The SRAM read data are registered beside the macro pins. Each macro's clock pin has a buffer of its own,
-on a branch from the ungated tree that reaches the macro ahead of the registers that launch its inputs.
+The SRAM read data are registered beside the macro pins. Each macro is clocked by a branch of its own
+from the tree, which reaches the macro ahead of the registers that launch its inputs. In release 1.0
+the branch ends in a buffer at the macro's ``clk`` pin, and in release 1.1 in the macro's clock gate.
 We call this lead the advance. It is the mean clock arrival of the launching registers less the arrival
 at the macro's ``clk`` pin. The north row lies farthest from the clock root, where every tree net
 arrives late, so its branches start on nets near the root and are repeated about every 40 um. A repeated
@@ -757,7 +760,7 @@ by input hold and above by read hold, at both corners. Input hold is tightest at
 The table gives the windows of run 9, the three-lane layout, from the clock report in mode ``func``
 (shift gives the same).
 
-.. list-table:: SRAM windows and advance of run 9, in ps
+.. list-table:: SRAM windows and advance of run 9 (release 1.0), in ps
    :header-rows: 1
    :widths: 24 22 12 22 12
 
@@ -812,6 +815,128 @@ The tree aims at 90 ps at SS, which the four-lane layout of run 7 showed to fit 
 ``u_sram_h10_b0``, gets only 19 ps (23.5 ps at FF) even with its branch on the root net, and hold repair
 puts buffers on its inputs instead, which moves its FF floor down to 10 ps. Every macro lies inside its
 window at both corners.
+
+SRAM clock gates
+----------------
+
+The view of ``fakeram_256x128`` charges energy at every edge of its clock pin, whether ``ce_in`` is high
+or not, so the ungated SRAM clocks of release 1.0 cost 21.5 mW whatever the traffic (see *Power*).
+Release 1.1 puts a ``clock_gate`` (``u_gate``) inside each ``sram_256x128``, in front of its macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 52
+
+   * - Gate pin
+     - Signal
+     - Effect
+   * - enable
+     - ``chip_enable | reset``
+     - The macro is clocked at the edge of each access and through reset
+   * - test enable
+     - ``scan_en``
+     - Open in shift, so the SRAMs are clocked on every shift edge as in release 1.0
+   * - gated clock
+     - macro ``clk``
+     - The gate is the only driver of the pin
+
+``chip_enable`` is also the macro's ``ce_in``, so the gate passes exactly the edges at which the macro
+acts. Between accesses the read data hold, as they did with ``ce_in`` low, and the capture registers see
+the same value in every cycle as in release 1.0. For example, an interpolation read with ``ce_in`` high
+in cycle n gets the edge that ends cycle n, and its word is captured at the next edge. No further edge
+reaches the macro until its next access, so ``rd_out`` keeps that word meanwhile. The reset term is the
+rule for every gate (see *Reset*).
+
+The ECO of release 1.1 (see *Release 1.1*) places an ``ICGx4_ASAP7_75t_L`` within about 3 um of each
+clock pin, with the ``OR2x2_ASAP7_75t_L`` of its enable beside it. The x4 adds about 12.5 ps at FF and
+22 ps at SS (``u_sram_h10_b0`` before routing: pin arrival 186.1 to 198.6 ps at FF, 318.5 to 341.0 ps at
+SS). The ICGx1 of the ``clock_gate`` wrapper is far too weak for the macro's 25 fF pin. In a copy of the
+run 12 layout with an ICGx1 at ``u_sram_h00_b0`` (its nets estimated), that pin arrives 84 ps later at
+SS and 35 ps later at FF than with the x4, and its slew at TT is 140 ps.
+
+Each gate's clock pin is ahead of its SRAM's pin by the gate's own delay. The enable check at the gate
+therefore gets the period less the SRAM's advance and less the gate's delay. The largest advance at SS in
+run 12 is 92.7 ps (``u_sram_h01_b0``), so at least 1,000 - 92.7 - 22 - 30 = 855 ps remain for the
+enable path before the gate's own setup time, and that path is the macro's ``ce_in`` path with one OR
+added.
+
+The gate's delay comes out of the advance. The six SRAMs that keep their branches arrive 22 to 24 ps
+later at SS and 12 to 13 ps later at FF than in run 11, the rebuilt release 1.0 database. The ECO judges
+each SRAM by its input hold at FF with the gate in place, and where that falls below 8 ps it changes
+the branch. The 8 ps are the flow's 4 ps hold margin and 4 ps more, because the edited nets are only
+estimated until they are routed. The branch's first buffer is tapped from one tree stage earlier where a
+tree buffer stands ahead of its tap, and otherwise the gate takes the place of the branch's last buffer.
+After routing every SRAM needs at least 4 ps.
+
+Only ``u_sram_h10_b0`` and ``u_sram_h10_b1`` fell below 8 ps, to 0.0 and 0.2 ps from 12.7 and 12.9 ps
+in release 1.0 (estimates before routing). Their branches already start at the root net
+``clknet_0_clk``, so no earlier net exists. Each gate took the place of its branch's last BUFx4
+instead, which gives 14.1 and 14.4 ps before routing, and these two pins now arrive 1.5 to 2.7 ps
+earlier than in release 1.0. The clock report on the layout of run 12 places every SRAM inside its
+window at SS and FF in both modes. The table gives mode ``func``, and shift gives the same.
+
+.. list-table:: SRAM windows and advance of run 12 (release 1.1), in ps
+   :header-rows: 1
+   :widths: 20 20 11 20 11 18
+
+   * - SRAM
+     - SS window
+     - SS advance
+     - FF window
+     - FF advance
+     - FF input hold
+   * - ``u_sram_h00_b0``
+     - -20.4 to 154.9
+     - 53.2
+     - 18.6 to 168.8
+     - 37.9
+     - 19.3
+   * - ``u_sram_h00_b1``
+     - -26.5 to 164.1
+     - 48.5
+     - 14.6 to 176.4
+     - 35.4
+     - 20.8
+   * - ``u_sram_h01_b0``
+     - -25.3 to 155.5
+     - 92.7
+     - 16.4 to 167.0
+     - 63.6
+     - 47.3
+   * - ``u_sram_h01_b1``
+     - -28.8 to 160.3
+     - 50.0
+     - 13.9 to 172.7
+     - 35.7
+     - 21.9
+   * - ``u_sram_h10_b0``
+     - -43.3 to 141.6
+     - 22.8
+     - 10.4 to 159.0
+     - 25.8
+     - 15.3
+   * - ``u_sram_h10_b1``
+     - -0.3 to 135.8
+     - 53.9
+     - 28.0 to 155.6
+     - 43.8
+     - 15.8
+   * - ``u_sram_h11_b0``
+     - -9.3 to 136.8
+     - 66.6
+     - 26.2 to 156.7
+     - 52.0
+     - 25.8
+   * - ``u_sram_h11_b1``
+     - -15.2 to 150.1
+     - 64.3
+     - 22.0 to 164.5
+     - 48.4
+     - 26.4
+
+The clock report also reads the slew at every SRAM clock pin, which it left out in release 1.0, and
+holds it to 60 ps at TT, the limit of the register clock pins. The 1.0 database of run 11 reads 42.1 to
+43.5 ps there, and the layout of run 12 at most 42.9 ps.
 
 
 Port budgets
@@ -923,6 +1048,33 @@ pins of the macros. Static IR drop must stay within 2% of the supply on each rai
 as 1.5 mW (estimate).
 
 
+Power
+=====
+
+Power is taken at TT with extracted parasitics, on the activity of the testbench's workload run
+(256QAM on both streams, data cells back to back, 16,858 cycles at 1.0 GHz in run 12). ``fakeram_256x128`` has a
+typical view only, and sign-off adds 1.5 mW for each SRAM to the energy that the view gives at its pins,
+so every power figure that includes the SRAMs is an estimate. Release 1.1 has a goal of at most 32 mW on
+the workload.
+
+The view charges 1.345 pJ at each edge of the clock pin, whatever ``ce_in`` is. A macro clocked on every
+cycle therefore draws 2 x 1.345 pJ x 1 GHz = 2.69 mW at that pin, and the eight draw 21.5 mW. Release 1.0
+clocks them on every cycle. It drew 47.8 mW on the workload in run 10, and 34.6 mW of that were the
+SRAMs': 21.5 mW at the clock pins, 12.0 mW of the 1.5 mW allowances and about 1.1 mW at the other pins.
+
+In release 1.1 an SRAM's clock runs only in the cycles of its accesses (see *SRAM clock gates*).
+``ce_in`` is high for the read and the write-back of a pilot word and for an interpolation read. A pilot
+costs each SRAM of its bank about two accesses at most, and a data cell costs each SRAM two reads at
+most, one per column. Over the 80 pilots and 97 data cells of the workload that is about 350 accesses
+per SRAM, or 2.8% of the cycles, at most. The clock pins then draw about 0.6 mW in place of 21.5 mW, and the
+block about 27 mW.
+
+Sign-off of the run 12 layout gives 26.2 mW on the workload, of which 13.1 mW are the SRAMs' (12.0 mW
+of them the allowances). Each SRAM of bank 0 sees 41 clock pulses and each of bank 1 sees 33 in the
+16,858 cycles, so the SRAM clock pins toggle at 0.24% and 0.20% of the rate of ``clk``, well under the
+bound above.
+
+
 Figures set by the first synthesis
 ==================================
 
@@ -1021,6 +1173,56 @@ change needs a reason from a report, a review or a failing test, and the run rec
 The aspect is 1.49, and the two SRAM rows leave a 15.6 um channel between them. The synthesized cells
 and the macros take 53% of the core at the floorplan. The sign-off configuration holds the die area to
 this outline.
+
+
+Release 1.1
+===========
+
+Release 1.1 is an ECO on the final database of release 1.0 (commit 2356f35, the layout of run 10). It
+adds the SRAM clock gates (see *SRAM clock gates*) and removes ``u_output.transfer_q`` with its gate
+``u_output.u_gate_transfer``. That flop registered each output transfer as ``llr_transfer``, which
+nothing read, because the input unit registers the transfer itself. The comment above ``llr_valid``,
+which described a mask that the code does not have, is corrected in the same patch.
+
+The frozen RTL, constraints and layout scripts stay as they are, so the 1.0 database can still be
+rebuilt, and run 11 rebuilt it with a final DEF equal to release 1.0's. The RTL change is a patch that
+the build applies to a copy of rtl/. The copy is synthesized on its own for the equivalence proof and
+the checks on the RTL. The ECO script starts from the 1.0 database and changes only these cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 8 40
+
+   * - Cells
+     - Count
+     - Change
+   * - ``u_memory.u_sram_hXX_bY.u_gate.u_cell`` (ICGx4) and ``u_memory.u_sram_hXX_bY.u_gate.u_enable``
+       (OR2x2)
+     - 16
+     - Added in filler runs beside the SRAM clock pins, where 116 fillers are removed
+   * - ``u_output.transfer_q$_SDFF_PP0_``, ``u_output.u_gate_transfer.u_cell`` and its enable logic
+       (``u_output.u_gate_transfer._03_`` and ``._04_``)
+     - 4
+     - Removed
+   * - ``rebuffer10715`` and ``clkbuf_leaf_192_clk``
+     - 2
+     - Removed, since the first fed only the flop's D and the second only its gate
+   * - The last branch buffers of ``u_sram_h10_b0`` and ``u_sram_h10_b1``
+     - 2
+     - Removed, the gates take their places
+
+Scan chain 6 is closed around the removed flop, so ``u_output.read_pointer[3]`` now takes its scan input
+from the flop before it. Because each link inverts, chain 6 becomes 2,412 flops long and no longer
+inverts from end to end. The ECO traces every chain on its layout and writes each length and polarity
+for the scan shift simulation. The router then routes only the 46 nets that the ECO touched (sign-off's
+frozen check counts 160, since the router also moves wires of neighbouring nets), no other cell moves,
+and the finish stage fills the gaps again. On the router's extraction, timing after the ECO's routes
+is the same as in release 1.0, setup +11.5 ps and hold +5.1 ps.
+
+The ECO has its own sign-off configuration, ``mimo_demod-eco``, with the same locked limits. Its frozen
+table names the start database and keeps logic, pins, pin order, outline, placement and clock tree. It
+excepts only the SRAMs, their gates, the removed cells and the next flop of chain 6, each with its
+reason. Its own goal is at most 32 mW on the workload (see *Power*).
 
 
 Verification plan
@@ -1126,3 +1328,10 @@ project's own scripts add a four-state simulation from an all-unknown start at t
 with no control output unknown after reset (R4), a scan shift simulation through every chain (R9), and
 the floorplan check of utilization, aspect, macro rows and orientation, pin sides and routing layers in
 CI (R7). *Chrysolite-MIMO design review* lists which of these have run.
+
+Release 1.1 runs the same checks on its own RTL and layout. The sign-off command's lock, design and
+bench checks run on the patched RTL, and all twelve bench runs pass on it. The ECO's netlist
+is proven equivalent to the patched RTL. The scan shift simulation of the ECO netlist reads the lengths
+and polarities that the ECO wrote and requires a polarity for every chain (E3), and the four-state
+simulation counts the gates in front of the SRAMs. The clock report holds the SRAM windows and the SRAM
+clock-pin slew, and it must fail on a copy of the layout with an ICGx1 at one SRAM (E1, E2).
