@@ -128,3 +128,25 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - 109,074
      - 16,854 (sign-off, no fill or taps)
      - *Closure at three lanes*, Run 10
+   * - 11
+     - ec6aed0
+     - make gds of release 1.0 on a new machine; final DEF equal to 1.0's (MD5)
+     - +11.5 (router)
+     - 0
+     - +5.1 (router)
+     - 0
+     - 0
+     - 109,074
+     - as run 10
+     - *Release 1.1: SRAM clock gating as an ECO*, Run 11
+   * - 12
+     - 3383f9e
+     - ECO of release 1.1 on run 11, whole sign-off (28 passed; equiv and record failed)
+     - +11.5 (router), +6.4 (sign-off)
+     - 0
+     - +5.1 (router), +7.8 (sign-off, FF)
+     - 0
+     - 0
+     - 109,082
+     - 16,856 (sign-off, no fill or taps)
+     - *Release 1.1: SRAM clock gating as an ECO*, Run 12
