@@ -290,7 +290,7 @@ stays within a clock-gating group where it can.
 Power
 =====
 
-On the testbench's workload (256QAM on both streams, data cells back to back, 12.8 us at 1.0 GHz), at TT
+On the testbench's workload (256QAM on both streams, data cells back to back, 16.9 us at 1.0 GHz), at TT
 with extracted parasitics, release 1.0 drew 47.8 mW in run 10. Of this, 34.6 mW is the SRAMs', and that
 part is an estimate. The ``fakeram_256x128`` has a typical view only, and sign-off adds the
 specification's 1.5 mW for each SRAM to the energy that its Liberty view gives at the pins. Leakage was
