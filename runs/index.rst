@@ -150,3 +150,14 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - 109,082
      - 16,856 (sign-off, no fill or taps)
      - *Release 1.1: SRAM clock gating as an ECO*, Run 12
+   * - 13
+     - b47a7ec
+     - make signoff from a clean checkout: 1.0 and the ECO, whole sign-off of both (PASS), recorded
+     - +11.5 (router), +6.4 (sign-off, ECO)
+     - 0
+     - +5.1 (router), +7.8 (sign-off, FF)
+     - 0
+     - 0
+     - 109,082
+     - 16,856 (sign-off, no fill or taps)
+     - *Release 1.1: SRAM clock gating as an ECO*, Run 13

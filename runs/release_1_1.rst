@@ -160,3 +160,50 @@ The SRAM clock pins toggle on 0.24% (bank 0) and 0.20% (bank 1) of clock edges i
 Sign-off's first whole run on the ECO (before the equivalence reference changed) passed 28 checks and
 failed equiv, as above, and record, which had no row for the ECO yet. Its setup slack was +6.4 ps at SS
 and hold +7.8 ps at FF.
+
+Run 13: make signoff from a clean checkout
+------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit b47a7ec, with an empty build
+folder at four threads, rebuilt the 1.0 database (final DEF MD5 d91a78b9d45150b37d0bb121ee0f3916 again),
+signed it off, ran the ECO (final DEF equal to that of run 12 in /work's build, MD5
+cfbea1c6c295e35a813c09d3a0febeda) and signed that off. It took about 2 hours 45 minutes, of which
+the clock reports took about 50 minutes and the two sign-off runs about 85::
+
+   SIGNOFF PASS mimo_demod: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mimo_demod-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   17 passed, 0 failed
+
+The own checks on the ECO layout: SLVT 10.83% of 109,082 cells, no slice register outside its region,
+every SRAM inside its window at SS and FF in both modes (22.8 to 92.7 ps of advance at SS), SRAM
+clock-pin slew 42.9 ps at most at TT, and 140.4 ps on the copy with an ICGx1 at h00_b0, which fails
+as it must. The scan shift simulation shifted through all eight chains with the ECO's lengths and
+polarities (19,305 flops), the four-state simulation watched 256 gates, eight of them in front of
+SRAMs, and the ECO's netlist was proven equal to the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (run 10)
+     - 1.1 (run 13)
+   * - Setup at SS
+     - +6.2 ps
+     - +6.4 ps
+   * - Hold at FF
+     - +7.8 ps
+     - +7.8 ps
+   * - Power on the workload (estimate)
+     - 47.8 mW
+     - 26.2 mW
+   * - Static IR drop, VDD and VSS
+     - 0.49%, 0.44%
+     - 0.43%, 0.39%
+   * - Cells synthesized (sign-off size)
+     - 94,529
+     - 94,541 (the 1.0 netlist with the patch's logic)
+   * - Cells placed
+     - 109,074
+     - 109,082
+
+The clean checkout stood outside the folder of the locked limits, so both lock checks read N/A there.
