@@ -166,9 +166,9 @@ Run 13: make signoff from a clean checkout
 
 ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit b47a7ec, with an empty build
 folder at four threads, rebuilt the 1.0 database (final DEF MD5 d91a78b9d45150b37d0bb121ee0f3916 again),
-signed it off, ran the ECO (final DEF equal to that of run 12 in /work's build, MD5
-cfbea1c6c295e35a813c09d3a0febeda) and signed that off. It took about 2 hours 45 minutes, of which
-the clock reports took about 50 minutes and the two sign-off runs about 85::
+signed it off, ran the ECO (final DEF equal to that of run 12, MD5 cfbea1c6c295e35a813c09d3a0febeda)
+and signed that off. It took about three hours, of which the clock reports took about 75 minutes and
+the two sign-off runs about 90::
 
    SIGNOFF PASS mimo_demod: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS mimo_demod-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
