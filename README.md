@@ -116,7 +116,7 @@ Not covered, and written down here rather than as failures:
   at three lanes with abstracted lane arithmetic and a few steps argued (`make sequencer-last`, rerun
   at commit ec6aed0: four proofs and the cover pass, the two wrong copies fail).
 - Run 13's clean checkout stood outside the folder of the locked limits, so its lock check read N/A.
-  The ECO configuration's lock check passed in CI.
+  The ECO configuration's lock check passed when run in the project's own folder (`make eco-rtl-checks`).
 - Setup at SS has about 6 ps to spare, and the hold repair keeps only 4 ps in hand, on the strength of
   the router's extraction agreeing with sign-off's within 1 ps.
 
