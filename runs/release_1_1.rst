@@ -207,3 +207,16 @@ SRAMs, and the ECO's netlist was proven equal to the patched RTL.
      - 109,082
 
 The clean checkout stood outside the folder of the locked limits, so both lock checks read N/A there.
+
+Release
+-------
+
+``signoff run signoff/mimo_demod_eco.toml --release`` in the project's folder, on the ECO layout whose
+DEF equals run 13's, compared the lock and the record and passed with nothing open::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mimo_demod-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make views`` and ``make check-views`` built and checked the hand-off views from the same layout: the
+LEF's 221 pins match the DEF by edge and layer, the models' port times lie within 0.6 ps (SS) and 2.4
+ps (FF) of the block's own timing, and the abstract with ``llr_valid`` moved fails.

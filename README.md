@@ -12,11 +12,14 @@ candidate lanes for detection.
 the three lane regions stacked north to south and the merge region against the east edge. The ECO of
 release 1.1 adds or removes 24 cells, which do not show at this scale.*
 
-**Status: release 1.1, signed off by run 13; the release bars have not been applied yet.** Release 1.1 puts a clock gate in front of each SRAM, as an ECO
+**Status: signed off, release 1.1.** Release 1.1 puts a clock gate in front of each SRAM, as an ECO
 on the final database of release 1.0, and removes one unread flop. `make signoff` from a clean checkout
-of commit b47a7ec (run 13) rebuilt the 1.0 database (its final DEF has the MD5 of 1.0's), ran the
-ECO, and gave SIGNOFF PASS on both configurations (27 checks for 1.0, 28 for the ECO) with all 17 steps passing, the own checks on both final layouts included. Its figures are in runs/signoff.csv. `signoff run signoff/mimo_demod_eco.toml --release` has not yet been run to its end on this layout. The run record *Release 1.1: SRAM clock gating as an ECO* in
-runs/ gives the ECO, what failed on the way and the figures of runs 11 to 13. tb/pending is empty.
+of commit b47a7ec (run 13) rebuilt the 1.0 database (its final DEF has the MD5 of 1.0's), ran the ECO,
+and gave SIGNOFF PASS on both configurations (27 checks for 1.0, 28 for the ECO), with all 17 steps
+passing, the own checks on both final layouts included. Its figures are in runs/signoff.csv. Then
+`signoff run signoff/mimo_demod_eco.toml --release` passed on the same layout with nothing open (30
+checks, lock and record included). The run record *Release 1.1: SRAM clock gating as an ECO* in runs/
+gives the ECO, what failed on the way and the figures of runs 11 to 13. tb/pending is empty.
 
 | Target | Specification | 1.0 (run 10) | 1.1 (run 13) | Source |
 |---|---|---|---|---|
@@ -116,7 +119,8 @@ Not covered, and written down here rather than as failures:
   at three lanes with abstracted lane arithmetic and a few steps argued (`make sequencer-last`, rerun
   at commit ec6aed0: four proofs and the cover pass, the two wrong copies fail).
 - Run 13's clean checkout stood outside the folder of the locked limits, so its lock check read N/A.
-  The ECO configuration's lock check passed when run in the project's own folder (`make eco-rtl-checks`).
+  The ECO configuration's lock check passed in the release run and in `make eco-rtl-checks`, both in
+  the project's own folder.
 - Setup at SS has about 6 ps to spare, and the hold repair keeps only 4 ps in hand, on the strength of
   the router's extraction agreeing with sign-off's within 1 ps.
 
