@@ -44,19 +44,6 @@ RESULTS=$(BUILD) THREADS=$(THREADS) SDC=$(SDC) $(if $(filter %.v,$(2)),NETLIST,D
     $(BUILD)/logs/$(1).log
 endef
 
-# The ECO times its edits on the extraction of 1.0 before it routes them, so a net whose pins have
-# changed is estimated until it is routed and extracted again.
-ECO_ALLOW = $(LAYOUT_ALLOW),STA-3192
-
-# An ECO stage, on a database or netlist of another build, into ECO_BUILD: $(call eco_layout,SCRIPT,INPUT,CHECKS)
-define eco_layout
-@mkdir -p $(ECO_BUILD)/logs
-RESULTS=$(ECO_BUILD) THREADS=$(THREADS) SDC=$(SDC) $(if $(filter %.v,$(2)),NETLIST,DATABASE)=$(2) STAGE=$(1) END_CHECKS='$(3)' \
-    $(LAYPNR) --no-guess --allow $(ECO_ALLOW) -exit tools/layout_stage.tcl \
-    > $(ECO_BUILD)/logs/$(basename $(notdir $(1))).log 2>&1 || { tail -30 $(ECO_BUILD)/logs/$(basename $(notdir $(1))).log; false; }
-@grep -h "^eco: [0-9]\|^eco: u_\|^scan stitch:\|^eco: worst\|The run ends" $(ECO_BUILD)/logs/$(basename $(notdir $(1))).log | cut -c1-200
-endef
-
 # Messages that --no-guess lets pass. From the clock tree on, a stage loads both corners: the SRAM's
 # one typical view is then read for each, the fast SIMPLE_RVT view has an extra arc on four XOR cells
 # that the slow view lacks and that is left unused, and the end checks time the first corner where a
