@@ -187,10 +187,9 @@ scan-shift: $(SIM_NETLIST)
 	$(call simulate_netlist,$(BUILD)/scan_shift/shift.log,scan_shift_tb,$(SIM_NETLIST),\
 	    $(SRAM_MODEL) tests/scan/scan_shift_tb.sv,$(SCAN_PLUSARGS))
 
-# Every clock gate of the netlist, of whatever size, is watched. FOUR_STATE_OPTIONS can add
-# +sram_gates=N, the number of them in front of SRAMs.
+# Every clock gate of the netlist, of whatever size, is watched, eight of them in front of SRAMs.
 CLOCK_GATES = $(shell grep -cE '^ ICG' $(SIM_NETLIST))
-FOUR_STATE_OPTIONS ?=
+FOUR_STATE_OPTIONS ?= +sram_gates=8
 
 four-state: $(SIM_NETLIST)
 	$(call simulate_rtl,$(BUILD)/four_state/rtl.log,four_state_tb,$(SRAM_MODEL) $(RTL) tests/xprop/four_state_tb.sv,\
@@ -204,15 +203,12 @@ scan-shift-broken: $(SIM_NETLIST)
 	$(call simulate_netlist,$(BUILD)/scan_shift/broken.log,scan_shift_tb,$(SIM_NETLIST),\
 	    $(SRAM_MODEL) tests/scan/scan_shift_tb.sv,$(SCAN_PLUSARGS) +break_scan_en_rule)
 
-# Hand-off views for the SoC, into the build folder. The release is 1.1, so views, check-views and
-# check-views-broken read the ECO's final layout; the -of targets read the layout that FINAL names.
+# Hand-off views for the SoC from the final layout, into the build folder
 VIEWS ?= $(BUILD)/views
 FINAL_FILES := $(FINAL).odb $(FINAL).def $(FINAL).gds
-.PHONY: views check-views check-views-broken views-of check-views-of check-views-broken-of
-views check-views check-views-broken:
-	$(ECO_MAKE) $@-of
+.PHONY: views check-views check-views-broken
 
-views-of: $(FINAL).gds
+views: $(FINAL).gds
 	@for file in $(FINAL_FILES); do [ -f $$file ] || { echo "views: $$file is missing"; exit 1; }; done
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(FINAL).gds $(VIEWS)/$(DESIGN).gds
@@ -223,11 +219,11 @@ views-of: $(FINAL).gds
 	$(call write_views,shift,slow fast,shift,constraints)
 
 # The views against the final layout at the slow and fast corners
-check-views-of:
+check-views:
 	$(call check_views,$(VIEWS)/$(DESIGN).lef,slow fast,check)
 
 # The same check on an abstract with llr_valid moved to the west edge. It must fail on that pin.
-check-views-broken-of:
+check-views-broken:
 	mkdir -p $(VIEWS)/check
 	tclsh tests/cases/lef_pin_on_wrong_edge.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/check/broken.lef llr_valid
 	$(call check_views,$(VIEWS)/check/broken.lef,slow,broken)
@@ -304,77 +300,43 @@ sequencer-last:
 	cp $(SEQUENCER_PROOF)/stale/candidate_lane.v $(SEQUENCER_PROOF)/candidate_lane_stale.v
 	$(call formal_proof_jobs,$(SEQUENCER_PROOF),sequencer_last.sby,$(THREADS))
 
-# Release 1.1: the SRAM clock gates as an ECO on the final database of 1.0. The RTL change is a patch
-# that a copy of rtl/ gets, and the copy is synthesized on its own for the equivalence proofs. The
-# own checks run on the ECO's layout through a second make with BUILD and FINAL pointing at it.
-BASE_BUILD := $(BUILD)
-ECO_BUILD ?= build/$(DESIGN)_eco
-ECO_PATCH := eco/sram_clock_gating.patch
-ECO_SOURCES := $(sort $(wildcard rtl/*.v))
-ECO_RTL := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(ECO_SOURCES))
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BASE_BUILD) FINAL=$(ECO_BUILD)/13_final RTL="$(ECO_RTL)" \
-    RTL_INCLUDE=$(ECO_BUILD)/rtl SCAN_LOG=$(ECO_BUILD)/logs/sram_clock_gating.log SCAN_OPTIONS=+require_polarity \
-    FOUR_STATE_OPTIONS=+sram_gates=8 SIGNOFF_CONFIG=$(ECO_CONFIG)
-.PHONY: eco-rtl eco-synth eco-netlist eco-layout eco-final eco-gds eco-equivalence eco-rtl-checks
+# Earlier releases, each rebuilt from its own commit by that commit's make, in a copy of the commit
+# under the build folder. RELEASE_FINAL_x is the final layout that the rebuild leaves, and its DEF
+# must come back with the released MD5.
+RELEASES := 1.0 1.1
+RELEASE_ROOT ?= build/releases
+RELEASE_COMMIT_1.0 := 2356f35248f85ed88a1adf8259512253d3a6acb5
+RELEASE_TARGET_1.0 := gds
+RELEASE_FINAL_1.0 := build/mimo_demod/11_final
+RELEASE_MD5_1.0 := d91a78b9d45150b37d0bb121ee0f3916
+RELEASE_COMMIT_1.1 := b47a7ec911de5375c00d3b9c885b326309108424
+RELEASE_TARGET_1.1 := eco-gds
+RELEASE_FINAL_1.1 := build/mimo_demod_eco/13_final
+RELEASE_MD5_1.1 := cfbea1c6c295e35a813c09d3a0febeda
+.PHONY: $(addprefix release-,$(RELEASES)) $(addprefix check-release-,$(RELEASES))
 
-eco-rtl: $(ECO_RTL)
-$(ECO_BUILD)/stamps/rtl: $(ECO_SOURCES) $(wildcard rtl/*.vh) $(ECO_PATCH) FORCE
-	$(call stamp,rtl)
-$(ECO_RTL) &: $(ECO_BUILD)/stamps/rtl
-	rm -rf $(ECO_BUILD)/rtl
-	cp -r rtl $(ECO_BUILD)/rtl
-	patch -s --no-backup-if-mismatch -d $(ECO_BUILD) -p1 < $(ECO_PATCH)
+# The copy is taken once; the commit's own make then reruns only the steps whose inputs changed.
+$(addprefix release-,$(RELEASES)): release-%:
+	@mkdir -p $(RELEASE_ROOT)
+	if [ ! -f $(RELEASE_ROOT)/$*/Makefile ]; then \
+	    rm -rf $(RELEASE_ROOT)/$*.partial && mkdir -p $(RELEASE_ROOT)/$*.partial && \
+	    git archive $(RELEASE_COMMIT_$*) | tar -x -C $(RELEASE_ROOT)/$*.partial && \
+	    mv $(RELEASE_ROOT)/$*.partial $(RELEASE_ROOT)/$*; \
+	fi
+	$(MAKE) --no-print-directory -C $(RELEASE_ROOT)/$* $(RELEASE_TARGET_$*) THREADS=$(THREADS)
 
-# The patched RTL synthesized on its own. Sign-off's equivalence of the ECO's layout against it left
-# 760 registers of the lanes' multipliers undecided, whose structure synthesis had chosen afresh. The
-# reference is the netlist of 1.0 with the patch's logic put in by the ECO's own edits.
-eco-synth: $(ECO_RTL)
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" RTL_INCLUDE=$(ECO_BUILD)/rtl
-
-eco-netlist: $(ECO_BUILD)/synth_patched.v
-$(ECO_BUILD)/stamps/synth_patch: $(BASE_BUILD)/synth/synth.v $(LAYOUT_COMMON) eco/synthesis_patch.tcl eco/edits.tcl \
-    eco/settings.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION))
-$(ECO_BUILD)/synth_patched.v: $(ECO_BUILD)/stamps/synth_patch
-	$(call eco_layout,eco/synthesis_patch.tcl,$(BASE_BUILD)/synth/synth.v)
-
-$(ECO_BUILD)/stamps/sram_gates: $(BASE_BUILD)/11_final.odb $(LAYOUT_COMMON) eco/sram_clock_gating.tcl eco/edits.tcl eco/settings.tcl \
-    FORCE
-	$(call stamp,$(LAYOUT_VERSION))
-$(ECO_BUILD)/stamps/eco_final: $(ECO_BUILD)/12_sram_gates.odb $(LAYOUT_COMMON) eco/finish.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION))
-$(ECO_BUILD)/stamps/eco_gds: $(ECO_BUILD)/13_final.def flow/stream_gds.py FORCE
-	$(call stamp,$(STREAM_VERSION))
-
-eco-layout: $(ECO_BUILD)/12_sram_gates.odb
-$(ECO_BUILD)/12_sram_gates.odb $(ECO_BUILD)/12_sram_gates.def &: $(ECO_BUILD)/stamps/sram_gates
-	$(call eco_layout,eco/sram_clock_gating.tcl,$(BASE_BUILD)/11_final.odb,placement routed route_violations)
-
-eco-final: $(ECO_BUILD)/13_final.odb
-$(ECO_BUILD)/13_final.odb $(ECO_BUILD)/13_final.def $(ECO_BUILD)/13_final.v &: $(ECO_BUILD)/stamps/eco_final
-	$(call eco_layout,eco/finish.tcl,$(ECO_BUILD)/12_sram_gates.odb,placement routed route_violations)
-
-eco-gds: $(ECO_BUILD)/13_final.gds
-$(ECO_BUILD)/13_final.gds: $(ECO_BUILD)/stamps/eco_gds
-	$(ECO_MAKE) stream FINAL=$(ECO_BUILD)/13_final
-
-# The sign-off command's lock, design and bench checks on the patched RTL, in CI
-ECO_RTL_CHECKS ?= lock,design,bench
-eco-rtl-checks: $(ECO_RTL)
-	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_RTL_CHECKS) -j $(THREADS) --out $(ECO_BUILD)/signoff/rtl-checks
-
-# The ECO's netlist against the patched RTL
-eco-equivalence: $(ECO_BUILD)/13_final.v $(ECO_RTL)
-	$(ECO_MAKE) equivalence-of NETLIST=$(ECO_BUILD)/13_final.v EQUIVALENCE_STAGES=$(BASE_BUILD)/synth/stages
+$(addprefix check-release-,$(RELEASES)): check-release-%: release-%
+	@md5=$$(md5sum < $(RELEASE_ROOT)/$*/$(RELEASE_FINAL_$*).def | cut -d' ' -f1); \
+	echo "release $*: $(RELEASE_FINAL_$*).def of commit $(RELEASE_COMMIT_$*) has MD5 $$md5"; \
+	[ "$$md5" = "$(RELEASE_MD5_$*)" ] || { echo "release $*: the released DEF has MD5 $(RELEASE_MD5_$*)"; false; }
 
 # CI: every step runs, those after a failed layout are counted as failed, and the last line sums up.
-CI_STEPS := model-tests rtl-checks eco-rtl-checks placed equivalence early check-floorplan scan-shift four-state
+CI_STEPS := model-tests rtl-checks placed equivalence early check-floorplan scan-shift four-state
 ci:
 	@passed=0; failed=0; layout=ok; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    if [ $$step != model-tests ] && [ $$step != rtl-checks ] && [ $$step != eco-rtl-checks ] && [ $$step != placed ] && [ $$layout != ok ]; then \
+	    if [ $$step != model-tests ] && [ $$step != rtl-checks ] && [ $$step != placed ] && [ $$layout != ok ]; then \
 	        echo "not run: the layout failed"; failed=$$((failed + 1)); continue; \
 	    fi; \
 	    if $(MAKE) --no-print-directory $$step; then \
@@ -387,12 +349,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off: the whole build to GDS, then the ECO of release 1.1, the sign-off command and the
-# project's own checks on each final layout. Every step runs; the last line sums up.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
-SIGNOFF_STEPS := gds check-vt-share check-slices report-clocks scan-shift four-state full-signoff
-ECO_SIGNOFF_STEPS := eco-gds eco-netlist eco-equivalence check-vt-share check-slices report-clocks report-clocks-broken \
-    scan-shift four-state full-signoff
+# Sign-off: release 1.0 rebuilt from its commit as the frozen start, the whole build to GDS, the
+# sign-off command and the project's own checks on the final layout. Every step runs; the last line
+# sums up. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_STEPS := check-release-1.0 gds check-vt-share check-slices report-clocks report-clocks-broken scan-shift \
+    four-state full-signoff
 SIGNOFF_FLAGS ?=
 full-signoff: $(FINAL).gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
@@ -400,18 +361,10 @@ signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step SIM_NETLIST=$(BUILD)/11_final.v SCAN_LOG=$(BUILD)/logs/scan_stitch.log; then \
+	    if $(MAKE) --no-print-directory $$step SIM_NETLIST=$(BUILD)/11_final.v; then \
 	        passed=$$((passed + 1)); \
 	    else \
 	        failed=$$((failed + 1)); echo "FAILED: $$step"; \
-	    fi; \
-	done; \
-	for step in $(ECO_SIGNOFF_STEPS); do \
-	    echo "=== eco $$step"; \
-	    if $(ECO_MAKE) $$step SIM_NETLIST=$(ECO_BUILD)/13_final.v; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        failed=$$((failed + 1)); echo "FAILED: eco $$step"; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -63,6 +63,8 @@ module channel_memory (
 
   sram_256x128 u_sram_h00_b0 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .chip_enable(enable_b0),
     .write_enable(write_b0),
     .address(address_b0),
@@ -72,6 +74,8 @@ module channel_memory (
 
   sram_256x128 u_sram_h00_b1 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .chip_enable(enable_b1),
     .write_enable(write_b1),
     .address(address_b1),
@@ -81,6 +85,8 @@ module channel_memory (
 
   sram_256x128 u_sram_h01_b0 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .chip_enable(enable_b0),
     .write_enable(write_b0),
     .address(address_b0),
@@ -90,6 +96,8 @@ module channel_memory (
 
   sram_256x128 u_sram_h01_b1 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .chip_enable(enable_b1),
     .write_enable(write_b1),
     .address(address_b1),
@@ -99,6 +107,8 @@ module channel_memory (
 
   sram_256x128 u_sram_h10_b0 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .chip_enable(enable_b0),
     .write_enable(write_b0),
     .address(address_b0),
@@ -108,6 +118,8 @@ module channel_memory (
 
   sram_256x128 u_sram_h10_b1 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .chip_enable(enable_b1),
     .write_enable(write_b1),
     .address(address_b1),
@@ -117,6 +129,8 @@ module channel_memory (
 
   sram_256x128 u_sram_h11_b0 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .chip_enable(enable_b0),
     .write_enable(write_b0),
     .address(address_b0),
@@ -126,6 +140,8 @@ module channel_memory (
 
   sram_256x128 u_sram_h11_b1 (
     .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
     .chip_enable(enable_b1),
     .write_enable(write_b1),
     .address(address_b1),

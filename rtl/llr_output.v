@@ -16,8 +16,7 @@ module llr_output #(
     output wire        llr_valid,
     input  wire        llr_ready,
     output wire [95:0] llr_data,
-    output wire [24:0] llr_tag,
-    output wire        llr_transfer
+    output wire [24:0] llr_tag
 );
 
     function integer index_bits;
@@ -50,14 +49,12 @@ module llr_output #(
     wire                read_clk;
     wire                valid_clk;
     wire                word_clk;
-    wire                transfer_clk;
     reg  [INDEX_BITS:0] claim_pointer;
     reg  [INDEX_BITS:0] fill_pointer;
     reg  [INDEX_BITS:0] read_pointer;
     reg                 out_valid;
     reg  [24:0]         out_tag;
     reg  [95:0]         out_data;
-    reg                 transfer_q;
     wire [25*DEPTH-1:0] tag_store;
     wire [96*DEPTH-1:0] llr_store;
 
@@ -140,7 +137,6 @@ module llr_output #(
     wire                valid_if_held  = ~reset & (available | out_valid);
     wire [120:0]        word_if_ready  = reset ? 121'd0 : {head_tag, head_data};
     wire [120:0]        word_if_held   = reset ? 121'd0 : (out_valid ? {out_tag, out_data} : {head_tag, head_data});
-    wire                transfer_if_ready = ~reset & out_valid;
 
     clock_gate u_gate_read (
         .clk         (clk),
@@ -176,22 +172,9 @@ module llr_output #(
         {out_tag, out_data} <= llr_ready ? word_if_ready : word_if_held;
     end
 
-    // transfer strobe for the input unit's count of cells in the block, one cycle after the transfer
-    clock_gate u_gate_transfer (
-        .clk         (clk),
-        .enable      (reset | out_valid | transfer_q),
-        .test_enable (scan_en),
-        .gated_clk   (transfer_clk)
-    );
-
-    always @(posedge transfer_clk) begin
-        transfer_q <= llr_ready ? transfer_if_ready : 1'b0;
-    end
-
-    // The valid flop falls at the first clock edge in reset, so we mask it for that first cycle.
+    // ports straight from the output register
     assign llr_valid    = out_valid;
     assign llr_data     = out_data;
     assign llr_tag      = out_tag;
-    assign llr_transfer = transfer_q;
 
 endmodule

@@ -164,7 +164,6 @@ module mimo_demod (
   wire [288*LANES-1:0]   handoff_minima;
   wire                   result_valid;
   wire [95:0]            result_llr;
-  wire                   llr_transfer;
 
   // chains are stitched in the layout
   assign scan_out = 8'd0;
@@ -527,8 +526,7 @@ module mimo_demod (
     .llr_valid(llr_valid),
     .llr_ready(llr_ready),
     .llr_data(llr_data),
-    .llr_tag(llr_tag),
-    .llr_transfer(llr_transfer)
+    .llr_tag(llr_tag)
   );
 
 endmodule
