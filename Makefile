@@ -49,7 +49,7 @@ $(BUILD)/stamps/repaired: $(BUILD)/6_placed.odb $(LAYOUT_COMMON) flow/placement_
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_placement_repair))
 $(BUILD)/stamps/cts: $(BUILD)/7_repaired.odb $(LAYOUT_COMMON) flow/clock_tree.tcl flow/slice_groups.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_clock_tree))
-$(BUILD)/stamps/routed: $(BUILD)/8_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/slice_groups.tcl FORCE
+$(BUILD)/stamps/routed: $(BUILD)/8_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/slice_groups.tcl flow/path_classes.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_route))
 $(BUILD)/stamps/eco: $(BUILD)/9_route.odb $(LAYOUT_COMMON) flow/eco.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_eco))

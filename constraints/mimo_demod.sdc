@@ -14,7 +14,8 @@ if {$mode ni {func shift layout}} {
 }
 
 # Clock
-set period [expr {$mode eq "shift" ? 10000.0 : 1000.0}]
+# The 1,100 MHz grade: 909 ps in operation, shift at 100 MHz
+set period [expr {$mode eq "shift" ? 10000.0 : 909.0}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

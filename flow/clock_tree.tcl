@@ -1,4 +1,4 @@
-# Clock tree: one tree from clk, SRAM clock pins tapped ahead of their registers, then setup and hold
+# Clock tree: one tree from clk, SRAM clock gates tapped ahead of their registers, then setup and hold
 # repair at both corners
 set corners {slow fast}
 source flow/setup.tcl
@@ -10,16 +10,43 @@ set dbu [$block getDbUnitsPerMicron]
 # Clock wires are estimated on M5, where the trunks run, rather than at the platform's average.
 set_wire_rc -clock -layer M5
 
-# The tree builder would give the SRAMs a tree of their own and clock them far from their
-# registers, so their clock pins stay off the net while it runs.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        lappend sram_clocks $inst [$pin getNet]
-        $pin disconnect
-    }
+# SRAM clock gates
+# Each SRAM is clocked by its own gate alone. The gate drives the SRAM's 25 fF pin, so it takes the x4
+# size and stands just outside the halo beside the pin. The tree builder would give the SRAMs a tree of
+# their own and clock them far from their registers, so the gates' clock pins stay off the net while
+# it runs.
+proc sram_pin_side {inst} {
+    upvar #0 dbu dbu macro_halo macro_halo
+    set box [[$inst findITerm clk] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set side [expr {$pin_x > double([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 / $dbu ? 1 : -1}]
+    list [expr {$pin_x + $side * 2 * $macro_halo}] $pin_y
 }
+
+set sram_clocks {}
+set gate_master [[ord::get_db] findMaster $sram_gate_master]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "clock tree: [$inst getName] is not clocked by a clock gate"
+    }
+    $gate swapMaster $gate_master
+    lassign [sram_pin_side $inst] gate_x gate_y
+    $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+    set pin [$gate findITerm CLK]
+    lappend sram_clocks $inst $gate
+    $pin disconnect
+}
+detailed_placement
 
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
@@ -191,16 +218,12 @@ proc tree_tap {x y wanted} {
     return $best
 }
 
-# The branch of one SRAM, from the last buffer beside its pin back to the tree net
-proc tap_sram {inst wanted} {
-    upvar #0 dbu dbu macro_halo macro_halo sram_clock_buffer sram_clock_buffer
-    set box [[$inst findITerm clk] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set side [expr {$pin_x > double([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 / $dbu ? 1 : -1}]
-    set pin_x [expr {$pin_x + $side * 2 * $macro_halo}]
+# The branch of one SRAM, from the last buffer beside its gate back to the tree net
+proc tap_sram {inst gate wanted} {
+    upvar #0 dbu dbu sram_clock_buffer sram_clock_buffer
+    lassign [sram_pin_side $inst] pin_x pin_y
     lassign [tree_tap $pin_x $pin_y $wanted] net distance tap_x tap_y
-    set pin [$inst findITerm clk]
+    set pin [$gate findITerm CLK]
     if {[$pin getNet] ne "NULL"} {
         $pin disconnect
     }
@@ -208,7 +231,7 @@ proc tap_sram {inst wanted} {
 
     set name [string map {. _} [$inst getName]]
     set stages [branch_stages $distance]
-    set loads [get_pins [$inst getName]/clk]
+    set loads [get_pins [$gate getName]/CLK]
     set buffers {}
     for {set stage 0} {$stage < $stages} {incr stage} {
         set share [expr {double($stage) / $stages}]
@@ -221,11 +244,13 @@ proc tap_sram {inst wanted} {
     return $buffers
 }
 
+# The gate's delay comes out of the advance, so its clock pin is aimed that much earlier. Arrivals are
+# then measured at the SRAM's own pin, behind the gate.
 set sram_buffers {}
 set sram_offsets {}
-foreach {inst net} $sram_clocks {
-    set wanted [expr {[launch_arrival $inst slow] - $sram_clock_advance}]
-    lappend sram_buffers $inst [tap_sram $inst $wanted]
+foreach {inst gate} $sram_clocks {
+    set wanted [expr {[launch_arrival $inst slow] - $sram_clock_advance - $sram_gate_delay}]
+    lappend sram_buffers $inst [list $gate [tap_sram $inst $gate $wanted]]
     dict set sram_offsets $inst 0.0
 }
 detailed_placement
@@ -234,22 +259,23 @@ estimate_parasitics -placement
 for {set round 0} {$round < 4} {incr round} {
     set retapped {}
     set moved 0
-    foreach {inst buffers} $sram_buffers {
+    foreach {inst branch} $sram_buffers {
+        lassign $branch gate buffers
         set error [expr {[launch_arrival $inst slow] - [clock_arrival [get_pins [$inst getName]/clk] slow] - $sram_clock_advance}]
         if {abs($error) <= $sram_clock_tolerance} {
-            lappend retapped $inst $buffers
+            lappend retapped $inst $branch
             continue
         }
         # A tap that arrived too late by the error is looked for that much earlier.
         dict set sram_offsets $inst [expr {[dict get $sram_offsets $inst] + $error}]
-        set wanted [expr {[launch_arrival $inst slow] - $sram_clock_advance + [dict get $sram_offsets $inst]}]
+        set wanted [expr {[launch_arrival $inst slow] - $sram_clock_advance - $sram_gate_delay + [dict get $sram_offsets $inst]}]
         foreach stage $buffers {
             set old [[ord::get_db_block] findInst [get_full_name $stage]]
             set output [[$old findITerm Y] getNet]
             odb::dbInst_destroy $old
             odb::dbNet_destroy $output
         }
-        lappend retapped $inst [tap_sram $inst $wanted]
+        lappend retapped $inst [list $gate [tap_sram $inst $gate $wanted]]
         incr moved
     }
     set sram_buffers $retapped
@@ -259,7 +285,8 @@ for {set round 0} {$round < 4} {incr round} {
         break
     }
 }
-foreach {inst buffers} $sram_buffers {
+foreach {inst branch} $sram_buffers {
+    lassign $branch gate buffers
     set buffer [[ord::get_db_block] findInst [get_full_name [lindex $buffers end]]]
     set tap [[$buffer findITerm A] getNet]
     set line "clock tree: [$inst getName] on [$tap getName] by [llength $buffers] buffers"

@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, SRAM rows, keep-outs, taps and pins
+# Floorplan: the outline and pins of release 1.1, SRAM rows, keep-outs and taps
 source flow/setup.tcl
 
 set block [ord::get_db_block]
@@ -40,24 +40,16 @@ set macro_width [expr {double([$macro_master_db getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master_db getHeight]) / $dbu}]
 set macro_area [expr {[llength $macros] * [master_area $macro_master_db]}]
 
-# Core: two SRAM rows set the height and utilization the width. Where that width would pass the
-# largest aspect, the height grows instead and leaves a horizontal channel between the SRAM rows.
-set rows [expr {int(ceil((2 * $macro_height + 2 * $macro_halo) / $row_height))}]
-set total_area [expr {($cell_area + $macro_area) / $core_utilization}]
-if {$total_area / ($rows * $row_height) > $core_aspect_max * $rows * $row_height} {
-    set rows [expr {int(ceil(sqrt($total_area / $core_aspect_max) / $row_height))}]
-}
-if {$rows % 2} {
-    incr rows
-}
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($total_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, aspect %.2f" \
-    $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}]]
+# Core
+# The outline was fixed at RTL freeze from the synthesized area at the starting utilization, with a
+# channel between the SRAM rows. A speed grade keeps it, so the SoC takes the block as a drop-in.
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um, aspect %.2f, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
@@ -102,13 +94,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # Pins
 # FFT input on the west edge, LLR output on the east edge, clock, reset and scan on the south edge
-# east of the SRAMs.
-set south_start [expr {$macro_east + $macro_halo}]
-set south_end [expr {$core_x + $core_width}]
-set_io_pin_constraint -pin_names [get_ports {fft_*}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {llr_*}] -region right:*
-set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_*}] -region bottom:$south_start-$south_end
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing
+# east of the SRAMs, each where release 1.1 has it. No later stage moves them.
+source flow/pins.tcl
 
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def

@@ -1,13 +1,6 @@
-# Placement repair: pins beside their registers, port buffers, slew and load, then setup at the slow
-# corner
+# Placement repair: port buffers, slew and load, then setup at the slow corner
 source flow/setup.tcl
 source flow/slice_groups.tcl
-
-# Pins
-# The floorplan placed the pins before the slice registers stood in their columns, which left the LLR
-# pins bunched at one end of the east edge. They move along their edges, within the floorplan's pin
-# regions, to the registers that drive or take them.
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_spacing
 
 # Port buffers
 buffer_ports

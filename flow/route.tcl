@@ -3,6 +3,7 @@ set corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/slice_groups.tcl
+source flow/path_classes.tcl
 
 # Global route
 # The router stops on overflow, after writing the congestion report.
@@ -10,6 +11,7 @@ global_route -congestion_report_file $results/9_congestion.rpt -verbose
 estimate_parasitics -global_routing
 puts [format "route: global route, worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+report_path_classes
 
 # Repair on the global routes
 # The routes show the merge's long vertical wires longer than placement took them. Buffers there
@@ -38,6 +40,7 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -format end
 puts [format "route: repaired, worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+report_path_classes
 
 # Antennas
 # The kit's LEF has no antenna rules, so this finds nothing here, and it stays for a kit that has.

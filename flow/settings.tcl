@@ -1,8 +1,7 @@
 # Layout settings of mimo_demod, by stage
 
 # Floorplan
-set core_utilization 0.53
-set core_aspect_max 1.5
+set die_size {278.586 187.920}
 set core_margin 2.16
 set macro_master fakeram_256x128
 set macro_halo 1.5
@@ -13,7 +12,6 @@ set site_name asap7sc7p5t
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set pin_spacing 0.192
 
 # Power grid
 set tap_master TAPCELL_ASAP7_75t_L
@@ -54,6 +52,8 @@ set sram_clock_advance 90
 set sram_clock_tolerance 15
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_delay 20
+set sram_gate_master ICGx4_ASAP7_75t_L
+set sram_gate_delay 22
 set setup_margin_tree 30
 # Hold repair keeps 4 ps in hand. The repair on extracted wires read hold within 1 ps of sign-off's in
 # run 7, where a 10 ps margin cost about 5,400 buffers on short register-to-register paths.

@@ -40,8 +40,9 @@ proc layer_level {name} {
 
 # Settings
 # The specification's figures, as the flow is set up to meet them
-verdict [expr {$core_utilization == 0.53}] "settings: starting utilization $core_utilization"
-verdict [expr {$core_aspect_max <= 1.5}] "settings: aspect at most $core_aspect_max"
+lassign $die_size die_width die_height
+verdict [expr {$die_width / $die_height >= 1.0 && $die_width / $die_height <= 1.5}] \
+    [format "settings: die %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
 verdict [expr {$macro_halo == 1.5}] "settings: SRAM halo $macro_halo um"
 verdict [expr {$input_strip >= 15}] "settings: input strip $input_strip um"
 verdict [expr {$scan_chains == 8}] "settings: $scan_chains scan chains"
@@ -143,7 +144,7 @@ if {[dict size $sram] == 8} {
     set gap [expr {[lindex [dict get $sram 100] 1] - [lindex [dict get $sram 000] 3]}]
     # A horizontal channel is only there where the aspect limit made the core taller.
     set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-    set tall [expr {abs($width / $height - $core_aspect_max) < 0.01}]
+    set tall [expr {abs($width / $height - 1.5) < 0.01}]
     verdict [expr {$gap >= 2 * $macro_halo && ($tall || $gap < 2 * $macro_halo + $row_height)}] \
         [format "SRAMs: %.3f um between the rows%s" $gap [expr {$tall ? ", core grown to the aspect limit" : ", no horizontal channel"}]]
 }
