@@ -14,7 +14,7 @@ FINAL ?= $(BUILD)/11_final
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan_swap power_grid slices global_place placed
-.PHONY: signoff full-signoff picture picture-routed model-tests rtl-checks equivalence early check-floorplan scan-shift four-state ci clean FORCE
+.PHONY: signoff full-signoff picture picture-routed congestion-map model-tests rtl-checks equivalence early check-floorplan scan-shift four-state ci clean FORCE
 .PHONY: repaired cts routed eco final gds check-vt-share check-slices report-clocks cell-kinds
 .DELETE_ON_ERROR:
 
@@ -378,6 +378,11 @@ picture: $(BUILD)/6_placed.def
 picture-routed: $(BUILD)/11_final.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/11_final.def LAYOUT_PNG=$(CURDIR)/doc/images/routed.png \
 	    LAYOUT_WIDTH=900 $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
+
+# Routing congestion of the clock tree's placement after a global route, for the run records
+congestion-map: $(BUILD)/8_cts.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/8_cts.def LAYOUT_PNG=$(CURDIR)/doc/images/congestion.png \
+	    LAYOUT_WIDTH=900 $(OPENROAD) -no_init -exit scripts/congestion_map.tcl > $(BUILD)/logs/congestion_map.log 2>&1
 
 clean:
 	rm -rf $(BUILD)
