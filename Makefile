@@ -228,6 +228,27 @@ check-views-broken:
 	tclsh tests/cases/lef_pin_on_wrong_edge.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/check/broken.lef llr_valid
 	$(call check_views,$(VIEWS)/check/broken.lef,slow,broken)
 
+# Worst path of each class of the plan at SS, on the final layout with the views' parasitics
+.PHONY: path-classes
+path-classes:
+	CHECK_DEF=$(FINAL).def VIEWS=$(VIEWS) $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_path_classes.tcl \
+	    > $(VIEWS)/logs/path_classes.log 2>&1 || { tail -20 $(VIEWS)/logs/path_classes.log; false; }
+	grep -h "^path class:" $(VIEWS)/logs/path_classes.log
+
+# The abstract against the one of release 1.1, built by its own commit: outline and pins must be
+# equal. The copy with llr_valid moved must fail.
+RELEASE_LEF := $(RELEASE_ROOT)/1.1/build/mimo_demod_eco/views/$(DESIGN).lef
+.PHONY: compare-lef compare-lef-broken
+compare-lef: release-1.1
+	$(MAKE) --no-print-directory -C $(RELEASE_ROOT)/1.1 views THREADS=$(THREADS)
+	tclsh scripts/compare_lef.tcl $(RELEASE_LEF) $(VIEWS)/$(DESIGN).lef
+
+compare-lef-broken:
+	mkdir -p $(VIEWS)/check
+	tclsh tests/cases/lef_pin_on_wrong_edge.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/check/broken.lef llr_valid
+	! tclsh scripts/compare_lef.tcl $(RELEASE_LEF) $(VIEWS)/check/broken.lef
+	tclsh scripts/compare_lef.tcl $(RELEASE_LEF) $(VIEWS)/check/broken.lef | grep -q "^FAIL  pins: 1 with another direction, layer or shape: llr_valid$$"
+
 # Survivors of the mutant draw (runs/mutants.rst), each on its own unit, outside CI. NEWTON_PATCH and
 # LANE_PATCH name patches of tests/units that a scratch copy of the unit gets first.
 UNITS := build/mutants_unit
