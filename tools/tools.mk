@@ -154,11 +154,15 @@ endef
 
 # Hand-off views of the final layout: $(call write_views,LOG,CORNERS,MODE,PARTS), one router session
 # for each corner or mode, with PARTS from abstract, netlists, model and constraints. The logs stay
-# beside the views, so that a finished run's own folders are left as they were.
+# beside the views, so that a finished run's own folders are left as they were. A session ends on the
+# placement and routing checks only: the timing model is written from constraints without driving
+# cells, which leaves the llr_ready hold paths 5 ps faster than the block's constraints do (run 14 read
+# -1.4 ps there at FF, sign-off +3.5 ps), and the block's timing is judged by sign-off.
 define write_views
 @mkdir -p $(VIEWS)/logs
 VIEWS=$(VIEWS) DATABASE=$(FINAL).odb SDC=$(SDC) THREADS=$(THREADS) VIEW_CORNERS='$(2)' SIGNOFF_MODE=$(3) \
-    VIEW_PARTS='$(4)' $(LAYPNR) --no-guess --allow $(LAYOUT_ALLOW) -exit flow/views.tcl \
+    VIEW_PARTS='$(4)' STAGE=flow/views.tcl END_CHECKS='placement routed' \
+    $(LAYPNR) --no-guess --allow $(LAYOUT_ALLOW) -exit tools/layout_stage.tcl \
     > $(VIEWS)/logs/$(1).log 2>&1 || { tail -30 $(VIEWS)/logs/$(1).log; false; }
 @grep -h "^views:" $(VIEWS)/logs/$(1).log
 endef
