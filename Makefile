@@ -237,10 +237,13 @@ path-classes:
 
 # The abstract against the one of release 1.1, built by its own commit: outline and pins must be
 # equal. The copy with llr_valid moved must fail.
-RELEASE_LEF := $(RELEASE_ROOT)/1.1/build/mimo_demod_eco/views/$(DESIGN).lef
+# At its commit the views target reads FINAL, which names the ECO's layout here.
+RELEASE_VIEWS = build/mimo_demod_eco/views
+RELEASE_LEF = $(RELEASE_ROOT)/1.1/$(RELEASE_VIEWS)/$(DESIGN).lef
 .PHONY: compare-lef compare-lef-broken
 compare-lef: release-1.1
-	$(MAKE) --no-print-directory -C $(RELEASE_ROOT)/1.1 views THREADS=$(THREADS)
+	$(MAKE) --no-print-directory -C $(RELEASE_ROOT)/1.1 views FINAL=$(RELEASE_FINAL_1.1) VIEWS=$(RELEASE_VIEWS) \
+	    THREADS=$(THREADS)
 	tclsh scripts/compare_lef.tcl $(RELEASE_LEF) $(VIEWS)/$(DESIGN).lef
 
 compare-lef-broken:
