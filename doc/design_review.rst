@@ -6,13 +6,17 @@ Before design work the plan was read against the requirements alone and broken w
 working concrete cases through it: ordinary streaming, limits, errors and mode changes, and the budgets
 recomputed across boundaries and corners. Every fault was shown with a failing case. Rows R1 to R9 come
 from that review, rows S1 to S5 from a second reading of the plan, rows T1 to T4 from a review of the
-first full pass to GDS, and rows E1 to E4 from a review of release 1.1, which adds the SRAM clock gates
-as an ECO. Each fault is fixed in *Chrysolite-MIMO specification* and *Chrysolite-MIMO interface*, and
-closes when the test or run named beside it passes.
+first full pass to GDS, rows E1 to E4 from a review of release 1.1, which added the SRAM clock gates
+as an ECO, and rows G1 to G5 from a review of release 2.0, the 1,100 MHz grade. Each fault is fixed in
+*Chrysolite-MIMO specification* and *Chrysolite-MIMO interface*, and closes when the test or run named
+beside it passes.
 
 The covers of rows R1 to T4 pass as marked, and their sign-off parts passed in run 10, the sign-off of
 release 1.0. Rows E1 to E4 name the runs on the ECO layout of run 12, whose sign-off passed every check
-but equivalence and the record (see the run record *Release 1.1: SRAM clock gating as an ECO*).
+but equivalence and the record (see the run record *Release 1.1: SRAM clock gating as an ECO*). Rows G1
+to G5 name run 14, the first layout at 909 ps, whose sign-off passed every check but the record,
+which still held the figures of release 1.0, and run 15, the same layout rebuilt from a clean
+checkout by ``make signoff``, which gave SIGNOFF PASS with every own check passing.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +235,71 @@ but equivalence and the record (see the run record *Release 1.1: SRAM clock gati
        remain at SS in run 12.
      - ECO stage of run 12, setup at SS after routing with the gates' enable checks, worst +11.5 ps
        over the block (passes). Sign-off slack at SS in run 12 (passes).
+   * - G1
+     - A full build of the folded RTL runs the clock-tree stage of 1.0, which disconnects every SRAM
+       clock pin and taps it from an ungated tree net. The gates then drive nothing, the SRAM clock pins
+       draw about 24 mW at 1,100 MHz against the 32 mW goal, and equivalence fails on the macros' clock
+       sources. Leaving out the re-tap keeps the wrapper's ICGx1 at the pin, the case of E1 and E2
+       (140 ps of slew at TT).
+     - serious
+     - The tree stage keeps each SRAM's gate as the only driver of its pin, sizes it to the x4 class
+       beside the pin and aims the SRAM's branch at the gate's clock pin, with the gate's delay counted
+       in the advance.
+     - Own clock report on run 14 in both modes, every SRAM inside its window at SS and FF (39.0 to
+       113.3 ps of advance at SS) and SRAM clock-pin slew 41.0 to 42.2 ps at TT (passes). Sign-off
+       equiv and rtl on run 14 (pass), and sign-off power, 27.9 mW against the 32 mW goal (passes).
+       Four-state simulation on the final netlist of runs 14 and 15, 256 gates watched, eight of them
+       in front of SRAMs (passes).
+   * - G2
+     - The plan's first fallback for ``llr_ready`` let ``llr_valid`` fall after every transfer. The locked
+       testbench holds valid through one-cycle highs and lows of ``llr_ready`` and needs back-to-back
+       transfers, so five of its twelve runs fail. ``transfer_seen`` in the input unit samples
+       ``llr_ready`` too.
+     - serious
+     - The fallback makes ``llr_ready`` part of the enable of the output word's clock gate in place of
+       the mux select, reaching that gate, the valid flop, the read pointer and ``transfer_seen`` only,
+       with a transfer possible in every cycle. Run 14 closed the path in the layout, so the fallback
+       was not made.
+     - The locked testbench, unchanged, on the unchanged RTL and netlists of run 14, sign-off bench 15
+       of 15 and gatesim 24 of 24 (pass). ``llr_ready`` at global route in run 14, -10.1 ps before and
+       -7.2 ps after the repair there, and +21.8 ps on the final layout with the views' parasitics
+       (``make path-classes``). Sign-off slack on run 14, ``llr_ready`` at least +15.5 ps at SS, +101.9 ps at FF, and
+       +3.5 ps of hold at FF, the block's worst (passes).
+   * - G3
+     - A new synthesis at 909 ps changes the cell area, and a floorplan that derives the die from it at
+       53% leaves the locked die area (1% more area gives 52,644.8 um2). The placement repair places
+       pins again, so the pins and their order move. Forcing the outline instead breaks the floorplan
+       check's 53% band.
+     - serious
+     - Synthesis keeps the settings and netlist size of 1.1, so the 53% band holds on the fixed core.
+       The floorplan takes die, core and pins of 1.1 as fixed figures, and no later stage places pins.
+       A frozen table keeps pins, pin order and outline against a rebuilt 1.0 layout.
+     - Synthesis in run 14, 94,820 cells against 94,541 in 1.1, and 53.1% at the floorplan. Sign-off
+       frozen on run 14, pins, pin order and outline against the rebuilt 1.0 (3 of 3, passes), and the
+       die-area goal of 52,352 um2 (passes). The floorplan check in CI on the grade's flow, 53.08% at
+       the floorplan (passes).
+   * - G4
+     - After three missed attempts the plan left the grade unreleased, while the requirements send
+       hand-off and the release on from the best routed database with the miss listed.
+     - serious
+     - The period goal and the setup slack stay in the pending list with the best figure and the
+       limiting path, and hand-off and the release go on from the best routed database, with the README
+       saying that the grade is not signed off at 909 ps.
+     - Sign-off slack on runs 14 and 15 passed at 909 ps, so the rule was not needed. The README names
+       release 2.0 and its figures, and the release run on the layout of run 15 passed with nothing
+       open.
+   * - G5
+     - The plan's budget table called the ``llr_*`` outputs well inside at 909 ps, but their +97 ps at
+       1,000 ps leaves about +6 ps. It took the +6.4 ps of 1.1 for register to register, where it is the
+       ``llr_ready`` path, quoted the SRAM windows as advances, and did not list the M8 and M9 straps,
+       which are the block's supply pins, among what the grade keeps.
+     - minor
+     - Table corrected. The clock report recomputes the windows at 909 ps, and the M8 and M9 straps are
+       kept.
+     - ``llr_*`` outputs at global route in run 14, +55.4 ps before and +27.1 ps after the repair there,
+       and sign-off slack on run 14, +52.6 ps at SS (passes). Own clock report on run 14 with the
+       windows at 909 ps (passes). The 44 M8 and M9 stripes of run 14's final DEF equal those of the
+       rebuilt 1.0.
 
 The first review also recomputed and found consistent the memory size (2,048 x 4 x 2 x 16 bits =
 8 x 256 x 128), the bus widths, the bank alternation across the symbol wrap, the overwrite of
@@ -242,3 +311,7 @@ the port paths and the IR drop along the rails.
 The review of release 1.1 also found consistent the read data held while an SRAM clock is stopped, the
 enable shared with ``ce_in``, the enable known and open through reset, the switch between shift and
 capture, the unread transfer flop and the power estimate of about 27 mW against the 32 mW goal.
+
+The review of release 2.0 also found consistent the FFT side's margin at 909 ps, the SRAM gate enable
+budget (about 764 ps), power of about 28 to 29 mW (the 12 mW of SRAM allowances does not scale with the
+clock), IR drop of about 0.5%, and the period held by a goal rather than a second clock entry.

@@ -4,17 +4,17 @@ Chrysolite-MIMO integration notes
 
 ``mimo_demod`` is the 2x2 MIMO demodulator of the ATSC 3.0 receiver. It takes OFDM cells from the FFT on
 its west edge and sends sixteen 6-bit LLRs per data cell to the time deinterleaver from its east edge.
-It is one flat ASAP7 block with one clock (``clk``, 1.0 GHz), eight ``fakeram_256x128`` SRAMs and three
-candidate lanes, which take 170.7 cycles per 256QAM cell. Synthesis of the frozen RTL gives 94,537
-cells, 19,306 of them registers, and release 1.1 has one register less. Ports and transfers are
-specified in *Chrysolite-MIMO interface*, and the function in *Chrysolite-MIMO specification*.
+It is one flat ASAP7 block with one clock (``clk``, 1,100 MHz), eight ``fakeram_256x128`` SRAMs, each
+behind a clock gate of its own, and three candidate lanes, which take 170.7 cycles per 256QAM cell.
+Synthesis gives 94,820 cells, 19,305 of them registers. Ports and transfers are specified in
+*Chrysolite-MIMO interface*, and the function in *Chrysolite-MIMO specification*.
 
-Release 1.1 is an ECO on the layout of run 10, the signed-off three-lane layout of release 1.0, built
-from a clean checkout of commit 700f2a7 (116,068 cells with taps, 109,074 without). The ECO puts a clock
-gate in front of each SRAM and removes a flop of the output unit that nothing read. Its layout is that of
-run 12, which has eight cells more than run 10 and the same outline, pins, supply wiring and placement
-of every other cell. Measured figures come from run 10 where they still hold, and the sections on the
-clock, scan and power give those of run 12.
+Release 2.0 is the 1,100 MHz speed grade of release 1.1 and a drop-in for it. The die, the core, the
+signal pins, their order and the M8 and M9 supply straps are those of 1.1. Sign-off's frozen check holds
+the pins, the pin order and the outline against the final layout of release 1.0 rebuilt from its
+commit, which has the same pins and outline as 1.1, and it passed on run 14. Inside the outline the
+block is laid out again from the committed RTL, which now contains the SRAM clock gates that release 1.1
+added as an ECO. Measured figures come from run 14, the first layout at 909 ps.
 
 .. contents::
    :local:
@@ -24,7 +24,8 @@ clock, scan and power give those of run 12.
 Outline and pins
 ================
 
-The outline was fixed at RTL freeze from the floorplan of the three-lane synthesis.
+The outline was fixed at RTL freeze from the floorplan of the three-lane synthesis, and every release
+keeps it.
 
 .. list-table::
    :header-rows: 1
@@ -52,9 +53,10 @@ supply straps given in `Supply`_, so the SoC can route over the block on those l
 straps. The north edge has no pins.
 
 Signal pins are 24 nm wide and 84 nm deep, at the die edge, at least 0.192 um apart. The positions below
-are those of the three-lane layout after placement repair, which moves the pins along their edges to
-the registers that drive or take them. No later stage moves them. Positions are measured from the die's
-lower-left corner, along the edge.
+were set in the three-lane layout of release 1.0, where placement repair moved the pins along their
+edges to the registers that drive or take them. Release 2.0 places every pin at its 1.1 position in the
+floorplan, and no later stage moves it. Positions are measured from the die's lower-left corner, along
+the edge.
 
 .. list-table::
    :header-rows: 1
@@ -127,19 +129,23 @@ x = 10.0 + 21.6 n um, the block's lower-left corner must stand at x = 5.84 + 21.
 
 The specification allows a static IR drop of 2% of the supply on each rail, and the drop inside the
 block adds to the drop of the SoC's grid down to the block's straps. Sign-off feeds the block over its
-13 M9 straps of each net as ideal supplies and measures the rest. In run 10, on the workload at TT,
-the block's own drop was 0.49% on ``VDD`` (3.41 mV) and 0.44% on ``VSS`` (3.11 mV), so the SoC's grid
-may drop at most 1.51% on ``VDD`` and 1.56% on ``VSS`` at the block's straps. Both figures rest on the SRAM power
-estimate in `Power`_. Release 1.1 changes no supply wiring.
+13 M9 straps of each net as ideal supplies and measures the rest. In run 14, on the workload at TT and
+1,100 MHz, the block's own drop was 0.51% on ``VDD`` (3.59 mV) and 0.48% on ``VSS`` (3.36 mV), so the
+SoC's grid may drop at most 1.49% on ``VDD`` and 1.52% on ``VSS`` at the block's straps. Both figures rest
+on the SRAM power estimate in `Power`_. Release 2.0 builds its grid with the script of release 1.0 on
+the same core, and the 44 M8 and M9 stripes of run 14's final DEF are the same as those of the rebuilt
+1.0 layout.
 
 
 Clock
 =====
 
-``clk`` drives one clock tree from its south pin. Every register sits one clock gate deep, so the tree
-balances gated and free branches, and the port registers arrive close to the mean. The SRAM clock pins
-are clocked ahead of their registers on purpose, which is internal to the block. Insertion delay from
-the ``clk`` pin to the register clock pins, with extracted parasitics, in run 10 (own clock report):
+``clk`` runs at 1,100 MHz (909 ps) in operation and drives one clock tree from its south pin. Every
+register sits one clock gate deep, so the tree balances gated and free branches, and the port registers
+arrive close to the mean. Each SRAM clock pin is driven by a clock gate of its own, which is open for the
+SRAM's accesses, through reset and in shift, and the SRAM pins are clocked ahead of their registers on
+purpose. Both are internal to the block. Insertion delay from the ``clk`` pin to the register clock pins,
+with extracted parasitics, in run 14 (own clock report, mode ``func``):
 
 .. list-table::
    :header-rows: 1
@@ -150,37 +156,35 @@ the ``clk`` pin to the register clock pins, with extracted parasitics, in run 10
      - Latest
      - Mean
    * - SS
-     - 296.4 ps
-     - 376.6 ps
-     - 317.2 ps
+     - 294.0 ps
+     - 395.2 ps
+     - 328.7 ps
    * - TT
-     - 222.0 ps
-     - 292.8 ps
-     - 239.8 ps
+     - 223.5 ps
+     - 308.8 ps
+     - 249.1 ps
    * - FF
-     - 181.1 ps
-     - 246.2 ps
-     - 196.3 ps
+     - 183.8 ps
+     - 259.9 ps
+     - 204.1 ps
 
 Every port budget counts from the mean arrival, so the SoC should take ``clk`` as a sink with the mean
-as its insertion delay (317.2 ps at SS, 196.3 ps at FF) and balance the FFT's and the deinterleaver's
-registers to it. The port registers lie within 18.9 ps of the mean at SS (the block's limit is 30 ps).
-The clock must run through reset, and the same pin takes the 100 MHz shift clock in scan.
-
-In release 1.1 each SRAM clock pin is driven by a clock gate of its own, which is open for the SRAM's
-accesses, through reset and in shift. The register tree is unchanged apart from one leaf buffer that
-fed only the removed flop's gate, and the own clock report on the layout of run 12 gives the same
-insertion delays and the same 18.9 ps at the port registers.
+as its insertion delay (328.7 ps at SS, 204.1 ps at FF) and balance the FFT's and the deinterleaver's
+registers to it. The port registers lie within 8.6 ps of the mean at SS, 11.8 ps at TT and 15.1 ps at
+FF (the block's limit is 30 ps). The clock must run through reset, and the same pin takes the 100 MHz
+shift clock in scan. Note that the tree differs from that of release 1.1, which had 317.2 ps at SS and
+196.3 ps at FF, so an SoC that balanced its registers to 1.1 must take the new means.
 
 
 Port timing
 ===========
 
-The budgets are the specification's, as input and output delays from the mean clock arrival. The
-block's part of the 1,000 ps period is what is left after the budget and the 30 ps setup uncertainty.
-Minimum delays are 0 ps on every port, so the SoC's data at a block input must not change before the
-mean arrival, and the SoC's hold requirement at the register that takes a block output must be 0 ps
-or less from it. Any skew of the SoC's registers against the mean comes out of the SoC's part.
+The budgets are the specification's, as input and output delays from the mean clock arrival, and they
+are the same in picoseconds as in release 1.1. The block's part of the 909 ps period is what is left
+after the budget and the 30 ps setup uncertainty, 91 ps less than at 1.0 GHz. Minimum delays are 0 ps
+on every port, so the SoC's data at a block input must not change before the mean arrival, and the
+SoC's hold requirement at the register that takes a block output must be 0 ps or less from it. Any skew
+of the SoC's registers against the mean comes out of the SoC's part.
 
 .. list-table::
    :header-rows: 1
@@ -190,32 +194,39 @@ or less from it. Any skew of the SoC's registers against the mean comes out of t
      - SoC side
      - Budget outside
      - Block's part
-     - Worst slack in run 10 (setup at SS, hold at FF)
+     - Worst slack in run 14 (setup at SS, hold at FF)
    * - ``fft_valid``, ``fft_data``, ``fft_tag``
      - Arrive by 450 ps after the mean arrival
      - 450 ps input delay
-     - 520 ps
-     - +120.4 ps (``fft_valid``), +189.3 ps (data and tag), hold +35.1 and +23.5 ps
+     - 429 ps
+     - at least +15.5 ps, hold at least +3.5 ps
    * - ``fft_ready``
      - Taken within 450 ps, setup included
      - 450 ps output delay
-     - 520 ps
-     - +352.7 ps, hold +61.2 ps
+     - 429 ps
+     - at least +52.6 ps, hold +49.9 ps
    * - ``llr_valid``, ``llr_data``, ``llr_tag``
      - Taken within 650 ps, setup included
      - 650 ps output delay
-     - 320 ps
-     - +97.4 ps, hold +54.2 ps
+     - 229 ps
+     - +52.6 ps (``llr_valid``), hold at least +49.9 ps
    * - ``llr_ready``
      - Arrives by 650 ps after the mean arrival
      - 650 ps input delay
-     - 320 ps
-     - +6.2 ps, hold +29.0 ps
+     - 229 ps
+     - at least +15.5 ps, hold +3.5 ps
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 40% of the period
-     - 400 ps (``func``), 4 ns (``shift``)
+     - 363.6 ps (``func``), 4 ns (``shift``)
      - 60%
-     - timed in both modes
+     - in ``shift`` +3,817 ps (``scan_en``) and +1,418 ps (``scan_out``)
+
+Sign-off reports the worst path of each kind, not of each port, so an "at least" figure is the block's
+worst of that kind. At SS the worst setup path (+15.5 ps) lies inside preprocessing, and the worst
+output path is ``llr_valid``. At TT and FF the worst setup path starts at ``llr_ready`` (+71.9 and
++101.9 ps), and at FF the worst hold path of the block runs from ``llr_ready`` to
+``u_output.out_data[17]``. On the router's timing at global route, after the repair there, the FFT
+inputs had +78.7 ps and ``llr_ready`` -7.2 ps, which the repair on extracted wires then closed.
 
 ``fft_ready`` leaves from a flop, and the FFT inputs go straight into the skid buffer in the west strip.
 On the LLR side the budget covers the wire across the die to the deinterleaver, with no retiming stage.
@@ -223,10 +234,8 @@ On the LLR side the budget covers the wire across the die to the deinterleaver, 
 ``llr_ready`` lands on flops through one mux level only, as the load enable of the output register and
 the read pointer of the result FIFO. It must reach the block in the same cycle as the deinterleaver
 decides it. A register on ``llr_ready`` would leave the block unable to tell whether the cell on the
-port was taken, and cells would be lost or repeated. The run 10 slack on ``llr_ready`` is the smallest
-in the block, so the SoC's path must stay within its 650 ps. The ECO of release 1.1 changes no port
-register, and after its routes the router's own timing gives the same worst setup and hold slack as
-run 10 (+11.5 ps and +5.1 ps).
+port was taken, and cells would be lost or repeated. ``llr_ready`` has the smallest margins of any port,
+so the SoC's path must stay within its 650 ps and must not change before the mean arrival.
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load. A weaker
 driver or a larger load at the SoC needs the port timing repeated with the block's timing views.
@@ -253,10 +262,12 @@ Scan
 ====
 
 Every flop is a scan flop, in eight chains from ``scan_in[k]`` to ``scan_out[k]``, stitched by location
-in the layout. Shift runs at 100 MHz on ``clk`` with ``scan_en`` high, which also opens every clock gate.
-``scan_en`` must keep the timing rule of *Chrysolite-MIMO interface*, section *Scan*. The scan flop has
-only a QN output, so every stage inverts, and a chain of odd length gives its input back inverted at
-``scan_out``. Each ``scan_out`` leaves through an AND gate with ``scan_en``, so it is low outside shift.
+after the first global placement. Shift runs at 100 MHz on ``clk`` with ``scan_en`` high, which also
+opens every clock gate. ``scan_en`` must keep the timing rule of *Chrysolite-MIMO interface*, section
+*Scan*. ``scan_in[k]`` drives the scan input of the chain's first flop, and each flop's QN drives the scan
+input of the next, because the scan flop has only a QN output. Every stage therefore inverts, and a chain
+of L flops gives back at ``scan_out[k]`` what ``scan_in[k]`` carried L shift cycles earlier, inverted
+when L is odd. Each ``scan_out`` leaves through an AND gate with ``scan_en``, so it is low outside shift.
 
 .. list-table::
    :header-rows: 1
@@ -266,44 +277,45 @@ only a QN output, so every stage inverts, and a chain of odd length gives its in
      - Flops
      - ``scan_out`` against ``scan_in``
      - Chains
-   * - 0, 1, 2, 4, 5
+   * - 0 to 6
      - 2,413
      - inverted
-     - 5
-   * - 3, 7
+     - 7
+   * - 7
      - 2,414
-     - same polarity
-     - 2
-   * - 6
-     - 2,412
      - same polarity
      - 1
 
-The table is that of release 1.1 (run 12). The chains hold all 19,305 flops, so 2,414 shift cycles load
-or unload every chain. In release 1.0 chain 6 held 2,413 flops and inverted. The ECO took the unread flop
-``u_output.transfer_q`` out of that chain and closed the chain around it, so patterns written for
-release 1.0 do not fit chain 6. The scan shift simulation of the run 12 netlist shifts through all eight
-chains with these lengths and polarities. The order of the flops follows the placement, and a chain
-stays within a clock-gating group where it can.
+The table is that of release 2.0, from the stitch of run 14. The chains hold all 19,305 flops, so 2,414
+shift cycles load or unload every chain. The stitch orders the clock-gating groups, and the flops
+within each group, along a serpentine over vertical strips of the core, so a chain stays within a
+gating group where it can and each link is short. It then cuts the order into eight chains of nearly
+equal length, keeping the two stages of the reset synchronizer together and ending no chain on one of
+them. The stitch log gives only the lengths, so the polarities follow from them, as in release 1.0.
+Because the grade is placed and stitched afresh, the order of the flops differs from release 1.1, and
+patterns must be generated again from the grade's netlist.
 
+The scan shift simulation shifts one random pattern through every chain of the netlist at 100 MHz,
+with ``scan_in`` changed at both ends of its 4 ns budget, and checks each chain's length and polarity
+against the table and that the chains hold every flop. It passed on the final netlist of runs 14 and
+15, with the lengths and polarities of the table (19,305 flops), and passes in CI on the placed
+netlist.
 
 Power
 =====
 
-On the testbench's workload (256QAM on both streams, data cells back to back, 16.9 us at 1.0 GHz), at TT
-with extracted parasitics, release 1.0 drew 47.8 mW in run 10. Of this, 34.6 mW is the SRAMs', and that
-part is an estimate. The ``fakeram_256x128`` has a typical view only, and sign-off adds the
-specification's 1.5 mW for each SRAM to the energy that its Liberty view gives at the pins. Leakage was
-1.2 mW and the clock network 4.5 mW. Glitch power is left out, because the activity comes from a
-simulation without cell delays.
+On the testbench's workload (256QAM on both streams, data cells back to back, 15.3 us at 1,100 MHz),
+at TT with extracted parasitics, release 2.0 draws 27.9 mW in run 14. Of this, 13.1 mW is the SRAMs',
+and that part is an estimate. The ``fakeram_256x128`` has a typical view only, and sign-off adds the
+specification's 1.5 mW for each SRAM to the energy that its Liberty view gives at the pins. Leakage is
+1.3 mW and the clock network 5.1 mW. Glitch power is left out, because the activity comes from a
+simulation without cell delays. The goal is at most 32 mW, and about 29 mW was expected.
 
 The view of ``fakeram_256x128`` charges 1.345 pJ at every edge of its clock pin, whatever ``ce_in`` is,
-so the eight SRAM clocks alone cost 21.5 mW in release 1.0. Release 1.1 stops each SRAM's clock between
-its accesses, which leaves the SRAM clock pins toggling at 0.24% (bank 0) and 0.20% (bank 1) of the rate of ``clk`` on the
-workload. Sign-off of the run 12 layout gives 26.2 mW on the same workload, of which
-13.1 mW is the SRAMs' (estimate). The release's goal is at most 32 mW. In scan shift every
-gate is open, and the SRAMs are clocked on every shift edge as in release 1.0.
-
+so the eight SRAM clocks alone cost 21.5 mW at 1.0 GHz in release 1.0, which drew 47.8 mW on the
+workload (run 10). Since release 1.1 each SRAM's clock stops between its accesses, and release 1.1 drew
+26.2 mW at 1.0 GHz (run 12). In scan shift every gate is open, and the SRAMs are clocked on every shift
+edge as in release 1.0.
 
 Slice placement
 ===============
@@ -330,14 +342,15 @@ platform of the installed flow (``FLOW_HOME``):
    make slices THREADS=4
 
 This runs synthesis, the floorplan, the scan swap, the power grid and the slice placement, and writes the
-database and DEF of the slice stage into build/. Each region is reported on a line of its own:
+database and DEF of the slice stage into build/. Each region is reported on a line of its own, here
+from run 14:
 
 ::
 
-   slice placement: lane0 region 208.47 124.74 243.99 185.76, 5354 cells, 952 registers in 9 columns
-   slice placement: lane1 region 208.47 63.72 243.99 124.74, 5348 cells, 952 registers in 9 columns
-   slice placement: lane2 region 208.47 2.70 243.99 63.72, 5391 cells, 952 registers in 9 columns
-   slice placement: merge region 243.99 2.16 276.43 185.76, 13290 cells, 3506 registers in 6 columns
+   slice placement: lane0 region 207.54 124.74 243.60 185.76, 5551 cells, 952 registers in 9 columns
+   slice placement: lane1 region 207.54 63.72 243.60 124.74, 5509 cells, 952 registers in 9 columns
+   slice placement: lane2 region 207.54 2.70 243.60 63.72, 5528 cells, 952 registers in 9 columns
+   slice placement: merge region 243.60 2.16 276.43 185.76, 13497 cells, 3505 registers in 6 columns
 
 The region boxes are x and y of the lower-left and upper-right corners in um. A routed layout is checked
 against its regions, which its DEF carries, with
@@ -413,7 +426,9 @@ workload run prints ``FIGURE cell_cycles`` and ``FIGURE lanes``, 170.67 and 3 at
 Views
 =====
 
-``make views`` builds the hand-off views of the release's final layout, that of the ECO, into build/:
+``make views`` builds the hand-off views of the grade's final layout (build/mimo_demod/11_final) into
+build/mimo_demod/views/, and ``make check-views`` reads the abstract and the timing models into a small
+top level and compares them with the final DEF and the block's own timing at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +443,9 @@ Views
      - The abstract, with the outline, the signal pins of `Outline and pins`_ and the supply pins of
        `Supply`_
    * - Liberty
-     - Timing views at SS and FF
+     - Timing models of the ``func`` mode at 909 ps, one per corner (SS, FF and TT), each written in a
+       session with its own corner loaded alone, because a fast model written beside the slow corner
+       takes the slow clock-to-output and hides hold misses at the SoC
    * - Netlist
      - The final netlist, once with the physical cells (taps and fillers) and once without
    * - SPEF
@@ -449,7 +466,7 @@ Open items
   itself.
 - The block holds about twice the 50,000 cells of the first estimate, because preprocessing alone
   needs about 45,000. The specification now plans the three-lane synthesis (94,537 cells).
-- Run 10's DRC check ran the deck on 107 of the die's 532 windows.
-- The hand-off views of release 1.1 were built and checked from the layout of run 12: the LEF's 221
-  pins match the DEF by edge and layer, and the timing views' port times lie within 0.6 ps (SS) and
-  2.4 ps (FF) of the block's own timing.
+- Run 14's DRC check ran the deck on 107 of the die's 532 windows.
+- The router's own view session at FF reads -1.4 ps of hold on the ``llr_ready`` paths, because the
+  timing model is written from constraints without driving cells. Sign-off reads +3.5 ps there with
+  the block's constraints, and the model's port times lie within 2.41 ps of the block's at FF.

@@ -29,7 +29,7 @@ Ports
      - in
      - 1
      - south
-     - 1.0 ns period
+     - 909 ps period
      - The only clock
    * - ``rst_n``
      - in
@@ -432,11 +432,11 @@ that uses the new value, and the edge before the change still sees the old value
      - at least 10 ns
 
 The 4 ns is the scan input budget, 40% of the 10 ns shift period. The 1 ns keeps the change clear of
-the clock's arrival at the registers, from which the budgets are counted. The 10 ns is one shift period,
-or ten periods of the functional clock, and the layout flow gives ``scan_en`` the same time as a
-multicycle path of ten cycles on the 1 ns clock, with its hold check at the launching edge. For example,
-the scan testbench raises ``scan_en`` 4.0 ns after a rising edge, so the edge 6 ns later is the first
-shift, and lowers it 1.0 ns after the last shift edge. In shift it changes ``scan_in`` 4.0 and 0.1 ns
+the clock's arrival at the registers, from which the budgets are counted. The 10 ns is one shift period.
+The layout flow times ``scan_en`` on the functional clock as a multicycle path of ten cycles (9.09 ns
+at 909 ps), with its hold check at the launching edge. For example, the scan testbench raises
+``scan_en`` 4.0 ns after a rising edge, so the edge 6 ns later is the first shift, and lowers it 1.0 ns
+after the last shift edge. In shift it changes ``scan_in`` 4.0 and 0.1 ns
 after the rising edge in alternate cycles, at both ends of the 4 ns input budget.
 
 In shift mode ``scan_en`` is not held by case analysis, so sign-off times the paths from it, and both the

@@ -5,10 +5,12 @@ Chrysolite-MIMO specification
 Chrysolite-MIMO (``mimo_demod``) is the 2x2 MIMO demodulator in the ATSC 3.0 receiver of a television
 SoC. It takes OFDM cells from the two cross-polar receive paths after the FFT, estimates the 2x2 channel
 from the scattered pilots, and sends sixteen 6-bit max-log LLRs per data cell to the time deinterleaver.
-The block is flat, runs on one clock (``clk``, 1.0 GHz) in ASAP7, and contains about 50,000 standard
-cells (estimate) and eight 256x128 SRAMs. The reference model (model/mimo_model.py) carries out the
-arithmetic of this document on Python integers, and the RTL must give the same bits for every input
-stream. Ports, tags and the register map are given in *Chrysolite-MIMO interface*.
+The block is flat, runs on one clock (``clk``) in ASAP7, and contains about 50,000 standard cells
+(estimate) and eight 256x128 SRAMs. This document describes release 2.0, the 1,100 MHz speed grade
+(909 ps at SS) of the 1.0 GHz design of releases 1.0 and 1.1, with the same function, cycles per cell,
+netlist size, outline and pins (see *Release 2.0: the 1,100 MHz grade*). The reference model
+(model/mimo_model.py) carries out the arithmetic of this document on Python integers, and the RTL must
+give the same bits for every input stream. Ports, tags and the register map are given in *Chrysolite-MIMO interface*.
 
 .. contents::
    :local:
@@ -67,8 +69,7 @@ the east edge, in input order. A configuration cell writes one register.
      - Result FIFO and the output register
    * - Wrappers
      - ``reset_sync`` (``u_reset``), ``clock_gate``, ``sram_256x128``
-     - Reset synchronizer, ICG with test enable, SRAM macro (behind its own clock gate from release
-       1.1)
+     - Reset synchronizer, ICG with test enable, SRAM macro behind its own clock gate
 
 The RTL is Verilog, one module per file under rtl/. The lane count is ``MIMO_LANES`` in
 rtl/mimo_params.vh, which the testbench includes as well. It is 3, the accepted count whose first
@@ -609,7 +610,9 @@ and metric adders have pipeline stages of their own.
 
 A cell with ``M1`` and ``M2`` points per stream takes ``(M1 + M2) / LANES`` cycles on average in the
 lanes, and never less than the preprocessing interval of two cycles. A 6 MHz channel needs 5.8 million
-cells per second, which is 172.4 cycles per cell at 1 GHz.
+cells per second, which is 172.4 cycles per cell at 1 GHz. The table gives the rates at 1 GHz. At the
+1,100 MHz of release 2.0 the three lanes carry 6.45 million cells per second, 11% above the channel's
+need, and the cycle count that verification holds stays at most 172.4.
 
 .. list-table:: Cycles per 256QAM cell
    :header-rows: 1
@@ -695,9 +698,9 @@ There is one clock, ``clk``, and no other clock or generated clock. The constrai
      - ``scan_en``
      - Use
    * - ``func``
-     - 1.0 ns
+     - 909 ps
      - 0 (case analysis)
-     - Operation, setup at SS, hold at FF
+     - Operation at 1,100 MHz, setup at SS, hold at FF
    * - ``shift``
      - 10 ns
      - free
@@ -709,9 +712,9 @@ SS at 0.63 V and 100 C for setup, FF for hold, and TT for power and IR drop.
 Every register bank with an enable is gated by a ``clock_gate`` wrapper around an ICG cell, whose test
 enable is ``scan_en``: the lanes, the preprocessing stages, the window and capture registers, the
 configuration registers, the merge, the FIFO entries and both skid buffers. Registers with no enable sit
-behind an always-enabled gate, and from release 1.1 each SRAM macro has a gate of its own (see *SRAM
-clock gates*). Every register is therefore one gate deep, so the tree balances gated
-and free branches, and the port registers stay within 30 ps of the mean clock arrival. With about 75%
+behind an always-enabled gate, and each SRAM macro has a gate of its own (see *SRAM clock gates*).
+Every register is therefore one gate deep, so the tree balances gated and free branches, and the port
+registers stay within 30 ps of the mean clock arrival. With about 75%
 of the flops behind gates (about 48 ps at SS), ungated port registers would arrive about 36 ps early.
 
 Every flop is a scan flop, in eight chains with scan in and scan out on the south edge. The chains are
@@ -726,7 +729,8 @@ SRAM clock
 
 The SRAM read data are registered beside the macro pins. Each macro is clocked by a branch of its own
 from the tree, which reaches the macro ahead of the registers that launch its inputs. In release 1.0
-the branch ends in a buffer at the macro's ``clk`` pin, and in release 1.1 in the macro's clock gate.
+the branch ended in a buffer at the macro's ``clk`` pin, and from release 1.1 it ends in the macro's
+clock gate.
 We call this lead the advance. It is the mean clock arrival of the launching registers less the arrival
 at the macro's ``clk`` pin. The north row lies farthest from the clock root, where every tree net
 arrives late, so its branches start on nets near the root and are repeated about every 40 um. A repeated
@@ -821,7 +825,8 @@ SRAM clock gates
 
 The view of ``fakeram_256x128`` charges energy at every edge of its clock pin, whether ``ce_in`` is high
 or not, so the ungated SRAM clocks of release 1.0 cost 21.5 mW whatever the traffic (see *Power*).
-Release 1.1 puts a ``clock_gate`` (``u_gate``) inside each ``sram_256x128``, in front of its macro.
+Each ``sram_256x128`` therefore holds a ``clock_gate`` (``u_gate``) in front of its macro. Release 1.1
+added it with a patch that its build applied to a copy of the RTL, and the RTL now contains it.
 
 .. list-table::
    :header-rows: 1
@@ -847,33 +852,122 @@ in cycle n gets the edge that ends cycle n, and its word is captured at the next
 reaches the macro until its next access, so ``rd_out`` keeps that word meanwhile. The reset term is the
 rule for every gate (see *Reset*).
 
-The ECO of release 1.1 (see *Release 1.1*) places an ``ICGx4_ASAP7_75t_L`` within about 3 um of each
-clock pin, with the ``OR2x2_ASAP7_75t_L`` of its enable beside it. The x4 adds about 12.5 ps at FF and
-22 ps at SS (``u_sram_h10_b0`` before routing: pin arrival 186.1 to 198.6 ps at FF, 318.5 to 341.0 ps at
-SS). The ICGx1 of the ``clock_gate`` wrapper is far too weak for the macro's 25 fF pin. In a copy of the
+The ICGx1 of the ``clock_gate`` wrapper is far too weak for the macro's 25 fF pin. In a copy of the
 run 12 layout with an ICGx1 at ``u_sram_h00_b0`` (its nets estimated), that pin arrives 84 ps later at
-SS and 35 ps later at FF than with the x4, and its slew at TT is 140 ps.
+SS and 35 ps later at FF than with an ``ICGx4_ASAP7_75t_L``, and its slew at TT is 140 ps. The layout
+therefore uses the x4, which adds about 12.5 ps at FF and 22 ps at SS.
 
-Each gate's clock pin is ahead of its SRAM's pin by the gate's own delay. The enable check at the gate
-therefore gets the period less the SRAM's advance and less the gate's delay. The largest advance at SS in
-run 12 is 92.7 ps (``u_sram_h01_b0``), so at least 1,000 - 92.7 - 22 - 30 = 855 ps remain for the
-enable path before the gate's own setup time, and that path is the macro's ``ce_in`` path with one OR
-added.
+Gates in the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The gate's delay comes out of the advance. The six SRAMs that keep their branches arrive 22 to 24 ps
-later at SS and 12 to 13 ps later at FF than in run 11, the rebuilt release 1.0 database. The ECO judges
-each SRAM by its input hold at FF with the gate in place, and where that falls below 8 ps it changes
-the branch. The 8 ps are the flow's 4 ps hold margin and 4 ps more, because the edited nets are only
-estimated until they are routed. The branch's first buffer is tapped from one tree stage earlier where a
-tree buffer stands ahead of its tap, and otherwise the gate takes the place of the branch's last buffer.
-After routing every SRAM needs at least 4 ps.
+In a full build the clock-tree stage keeps each SRAM's gate (``u_memory.u_sram_hXY_bZ.u_gate.u_cell``) as
+the only driver of the SRAM's clock pin. It swaps the gate to the x4 and places it about 3 um from the
+pin, outside the SRAM's halo. The gate's clock pin stays off the clock net while the tree builder runs,
+because the builder would otherwise give the SRAMs a tree of their own, clocked far from their
+registers. The stage then taps a branch of BUFx4 buffers, one about every 40 um, from the ungated tree
+net that puts the SRAM's own pin, behind the gate, 90 ps ahead of its launching registers at SS. The
+gate's delay (22 ps in the flow's settings) is counted in that advance, so the gate's clock pin is aimed
+22 ps earlier again. The stage measures every SRAM pin and taps again, for up to four rounds, to bring
+each advance within 15 ps of the aim. Only the clock report's windows bind, so an SRAM that stays
+outside the aim is accepted where it lies inside its window.
+
+The enable check at the gate gets the period less the SRAM's advance and less the gate's delay, because
+the gate's clock pin is ahead of its SRAM's pin by that delay. The largest advance at SS in run 14 is
+113.3 ps (``u_sram_h01_b0``), so at least 909 - 113.3 - 22 - 30 = 743.7 ps remain for the enable path
+before the gate's own setup time. That path is the macro's ``ce_in`` path with one OR added.
+
+In run 14 the north-row pair ``u_sram_h10_b0`` and ``u_sram_h10_b1`` starts at the root net and still
+reaches only 39.0 and 43.0 ps of advance at SS, since with the gate's delay no tree net is earlier. The
+other six lie between 67.5 and 113.3 ps. The clock report recomputes each SRAM's window at 909 ps on the
+routed and extracted layout, and places every SRAM inside it at SS and FF in both modes. The table gives
+mode ``func``, and shift gives the same.
+
+.. list-table:: SRAM windows and advance of run 14 (release 2.0, 909 ps), in ps
+   :header-rows: 1
+   :widths: 20 20 11 20 11 18
+
+   * - SRAM
+     - SS window
+     - SS advance
+     - FF window
+     - FF advance
+     - FF input hold
+   * - ``u_sram_h00_b0``
+     - -18.2 to 157.0
+     - 70.1
+     - 21.0 to 170.3
+     - 50.8
+     - 29.8
+   * - ``u_sram_h00_b1``
+     - -18.4 to 147.4
+     - 68.1
+     - 20.7 to 160.2
+     - 48.4
+     - 27.6
+   * - ``u_sram_h01_b0``
+     - -23.3 to 152.1
+     - 113.3
+     - 18.1 to 163.4
+     - 73.9
+     - 55.8
+   * - ``u_sram_h01_b1``
+     - -25.8 to 159.5
+     - 67.5
+     - 17.2 to 166.3
+     - 44.3
+     - 27.0
+   * - ``u_sram_h10_b0``
+     - -16.5 to 138.6
+     - 39.0
+     - 22.2 to 155.0
+     - 33.0
+     - 10.8
+   * - ``u_sram_h10_b1``
+     - -4.7 to 139.4
+     - 43.0
+     - 28.6 to 151.1
+     - 34.9
+     - 6.3
+   * - ``u_sram_h11_b0``
+     - -5.6 to 143.3
+     - 80.0
+     - 29.5 to 158.8
+     - 57.9
+     - 28.4
+   * - ``u_sram_h11_b1``
+     - -7.4 to 133.9
+     - 81.9
+     - 27.9 to 154.5
+     - 59.1
+     - 31.2
+
+The clock report also reads the slew at every SRAM clock pin and holds it to 60 ps at TT, the limit of
+the register clock pins. Run 14 reads 41.0 to 42.2 ps there. Note that ``u_sram_h10_b1`` keeps only
+6.3 ps of input hold at FF, the smallest margin of any SRAM.
+
+Gates of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 put the gates in with an ECO on the routed 1.0 database (see *Release 1.1*). It placed an
+``ICGx4_ASAP7_75t_L`` within about 3 um of each clock pin, with the ``OR2x2_ASAP7_75t_L`` of its enable
+beside it (``u_sram_h10_b0`` before routing: pin arrival 186.1 to 198.6 ps at FF, 318.5 to 341.0 ps at
+SS). The largest advance at SS in run 12 was 92.7 ps (``u_sram_h01_b0``), which left at least
+1,000 - 92.7 - 22 - 30 = 855 ps for the enable path.
+
+The gate's delay came out of the advance. The six SRAMs that kept their branches arrived 22 to 24 ps
+later at SS and 12 to 13 ps later at FF than in run 11, the rebuilt release 1.0 database. The ECO judged
+each SRAM by its input hold at FF with the gate in place, and where that fell below 8 ps it changed
+the branch. The 8 ps were the flow's 4 ps hold margin and 4 ps more, because the edited nets are only
+estimated until they are routed. The branch's first buffer was tapped from one tree stage earlier where a
+tree buffer stood ahead of its tap, and otherwise the gate took the place of the branch's last buffer.
+After routing every SRAM needed at least 4 ps.
 
 Only ``u_sram_h10_b0`` and ``u_sram_h10_b1`` fell below 8 ps, to 0.0 and 0.2 ps from 12.7 and 12.9 ps
-in release 1.0 (estimates before routing). Their branches already start at the root net
-``clknet_0_clk``, so no earlier net exists. Each gate took the place of its branch's last BUFx4
-instead, which gives 14.1 and 14.4 ps before routing, and these two pins now arrive 1.5 to 2.7 ps
-earlier than in release 1.0. The clock report on the layout of run 12 places every SRAM inside its
-window at SS and FF in both modes. The table gives mode ``func``, and shift gives the same.
+in release 1.0 (estimates before routing). Their branches already started at the root net
+``clknet_0_clk``, so no earlier net existed. Each gate took the place of its branch's last BUFx4
+instead, which gave 14.1 and 14.4 ps before routing. The clock report on the layout of run 12 placed
+every SRAM inside its window at SS and FF in both modes. The table gives mode ``func``, and shift gives
+the same.
 
 .. list-table:: SRAM windows and advance of run 12 (release 1.1), in ps
    :header-rows: 1
@@ -934,16 +1028,16 @@ window at SS and FF in both modes. The table gives mode ``func``, and shift give
      - 48.4
      - 26.4
 
-The clock report also reads the slew at every SRAM clock pin, which it left out in release 1.0, and
-holds it to 60 ps at TT, the limit of the register clock pins. The 1.0 database of run 11 reads 42.1 to
-43.5 ps there, and the layout of run 12 at most 42.9 ps.
+The slew at the SRAM clock pins, which the clock report left out in release 1.0, read 42.1 to 43.5 ps
+on the 1.0 database of run 11 and at most 42.9 ps on the layout of run 12.
 
 
 Port budgets
 ============
 
-The budgets outside the block are fixed, and what remains of the 1,000 ps period, less the 30 ps setup
-uncertainty, is the block's own share.
+The budgets outside the block are fixed in picoseconds, and what remains of the 909 ps period, less the
+30 ps setup uncertainty, is the block's own share. At the 1,000 ps of releases 1.0 and 1.1 each inside
+figure was 91 ps larger.
 
 .. list-table::
    :header-rows: 1
@@ -955,29 +1049,31 @@ uncertainty, is the block's own share.
      - Design rule
    * - ``fft_valid``, ``fft_data``, ``fft_tag``
      - 450 ps input delay
-     - 520 ps
+     - 429 ps
      - Into the skid buffer in the west strip
    * - ``fft_ready``
      - 450 ps output delay
-     - 520 ps
+     - 429 ps
      - From a flop
    * - ``llr_valid``, ``llr_data``, ``llr_tag``
      - 650 ps output delay
-     - 320 ps
+     - 229 ps
      - From flops against the east edge
    * - ``llr_ready``
      - 650 ps input delay
-     - 320 ps
+     - 229 ps
      - Onto flops through one mux level
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 40% of the period
      - 60%
      - Timed in both modes
 
-The LLR side has only 35% of the period left, because the deinterleaver sits across the die with no
-retiming stage. The outputs therefore leave from flops, and ``llr_ready`` drives only the load enable of
-the output register and the read pointer of the result FIFO. A registered ``llr_ready`` would leave the
-block unable to tell whether the cell on the port was taken, so it would lose or repeat cells.
+The LLR side has only 229 ps left, a quarter of the period, because the deinterleaver sits across the
+die with no retiming stage. The outputs therefore leave from flops. ``llr_ready`` only selects between
+two next states, prepared ahead, of the output register, its valid flop and the result FIFO's read
+pointer, and it also reaches ``transfer_seen`` in the input unit. A registered ``llr_ready`` would
+leave the block unable to tell whether the cell on the port was taken, so it would lose or repeat
+cells.
 
 
 Floorplan
@@ -1015,8 +1111,11 @@ and at the starting utilization of 53%:
      - 1.50
 
 Above about 12,000 um2 the aspect would pass 1.5, and the height must then grow with a channel between
-the rows. The floorplan script derives the outline from the synthesized area. The first synthesis sets
-the cell area and so the outline, runs/ records both, and the outline is fixed at RTL freeze.
+the rows. The first synthesis set the cell area and so the outline, runs/ records both, and the
+outline was fixed at RTL freeze (see *Figures set by the first synthesis*). Up to release 1.1 the
+floorplan script derived the outline from the synthesized area. From release 2.0 it takes the frozen
+die and core, and the signal pins of release 1.1, as fixed figures (see *Release 2.0: the 1,100 MHz
+grade*).
 
 Placement, from west to east:
 
@@ -1052,10 +1151,10 @@ Power
 =====
 
 Power is taken at TT with extracted parasitics, on the activity of the testbench's workload run
-(256QAM on both streams, data cells back to back, 16,858 cycles at 1.0 GHz in run 12). ``fakeram_256x128`` has a
+(256QAM on both streams, data cells back to back, 16,858 cycles in run 12). ``fakeram_256x128`` has a
 typical view only, and sign-off adds 1.5 mW for each SRAM to the energy that the view gives at its pins,
-so every power figure that includes the SRAMs is an estimate. Release 1.1 has a goal of at most 32 mW on
-the workload.
+so every power figure that includes the SRAMs is an estimate. Releases 1.1 and 2.0 have a goal of at
+most 32 mW on the workload.
 
 The view charges 1.345 pJ at each edge of the clock pin, whatever ``ce_in`` is. A macro clocked on every
 cycle therefore draws 2 x 1.345 pJ x 1 GHz = 2.69 mW at that pin, and the eight draw 21.5 mW. Release 1.0
@@ -1073,6 +1172,11 @@ Sign-off of the run 12 layout gives 26.2 mW on the workload, of which 13.1 mW ar
 of them the allowances). Each SRAM of bank 0 sees 41 clock pulses and each of bank 1 sees 33 in the
 16,858 cycles, so the SRAM clock pins toggle at 0.24% and 0.20% of the rate of ``clk``, well under the
 bound above.
+
+Release 2.0 runs the same workload at 1,100 MHz. The switching power grows with the clock while the
+12.0 mW of SRAM allowances do not, and the layout at 909 ps has more SLVT cells than 1.1 (14.2% against
+10.8%), so about 29 mW is expected. Sign-off of run 14 gives 27.9 mW on the workload, of which
+13.1 mW are the SRAMs' (12.0 mW of them the allowances).
 
 
 Figures set by the first synthesis
@@ -1178,16 +1282,17 @@ this outline.
 Release 1.1
 ===========
 
-Release 1.1 is an ECO on the final database of release 1.0 (commit 2356f35, the layout of run 10). It
-adds the SRAM clock gates (see *SRAM clock gates*) and removes ``u_output.transfer_q`` with its gate
+Release 1.1 was an ECO on the final database of release 1.0 (commit 2356f35, the layout of run 10). It
+added the SRAM clock gates (see *SRAM clock gates*) and removed ``u_output.transfer_q`` with its gate
 ``u_output.u_gate_transfer``. That flop registered each output transfer as ``llr_transfer``, which
 nothing read, because the input unit registers the transfer itself. The comment above ``llr_valid``,
-which described a mask that the code does not have, is corrected in the same patch.
+which described a mask that the code does not have, was corrected in the same patch.
 
-The frozen RTL, constraints and layout scripts stay as they are, so the 1.0 database can still be
-rebuilt, and run 11 rebuilt it with a final DEF equal to release 1.0's. The RTL change is a patch that
-the build applies to a copy of rtl/. The copy is synthesized on its own for the equivalence proof and
-the checks on the RTL. The ECO script starts from the 1.0 database and changes only these cells:
+The frozen RTL, constraints and layout scripts of 1.0 stayed as they were, so the 1.0 database could
+still be rebuilt, and run 11 rebuilt it with a final DEF equal to release 1.0's. The RTL change was a
+patch that the build of release 1.1 applied to a copy of rtl/, synthesized on its own for the
+equivalence proof and the checks on the RTL. The RTL now contains that change (see *Release 2.0: the
+1,100 MHz grade*). The ECO script started from the 1.0 database and changed only these cells:
 
 .. list-table::
    :header-rows: 1
@@ -1199,7 +1304,7 @@ the checks on the RTL. The ECO script starts from the 1.0 database and changes o
    * - ``u_memory.u_sram_hXX_bY.u_gate.u_cell`` (ICGx4) and ``u_memory.u_sram_hXX_bY.u_gate.u_enable``
        (OR2x2)
      - 16
-     - Added in filler runs beside the SRAM clock pins, where 116 fillers are removed
+     - Added in filler runs beside the SRAM clock pins, where 116 fillers were removed
    * - ``u_output.transfer_q$_SDFF_PP0_``, ``u_output.u_gate_transfer.u_cell`` and its enable logic
        (``u_output.u_gate_transfer._03_`` and ``._04_``)
      - 4
@@ -1209,20 +1314,199 @@ the checks on the RTL. The ECO script starts from the 1.0 database and changes o
      - Removed, since the first fed only the flop's D and the second only its gate
    * - The last branch buffers of ``u_sram_h10_b0`` and ``u_sram_h10_b1``
      - 2
-     - Removed, the gates take their places
+     - Removed, the gates took their places
 
-Scan chain 6 is closed around the removed flop, so ``u_output.read_pointer[3]`` now takes its scan input
-from the flop before it. Because each link inverts, chain 6 becomes 2,412 flops long and no longer
-inverts from end to end. The ECO traces every chain on its layout and writes each length and polarity
-for the scan shift simulation. The router then routes only the 46 nets that the ECO touched (sign-off's
-frozen check counts 160, since the router also moves wires of neighbouring nets), no other cell moves,
-and the finish stage fills the gaps again. On the router's extraction, timing after the ECO's routes
-is the same as in release 1.0, setup +11.5 ps and hold +5.1 ps.
+Scan chain 6 was closed around the removed flop, so ``u_output.read_pointer[3]`` took its scan input
+from the flop before it. Because each link inverts, chain 6 became 2,412 flops long and no longer
+inverted from end to end. The ECO traced every chain on its layout and wrote each length and polarity
+for the scan shift simulation. The router then routed only the 46 nets that the ECO touched (sign-off's
+frozen check counted 160, since the router also moves wires of neighbouring nets), no other cell moved,
+and the finish stage filled the gaps again. On the router's extraction, timing after the ECO's routes
+was the same as in release 1.0, setup +11.5 ps and hold +5.1 ps.
 
-The ECO has its own sign-off configuration, ``mimo_demod-eco``, with the same locked limits. Its frozen
-table names the start database and keeps logic, pins, pin order, outline, placement and clock tree. It
-excepts only the SRAMs, their gates, the removed cells and the next flop of chain 6, each with its
-reason. Its own goal is at most 32 mW on the workload (see *Power*).
+The ECO had its own sign-off configuration, ``mimo_demod-eco``, with the same locked limits. Its frozen
+table named the start database and kept logic, pins, pin order, outline, placement and clock tree. It
+excepted only the SRAMs, their gates, the removed cells and the next flop of chain 6, each with its
+reason. Its own goal was at most 32 mW on the workload (see *Power*).
+
+
+Release 2.0: the 1,100 MHz grade
+================================
+
+Release 2.0 is a faster speed grade of the same design. It keeps the function, the cycles per cell, the
+netlist size, the outline and the pins of release 1.1, and closes with a 909 ps clock (1,100 MHz) at SS.
+It then carries 6.45 million cells per second, or runs at 1.0 GHz with 91 ps in hand. Everything else
+that this specification fixes stays as it was: the modes and scan shift at 100 MHz, the uncertainties,
+the port budgets in picoseconds, the SLVT cap, the layers, the IR-drop limit, the slice regions, the
+starting utilization of 53% and the outline.
+
+RTL and earlier releases
+------------------------
+
+The grade implements the RTL of release 1.1, whose patch is now folded into rtl/. Each ``sram_256x128``
+holds its own clock gate, and ``u_output.transfer_q``, its gate and ``llr_transfer`` are gone. The
+layout therefore synthesizes the committed RTL files, and nothing is patched at build time.
+
+The earlier releases are rebuilt from their own commits. ``make release-1.0`` and ``make release-1.1``
+copy the release commit (2356f35 for 1.0, b47a7ec for 1.1) into build/releases/ and run that commit's
+own make there. ``make check-release-1.0`` and ``make check-release-1.1`` then compare the MD5 of the
+final DEF with the released one. Both releases were rebuilt once on this machine, and both final DEFs
+came back with the released MD5s.
+
+A further RTL change needs a reason from a report of the grade, and the locked testbench must pass
+unchanged on every RTL that is laid out. One change was held in reserve for ``llr_ready``, whose part of
+the period falls from 320 to 229 ps. It would make ``llr_ready`` part of the enable of the output word's
+clock gate in place of the mux select, so that it reaches that gate, the valid flop, the read pointer and
+``transfer_seen`` only, with a transfer still possible in every cycle. The path closed in the layout of
+run 14, so the change was not made, and the interface is unchanged.
+
+Netlist and outline
+-------------------
+
+A speed grade keeps the netlist and gains its speed in the layout, from sizing, threshold voltage,
+buffering, placement and the clock tree. Synthesis keeps the settings of release 1.1, and only the
+period in the constraints changed. It gives 94,820 cells, 19,305 of them registers (94,541 cells in
+1.1), under the locked ceiling of 100,000.
+
+The floorplan takes the frozen die (278.586 x 187.920 um) and core (274.266 x 183.600 um, 2.16 um in
+from the die edge) as fixed figures, and places every signal pin where release 1.1 has it
+(flow/pins.tcl, generated from the final DEF of 1.1 by scripts/pin_placement.tcl). No later stage places
+pins again. The synthesized cells and the macros take 53.1% of the core at the floorplan, inside the
+floorplan check's band of 53% plus or minus 0.3 points. Everything inside the outline is laid out
+again.
+
+The die, core, signal pins, pin order and the M8 and M9 straps that are the block's supply pins are
+those of release 1.1, so the grade is a drop-in for the SoC. Sign-off holds the pins, the pin order and
+the outline with a frozen table against the final layout of release 1.0 rebuilt from its commit, which
+has the same pins and outline as 1.1. The power grid script is that of 1.0, and the 44 M8 and M9
+stripes of the run 14 DEF are the same as those of the rebuilt 1.0 DEF.
+
+Timing at 909 ps
+----------------
+
+The budgets below are taken at SS with the 30 ps setup uncertainty and 5% derates. The flow reports the
+worst path of each class at global route, before and after the repair there (flow/path_classes.tcl), on
+its own estimate of the wires. The slack figures are those of run 14, the first layout at 909 ps.
+
+.. list-table:: Path classes at 909 ps and their slack in run 14 at global route, in ps
+   :header-rows: 1
+   :widths: 20 26 10 10 34
+
+   * - Class
+     - Budget
+     - Before repair
+     - After repair
+     - Worst path before repair
+   * - ``llr_ready`` to its flops
+     - 909 - 650 - 30 = 229, setup and clock offset included
+     - -10.1
+     - -7.2
+     - ``llr_ready`` to ``u_output.out_tag[12]``
+   * - Output flops to ``llr_*``
+     - 229
+     - +55.4
+     - +27.1
+     - ``out_valid`` to ``llr_valid``
+   * - ``fft_*`` inputs
+     - 909 - 450 - 30 = 429
+     - +77.1
+     - +78.7
+     - ``fft_valid`` to the enable of ``u_input.u_gate_slot1``
+   * - ``fft_ready``
+     - 429
+     - +242.3
+     - +240.6
+     -
+   * - Register to register
+     - 909 - 30, less setup and derate
+     - -99.5
+     - -12.9
+     - ``u_merge.g_path[0].part_high[85]`` to ``carry[87]``
+   * - SRAM read
+     - one period, with each SRAM's advance inside its window at SS and FF
+     - +614.2
+     - +613.1
+     -
+   * - SRAM input
+     - as SRAM read
+     - +247.3
+     - +224.8
+     -
+   * - SRAM gate enable
+     - 909 less the SRAM's advance and the gate's delay
+     - +157.7
+     - +129.8
+     -
+   * - Scan inputs in ``func``
+     - 40% of the period outside (363.6)
+     - +93.7
+     - +182.7
+     -
+   * - Scan outputs in ``func``
+     - 40% of the period outside (363.6)
+     - +142.3
+     - +144.6
+     -
+
+After the repair the worst ``llr_ready`` path ends at ``u_output.read_pointer[3]`` and the worst register
+path runs from ``u_merge.g_path[0].carry[162]`` to ``difference[93]``, both in the merge and output
+region against the east edge. The repair on extracted wires after routing then leaves +10.8 ps of setup
+and +5.6 ps of hold on the router's extraction, and ``llr_ready`` lies within that slack.
+
+SLVT is held below 25% of the cells, three points under the cap, and goes only where the path report
+sends it. Run 14 has 14.2% SLVT, 45.0% LVT and 40.8% RVT among its 108,894 cells, and none of its 6,361
+slice registers lies outside its region.
+
+Sign-off
+--------
+
+The main configuration, ``mimo_demod``, is the grade's. The constraints' functional period is 909 ps,
+and the configuration's own goal holds ``period_ns`` to at most 0.909, because a second clock entry
+after the locked one would not bind. The locked limits stay as they are, since their period is the
+longest allowed. A second goal holds power on the workload to at most 32 mW (estimate). The scan ports
+in ``func`` get 40% of the period on each side, in the constraints and in the configuration alike.
+
+Attempts are judged on the router's timing, and a whole sign-off is run on the layouts that look
+closed. If three different, well-founded attempts miss 909 ps, the period goal and the setup slack stay
+in the pending list with the best figure and the limiting path. Hand-off and the release then go on
+from the best routed database, and the README says that the grade is not signed off at 909 ps.
+
+Sign-off of run 14 (``signoff run`` on the main configuration) passed 29 checks and failed one, the
+record, whose stored figures were still those of release 1.0 (a period of 1 ns and 47.82 mW). Run 15,
+``make signoff`` from a clean checkout, rebuilt the same layout (its final DEF equals run 14's), gave
+SIGNOFF PASS and recorded the figures below. Both goals pass. Setup slack is +15.5 ps at SS, on a path inside preprocessing
+(``u_preprocessor.u_pivot_reciprocal``), and hold slack +3.5 ps at FF, from ``llr_ready`` to
+``u_output.out_data[17]``. The ``llr_*`` outputs keep +52.6 ps at SS, and ``llr_ready`` is the worst setup
+path at TT and FF (+71.9 and +101.9 ps). DRC and LVS pass.
+
+.. list-table:: Release 1.1 (run 13) against release 2.0 (runs 14 and 15)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1
+     - 2.0
+   * - Period at SS
+     - 1,000 ps
+     - 909 ps
+   * - Setup at SS
+     - +6.4 ps
+     - +15.5 ps
+   * - Hold at FF
+     - +7.8 ps
+     - +3.5 ps
+   * - Power on the workload (estimate)
+     - 26.2 mW
+     - 27.9 mW
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 0.43%, 0.39%
+     - 0.51%, 0.48%
+   * - SLVT share
+     - 10.8%
+     - 14.2%
+   * - Cells placed
+     - 109,082
+     - 108,894
 
 
 Verification plan
@@ -1329,9 +1613,16 @@ with no control output unknown after reset (R4), a scan shift simulation through
 the floorplan check of utilization, aspect, macro rows and orientation, pin sides and routing layers in
 CI (R7). *Chrysolite-MIMO design review* lists which of these have run.
 
-Release 1.1 runs the same checks on its own RTL and layout. The sign-off command's lock, design and
-bench checks run on the patched RTL, and all twelve bench runs pass on it. The ECO's netlist
-is proven equivalent to the patched RTL. The scan shift simulation of the ECO netlist reads the lengths
-and polarities that the ECO wrote and requires a polarity for every chain (E3), and the four-state
-simulation counts the gates in front of the SRAMs. The clock report holds the SRAM windows and the SRAM
-clock-pin slew, and it must fail on a copy of the layout with an ICGx1 at one SRAM (E1, E2).
+Release 1.1 ran the same checks on its own RTL and layout. The sign-off command's lock, design and
+bench checks ran on the patched RTL, and all twelve bench runs passed on it. The ECO's netlist
+was proven equivalent to the patched RTL. The scan shift simulation of the ECO netlist read the lengths
+and polarities that the ECO wrote and required a polarity for every chain (E3). The clock report holds
+the SRAM windows and the SRAM clock-pin slew, and it must fail on a copy of the layout with an ICGx1 at
+one SRAM (E1, E2).
+
+Release 2.0 runs the checks on its own RTL and layout. Sign-off's equivalence check compares the final
+netlist with a fresh synthesis of the committed RTL. The scan shift simulation reads the chain lengths
+from the stitch log of the full flow, which has no polarity lines, so each chain's polarity follows from
+the parity of its length as in release 1.0. The four-state simulation watches every clock gate of the
+netlist and requires eight of them in front of SRAMs (G1). The clock report recomputes the SRAM windows
+at 909 ps on the grade's layout and reads the SRAM clock-pin slews (G1, G5).

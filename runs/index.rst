@@ -161,3 +161,25 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - 109,082
      - 16,856 (sign-off, no fill or taps)
      - *Release 1.1: SRAM clock gating as an ECO*, Run 13
+   * - 14
+     - 2c7f91c
+     - first build at 909 ps (release 2.0), whole sign-off (29 passed, record failed on the figures of 1.0)
+     - -99.5 (global route), +10.8 (router), +15.5 (sign-off)
+     - 0
+     - +5.6 (router), +3.5 (sign-off, FF)
+     - 0
+     - 0
+     - 108,894
+     - 16,848 (sign-off, no fill or taps)
+     - *Release 2.0: the 1,100 MHz grade*, Run 14
+   * - 15
+     - 6713482
+     - make signoff from a clean checkout: release 1.0 rebuilt, the grade to GDS (DEF equal to run 14's), whole sign-off (PASS), recorded; the release run on it passed
+     - as run 14
+     - 0
+     - as run 14
+     - 0
+     - 0
+     - 108,894
+     - 16,848 (sign-off, no fill or taps)
+     - *Release 2.0: the 1,100 MHz grade*, Run 15
