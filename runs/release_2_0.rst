@@ -2,10 +2,10 @@ Release 2.0: the 1,100 MHz grade
 ================================
 
 Release 2.0 is the first speed grade of the block: the function, cycles per cell, netlist size,
-outline and pins of release 1.1, closed with a 909 ps functional clock at SS. Three changes make it
-from 1.1. The SRAM clock gating patch is folded into rtl/, so the grade synthesizes committed files.
-The floorplan takes the die, core and signal pins of 1.1 as fixed figures, and nothing after it
-places pins. The clock-tree stage keeps each SRAM's gate as the only driver of its pin.
+outline and pins of release 1.1, closed with a 909 ps functional clock at SS. Beside the clock, three
+changes make it from 1.1. The SRAM clock gating patch is folded into rtl/, so the grade synthesizes
+committed files. The floorplan takes the die, core and signal pins of 1.1 as fixed figures, and
+nothing after it places pins. The clock-tree stage keeps each SRAM's gate as the only driver of its pin.
 
 Earlier releases rebuilt
 ------------------------
