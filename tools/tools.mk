@@ -37,7 +37,7 @@ endef
 # nothing and at anything the router would otherwise drop or guess.
 define layout
 @mkdir -p $(BUILD)/logs
-RESULTS=$(BUILD) THREADS=$(THREADS) SDC=$(SDC) $(if $(filter %.v,$(2)),NETLIST,DATABASE)=$(2) STAGE=flow/$(1).tcl \
+RESULTS=$(BUILD) THREADS=$(THREADS) SDC=$(SDC) LEVEL_SETTINGS=$(LEVEL_SETTINGS) $(if $(filter %.v,$(2)),NETLIST,DATABASE)=$(2) STAGE=flow/$(1).tcl \
     END_CHECKS='$(3)' $(LAYPNR) --no-guess --allow $(LAYOUT_ALLOW) $(LAYOUT_OPTIONS_$(1)) -exit tools/layout_stage.tcl \
     > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; false; }
 @grep -h "^floorplan:\|^power grid:\|^scan \|^slice placement:\|^placed design:\|^placement repair:\|^clock tree:\|^route:\|^eco:\|^finish:\|The run ends" \
@@ -59,7 +59,7 @@ LAYOUT_OPTIONS_clock_tree := -effort high
 
 # Equivalence of the last netlist of the layout with the RTL: $(call equivalence,NETLIST). The
 # synthesis stages are the hints, those of the build whose netlist the layout started from.
-EQUIVALENCE_STAGES ?= $(BUILD)/synth/stages
+EQUIVALENCE_STAGES ?= $(SYNTH_BUILD)/synth/stages
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below. Scan is compared with scan_en held at 0, and the scan
 # outputs, which the RTL ties low, are taken off both sides.
@@ -82,9 +82,11 @@ define early_signoff
 $(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(1)
 endef
 
-# The project's floorplan and scan check, on the open timer's reading of the DEF
+# The project's floorplan and scan check, on the open timer's reading of the DEF:
+# $(call floorplan_check,FLOORPLAN_DEF,PLACED_DEF[,GLOBAL_PLACE_DEF])
 define floorplan_check
-FLOORPLAN_DEF=$(1) PLACED_DEF=$(2) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+FLOORPLAN_DEF=$(1) PLACED_DEF=$(2) GLOBAL_PLACE_DEF=$(3) LEVEL_SETTINGS=$(LEVEL_SETTINGS) $(OPENROAD) -exit -no_init \
+    scripts/check_floorplan.tcl
 endef
 
 # The project's checks of a routed DEF under the open timer: SLVT share, slice regions, and the clock
@@ -155,16 +157,16 @@ endef
 # Hand-off views of the final layout: $(call write_views,LOG,CORNERS,MODE,PARTS), one router session
 # for each corner or mode, with PARTS from abstract, netlists, model and constraints. The logs stay
 # beside the views, so that a finished run's own folders are left as they were. A session ends on the
-# placement and routing checks only: the timing model is written from constraints without driving
-# cells, which leaves the llr_ready hold paths 5 ps faster than the block's constraints do (run 14 read
-# -1.4 ps there at FF, sign-off +3.5 ps), and the block's timing is judged by sign-off.
+# level's VIEW_END_CHECKS. Without check_run, laypnr would end such a session on timed, setup, hold and
+# limits alone, the checks that mimo_demod's views leave to sign-off (run 14 read -1.4 ps of hold at
+# llr_ready at FF, sign-off +3.5 ps).
 define write_views
 @mkdir -p $(VIEWS)/logs
-VIEWS=$(VIEWS) DATABASE=$(FINAL).odb SDC=$(SDC) THREADS=$(THREADS) VIEW_CORNERS='$(2)' SIGNOFF_MODE=$(3) \
-    VIEW_PARTS='$(4)' STAGE=flow/views.tcl END_CHECKS='placement routed' \
+VIEWS=$(VIEWS) DATABASE=$(FINAL).odb SDC=$(SDC) THREADS=$(THREADS) LEVEL_SETTINGS=$(LEVEL_SETTINGS) \
+    VIEW_CORNERS='$(2)' SIGNOFF_MODE=$(3) VIEW_PARTS='$(4)' STAGE=flow/views.tcl END_CHECKS='$(VIEW_END_CHECKS)' \
     $(LAYPNR) --no-guess --allow $(LAYOUT_ALLOW) -exit tools/layout_stage.tcl \
     > $(VIEWS)/logs/$(1).log 2>&1 || { tail -30 $(VIEWS)/logs/$(1).log; false; }
-@grep -h "^views:" $(VIEWS)/logs/$(1).log
+@grep -h "^views:\|The run ends" $(VIEWS)/logs/$(1).log
 endef
 
 # The views against the final DEF under the open timer: $(call check_views,LEF,CORNERS,LOG). At
@@ -173,10 +175,11 @@ endef
 define check_views
 @mkdir -p $(VIEWS)/logs
 @for corner in $(2); do \
-    VIEWS=$(VIEWS) CHECK_DEF=$(FINAL).def CHECK_CORNER=$$corner CHECK_SIDE=block \
+    VIEWS=$(VIEWS) CHECK_DEF=$(FINAL).def CHECK_CORNER=$$corner CHECK_SIDE=block LEVEL_SETTINGS=$(LEVEL_SETTINGS) \
         $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_views.tcl > $(VIEWS)/logs/$(3)_block_$$corner.log 2>&1 \
         || { tail -20 $(VIEWS)/logs/$(3)_block_$$corner.log; exit 1; }; \
     VIEWS=$(VIEWS) VIEWS_LEF=$(1) SDC=$(SDC) CHECK_DEF=$(FINAL).def CHECK_CORNER=$$corner CHECK_SIDE=model \
+        LEVEL_SETTINGS=$(LEVEL_SETTINGS) \
         $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_views.tcl > $(VIEWS)/logs/$(3)_$$corner.log 2>&1; \
     status=$$?; \
     grep -h "^PASS\|^FAIL\|^timing:\|^Error" $(VIEWS)/logs/$(3)_$$corner.log; \
