@@ -1,12 +1,23 @@
 # mimo_demod: synthesis, layout to GDS, and the checks that CI runs
 
 DESIGN := mimo_demod
-BUILD ?= build/$(DESIGN)
+# A level is a layout of the top module: mimo_demod at the specification's outline, and
+# mimo_demod_compact, the compact derivative, whose settings in flow/levels/ change some of
+# flow/settings.tcl. Synthesis is shared.
+LEVEL ?= $(DESIGN)
+LEVELS := mimo_demod mimo_demod_compact
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL is one of $(LEVELS))
+endif
+LEVEL_SETTINGS := $(wildcard flow/levels/$(LEVEL).tcl)
+BUILD ?= build/$(LEVEL)
+SYNTH_BUILD := build/$(DESIGN)
+SYNTH_NETLIST := $(SYNTH_BUILD)/synth/synth.v
 THREADS ?= 4
 RTL ?= $(sort $(wildcard rtl/*.v))
 RTL_INCLUDE ?= rtl
 SDC := constraints/$(DESIGN).sdc
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 # The layout that the own checks and the views read, without its extension
 FINAL ?= $(BUILD)/11_final
@@ -29,11 +40,12 @@ define stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-LAYOUT_COMMON := tools/layout_stage.tcl tools/router_hooks.tcl flow/setup.tcl flow/settings.tcl $(SDC) /opt/signoff/sdc.tcl
+LAYOUT_COMMON := tools/layout_stage.tcl tools/router_hooks.tcl flow/setup.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(SDC) \
+    /opt/signoff/sdc.tcl
 
-$(BUILD)/stamps/synth: $(RTL) $(wildcard $(RTL_INCLUDE)/*.vh) $(SDC) /opt/signoff/sdc.tcl tools/synthesis.tcl FORCE
+$(SYNTH_BUILD)/stamps/synth: $(RTL) $(wildcard $(RTL_INCLUDE)/*.vh) $(SDC) /opt/signoff/sdc.tcl tools/synthesis.tcl FORCE
 	$(call stamp,$(SYNTHESIS_VERSION) $(RTL))
-$(BUILD)/stamps/floorplan: $(BUILD)/synth/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl FORCE
+$(BUILD)/stamps/floorplan: $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl $(wildcard flow/pins*.tcl) FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 $(BUILD)/stamps/scan_swap: $(BUILD)/1_floorplan.odb $(LAYOUT_COMMON) flow/scan_swap.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION))
@@ -47,28 +59,29 @@ $(BUILD)/stamps/placed: $(BUILD)/5_global_place.odb $(LAYOUT_COMMON) flow/scan_s
 	$(call stamp,$(LAYOUT_VERSION))
 $(BUILD)/stamps/repaired: $(BUILD)/6_placed.odb $(LAYOUT_COMMON) flow/placement_repair.tcl flow/slice_groups.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_placement_repair))
-$(BUILD)/stamps/cts: $(BUILD)/7_repaired.odb $(LAYOUT_COMMON) flow/clock_tree.tcl flow/slice_groups.tcl FORCE
+$(BUILD)/stamps/cts: $(BUILD)/7_repaired.odb $(LAYOUT_COMMON) flow/clock_tree.tcl flow/slice_groups.tcl flow/port_hold.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_clock_tree))
-$(BUILD)/stamps/routed: $(BUILD)/8_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/slice_groups.tcl flow/path_classes.tcl FORCE
+$(BUILD)/stamps/routed: $(BUILD)/8_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/slice_groups.tcl flow/path_classes.tcl \
+    flow/port_hold.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_route))
-$(BUILD)/stamps/eco: $(BUILD)/9_route.odb $(LAYOUT_COMMON) flow/eco.tcl FORCE
+$(BUILD)/stamps/eco: $(BUILD)/9_route.odb $(LAYOUT_COMMON) flow/eco.tcl flow/port_hold.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_eco))
 $(BUILD)/stamps/final: $(BUILD)/10_eco.odb $(LAYOUT_COMMON) flow/finish.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_finish))
 $(BUILD)/stamps/gds: $(BUILD)/11_final.def flow/stream_gds.py FORCE
 	$(call stamp,$(STREAM_VERSION))
-$(BUILD)/stamps/equivalence: $(BUILD)/6_placed.v $(BUILD)/synth/synth.v $(RTL) $(EQUIVALENCE_FILES) FORCE
+$(BUILD)/stamps/equivalence: $(BUILD)/6_placed.v $(SYNTH_NETLIST) $(RTL) $(EQUIVALENCE_FILES) FORCE
 	$(call stamp,$(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION))
 
-# Synthesis
-synth: $(BUILD)/synth/synth.v
-$(BUILD)/synth/synth.v: $(BUILD)/stamps/synth
-	$(call synthesize,$(BUILD)/synth)
+# Synthesis, shared by the levels
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(SYNTH_BUILD)/stamps/synth
+	$(call synthesize,$(SYNTH_BUILD)/synth)
 
 # Layout, one database and DEF a stage
 floorplan: $(BUILD)/1_floorplan.odb
 $(BUILD)/1_floorplan.odb: $(BUILD)/stamps/floorplan
-	$(call layout,floorplan,$(BUILD)/synth/synth.v)
+	$(call layout,floorplan,$(SYNTH_NETLIST))
 
 scan_swap: $(BUILD)/2_scan_swap.odb
 $(BUILD)/2_scan_swap.odb: $(BUILD)/stamps/scan_swap
@@ -141,7 +154,22 @@ early: $(BUILD)/6_placed.def
 	$(call early_signoff,$(BUILD)/6_placed.def)
 
 check-floorplan: $(BUILD)/6_placed.def
-	$(call floorplan_check,$(BUILD)/2_scan_swap.def,$(BUILD)/6_placed.def)
+	$(call floorplan_check,$(BUILD)/2_scan_swap.def,$(BUILD)/6_placed.def,$(BUILD)/5_global_place.def)
+
+# The floorplan check on a copy of the derivative whose die is 58 rows taller, which leaves a channel
+# between the SRAM rows. It must fail on the row gap, so the status is inverted and the FAIL line is
+# required. The copy is built afresh, because its settings source the derivative's, which its stamps
+# do not list.
+BROKEN_FLOORPLAN := $(BUILD)/check/row_channel
+.PHONY: check-floorplan-broken
+check-floorplan-broken: LEVEL_SETTINGS := tests/cases/compact_row_channel.tcl
+check-floorplan-broken: $(SYNTH_NETLIST)
+	rm -rf $(BROKEN_FLOORPLAN)
+	$(MAKE) --no-print-directory scan_swap LEVEL=mimo_demod_compact BUILD=$(BROKEN_FLOORPLAN) \
+	    LEVEL_SETTINGS=$(LEVEL_SETTINGS) -o $(SYNTH_NETLIST)
+	! $(call floorplan_check,$(BROKEN_FLOORPLAN)/2_scan_swap.def,$(BROKEN_FLOORPLAN)/2_scan_swap.def) \
+	    > $(BROKEN_FLOORPLAN)/logs/check_floorplan.log 2>&1
+	grep "^FAIL  SRAMs: [0-9.]* um between the rows, " $(BROKEN_FLOORPLAN)/logs/check_floorplan.log
 
 # Own checks of the routed design: SLVT share, slice regions, and the clock tree at each corner and
 # mode. CHECK_DEF names another design to check.
@@ -167,7 +195,7 @@ report-clocks-broken: $(CHECK_DEF)
 
 # Cells of the layout by the step that added them, for the run record
 cell-kinds: $(CHECK_DEF)
-	CHECK_DEF=$(CHECK_DEF) SYNTH_NETLIST=$(BUILD)/synth/synth.v $(OPENROAD) -exit -no_init scripts/cell_kinds.tcl
+	CHECK_DEF=$(CHECK_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) -exit -no_init scripts/cell_kinds.tcl
 
 # Simulation of the stitched netlist, the placed one until a routed one is given
 SIM_NETLIST ?= $(BUILD)/6_placed.v
@@ -208,6 +236,15 @@ VIEWS ?= $(BUILD)/views
 FINAL_FILES := $(FINAL).odb $(FINAL).def $(FINAL).gds
 .PHONY: views check-views check-views-broken
 
+# End checks of the view sessions. The constraints of a timing model have no driving cells, so an input
+# reaches its first registers about 5 ps sooner than with the interface's cell. mimo_demod's FF session
+# read -1.4 ps of hold at llr_ready that way, where sign-off reads +3.5 ps, and its sessions leave the
+# timing to sign-off. The derivative's repair keeps that margin on its input port paths, so its
+# sessions must meet timing too.
+VIEW_END_CHECKS_mimo_demod := placement routed
+VIEW_END_CHECKS_mimo_demod_compact := placement routed timed setup hold limits
+VIEW_END_CHECKS := $(VIEW_END_CHECKS_$(LEVEL))
+
 views: $(FINAL).gds
 	@for file in $(FINAL_FILES); do [ -f $$file ] || { echo "views: $$file is missing"; exit 1; }; done
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
@@ -235,22 +272,37 @@ path-classes:
 	    > $(VIEWS)/logs/path_classes.log 2>&1 || { tail -20 $(VIEWS)/logs/path_classes.log; false; }
 	grep -h "^path class:" $(VIEWS)/logs/path_classes.log
 
-# The abstract against the one of release 1.1, built by its own commit: outline and pins must be
-# equal. The copy with llr_valid moved must fail.
-# At its commit the views target reads FINAL, which names the ECO's layout here.
-RELEASE_VIEWS = build/mimo_demod_eco/views
-RELEASE_LEF = $(RELEASE_ROOT)/1.1/$(RELEASE_VIEWS)/$(DESIGN).lef
+# The abstract against an earlier one. The copy with llr_valid moved must fail.
 .PHONY: compare-lef compare-lef-broken
+ifeq ($(LEVEL),mimo_demod_compact)
+# The derivative keeps the pins of release 2.0, whose layout mimo_demod rebuilds byte for byte: the
+# same names, layers, edges and order, and the same places along the west, south and east edges, in
+# the outline of its settings. make views at LEVEL=mimo_demod writes the reference.
+LEF_REFERENCE := build/mimo_demod/views/$(DESIGN).lef
+LEF_COMPARISON = -size $(shell echo 'source flow/settings.tcl; puts $$die_size' | LEVEL_SETTINGS=$(LEVEL_SETTINGS) tclsh) \
+    -along west,south,east
+LEF_MOVED_PIN := FAIL  edges: 1 pin on another edge or layer: llr_valid
+compare-lef:
+	@[ -f $(LEF_REFERENCE) ] || { echo "compare-lef: $(LEF_REFERENCE) is missing, make views LEVEL=mimo_demod writes it"; false; }
+	tclsh scripts/compare_lef.tcl $(LEF_COMPARISON) $(LEF_REFERENCE) $(VIEWS)/$(DESIGN).lef
+else
+# Outline and pins equal to those of release 1.1, built by its own commit. At that commit the views
+# target reads FINAL, which names the ECO's layout here.
+RELEASE_VIEWS = build/mimo_demod_eco/views
+LEF_REFERENCE = $(RELEASE_ROOT)/1.1/$(RELEASE_VIEWS)/$(DESIGN).lef
+LEF_COMPARISON :=
+LEF_MOVED_PIN := FAIL  pins: 1 with another direction, layer or shape: llr_valid
 compare-lef: release-1.1
 	$(MAKE) --no-print-directory -C $(RELEASE_ROOT)/1.1 views FINAL=$(RELEASE_FINAL_1.1) VIEWS=$(RELEASE_VIEWS) \
 	    THREADS=$(THREADS)
-	tclsh scripts/compare_lef.tcl $(RELEASE_LEF) $(VIEWS)/$(DESIGN).lef
+	tclsh scripts/compare_lef.tcl $(LEF_REFERENCE) $(VIEWS)/$(DESIGN).lef
+endif
 
 compare-lef-broken:
 	mkdir -p $(VIEWS)/check
 	tclsh tests/cases/lef_pin_on_wrong_edge.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/check/broken.lef llr_valid
-	! tclsh scripts/compare_lef.tcl $(RELEASE_LEF) $(VIEWS)/check/broken.lef
-	tclsh scripts/compare_lef.tcl $(RELEASE_LEF) $(VIEWS)/check/broken.lef | grep -q "^FAIL  pins: 1 with another direction, layer or shape: llr_valid$$"
+	! tclsh scripts/compare_lef.tcl $(LEF_COMPARISON) $(LEF_REFERENCE) $(VIEWS)/check/broken.lef
+	tclsh scripts/compare_lef.tcl $(LEF_COMPARISON) $(LEF_REFERENCE) $(VIEWS)/check/broken.lef | grep "^$(LEF_MOVED_PIN)$$"
 
 # Survivors of the mutant draw (runs/mutants.rst), each on its own unit, outside CI. NEWTON_PATCH and
 # LANE_PATCH name patches of tests/units that a scratch copy of the unit gets first.
@@ -327,7 +379,7 @@ sequencer-last:
 # Earlier releases, each rebuilt from its own commit by that commit's make, in a copy of the commit
 # under the build folder. RELEASE_FINAL_x is the final layout that the rebuild leaves, and its DEF
 # must come back with the released MD5.
-RELEASES := 1.0 1.1
+RELEASES := 1.0 1.1 2.0
 RELEASE_ROOT ?= build/releases
 RELEASE_COMMIT_1.0 := 2356f35248f85ed88a1adf8259512253d3a6acb5
 RELEASE_TARGET_1.0 := gds
@@ -337,6 +389,10 @@ RELEASE_COMMIT_1.1 := b47a7ec911de5375c00d3b9c885b326309108424
 RELEASE_TARGET_1.1 := eco-gds
 RELEASE_FINAL_1.1 := build/mimo_demod_eco/13_final
 RELEASE_MD5_1.1 := cfbea1c6c295e35a813c09d3a0febeda
+RELEASE_COMMIT_2.0 := 67134824f75bc9739876ee23511d92dee4f3d652
+RELEASE_TARGET_2.0 := gds
+RELEASE_FINAL_2.0 := build/mimo_demod/11_final
+RELEASE_MD5_2.0 := 91641ece297c0050890f56cef265cb97
 .PHONY: $(addprefix release-,$(RELEASES)) $(addprefix check-release-,$(RELEASES))
 
 # The copy is taken once; the commit's own make then reruns only the steps whose inputs changed.
@@ -354,59 +410,160 @@ $(addprefix check-release-,$(RELEASES)): check-release-%: release-%
 	echo "release $*: $(RELEASE_FINAL_$*).def of commit $(RELEASE_COMMIT_$*) has MD5 $$md5"; \
 	[ "$$md5" = "$(RELEASE_MD5_$*)" ] || { echo "release $*: the released DEF has MD5 $(RELEASE_MD5_$*)"; false; }
 
-# CI: every step runs, those after a failed layout are counted as failed, and the last line sums up.
-CI_STEPS := model-tests rtl-checks placed equivalence early check-floorplan scan-shift four-state
+# The head's mimo_demod must still build release 2.0 byte for byte, now that the flow has the
+# derivative's settings. compare-head-2.0 only compares, and HEAD_FINAL_2.0 may name a copy.
+HEAD_FINAL_2.0 ?= build/mimo_demod/11_final
+.PHONY: check-head-2.0 compare-head-2.0
+check-head-2.0:
+	$(MAKE) --no-print-directory gds LEVEL=mimo_demod
+	$(MAKE) --no-print-directory compare-head-2.0
+
+compare-head-2.0:
+	@md5=$$(md5sum < $(HEAD_FINAL_2.0).def | cut -d' ' -f1); \
+	echo "head: $(HEAD_FINAL_2.0).def has MD5 $$md5"; \
+	[ "$$md5" = "$(RELEASE_MD5_2.0)" ] || { echo "head: the DEF of release 2.0 has MD5 $(RELEASE_MD5_2.0)"; false; }
+
+# CI: every step runs, those after a failed layout of their level are counted as failed, and the last
+# line sums up. The derivative is placed from the synthesis of mimo_demod, so its steps come last.
+CI_STEPS := $(addprefix mimo_demod:,model-tests rtl-checks placed equivalence early check-floorplan scan-shift four-state) \
+    $(addprefix mimo_demod_compact:,placed check-floorplan early)
 ci:
-	@passed=0; failed=0; layout=ok; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
+	@passed=0; failed=0; unplaced=; \
+	for item in $(CI_STEPS); do \
+	    level=$${item%%:*}; step=$${item#*:}; \
+	    echo "=== $$level: $$step"; \
+	    case " $$unplaced " in *" $$level "*) layout=failed ;; *) layout=ok ;; esac; \
 	    if [ $$step != model-tests ] && [ $$step != rtl-checks ] && [ $$step != placed ] && [ $$layout != ok ]; then \
-	        echo "not run: the layout failed"; failed=$$((failed + 1)); continue; \
+	        echo "not run: the layout of $$level failed"; failed=$$((failed + 1)); continue; \
 	    fi; \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    if $(MAKE) --no-print-directory $$step LEVEL=$$level; then \
 	        passed=$$((passed + 1)); \
 	    else \
-	        failed=$$((failed + 1)); echo "FAILED: $$step"; \
-	        if [ $$step = placed ]; then layout=failed; fi; \
+	        failed=$$((failed + 1)); echo "FAILED: $$level: $$step"; \
+	        if [ $$step = placed ]; then unplaced="$$unplaced $$level"; fi; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off: release 1.0 rebuilt from its commit as the frozen start, the whole build to GDS, the
-# sign-off command and the project's own checks on the final layout. Every step runs; the last line
-# sums up. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_STEPS := check-release-1.0 gds check-vt-share check-slices report-clocks report-clocks-broken scan-shift \
-    four-state full-signoff
+# Sign-off of both levels: release 1.0 rebuilt from its commit as the frozen start of mimo_demod,
+# synthesis once, both layouts to GDS side by side, the MD5 of release 2.0 on the head's mimo_demod, then
+# the sign-off command and the own checks of each level. Every step runs, a step whose layout failed
+# counts as failed, and the last line sums up. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv. signoff-level signs off LEVEL alone, after its frozen start.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_OWN_CHECKS := check-vt-share check-slices report-clocks report-clocks-broken scan-shift four-state check-floorplan
+SIGNOFF_START_mimo_demod := mimo_demod/check-release-1.0
+SIGNOFF_START_mimo_demod_compact := mimo_demod/gds
+.PHONY: signoff-level signoff-command signoff-own-checks signoff-begin signoff-step signoff-summary
+
 full-signoff: $(FINAL).gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
-signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+
+# The two layouts start only once synthesis is done, and -o keeps both makes off its stamp. A whole
+# sign-off needs about 36 GB of the machine's 47 GB, so the sign-offs run one after the other in a
+# lane of their own, and the own checks, which write none of the sign-off's files, run in a second
+# lane beside them.
+signoff: signoff-begin
+	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=check-release-1.0
+	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=synth
+	@for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory signoff-step LEVEL=$$level STEP=gds STEP_NEEDS=mimo_demod/synth \
+	        STEP_OPTIONS="-o $(SYNTH_NETLIST)" & \
+	done; \
+	wait
+	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=check-head-2.0 STEP_NEEDS=mimo_demod/gds
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-command LEVEL=$$level; done & \
+	for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-own-checks LEVEL=$$level; done & \
+	wait
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-level: signoff-begin
+ifeq ($(LEVEL),mimo_demod)
+	@$(MAKE) --no-print-directory signoff-step STEP=check-release-1.0
+endif
+	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=synth
+ifeq ($(LEVEL),mimo_demod_compact)
+	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=gds STEP_NEEDS=mimo_demod/synth
+endif
+	@$(MAKE) --no-print-directory signoff-step STEP=gds STEP_NEEDS=mimo_demod/synth
+ifeq ($(LEVEL),mimo_demod)
+	@$(MAKE) --no-print-directory signoff-step STEP=check-head-2.0 STEP_NEEDS=mimo_demod/gds
+endif
+	@$(MAKE) --no-print-directory signoff-command
+	@$(MAKE) --no-print-directory signoff-own-checks
+	@$(MAKE) --no-print-directory signoff-summary
+
+# The steps on a built layout take its files as they are (-o), so none of them starts a layout stage
+# beside another make on the same folder.
+SIGNOFF_AS_BUILT = -o $(BUILD)/6_placed.def -o $(BUILD)/11_final.def -o $(BUILD)/11_final.v -o $(BUILD)/11_final.gds
+signoff-command:
+	@$(MAKE) --no-print-directory signoff-step STEP=full-signoff STEP_NEEDS="$(LEVEL)/gds $(SIGNOFF_START_$(LEVEL))" \
+	    STEP_OPTIONS="$(SIGNOFF_AS_BUILT)"
+
+signoff-own-checks:
+	@for step in $(SIGNOFF_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory signoff-step STEP=$$step STEP_NEEDS=$(LEVEL)/gds \
+	        STEP_OPTIONS="$(SIGNOFF_AS_BUILT) SIM_NETLIST=$(BUILD)/11_final.v"; \
+	done
+
+signoff-begin:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+
+# One step: its output goes to its own log and is printed whole when it ends, so that the lanes don't
+# mix, and its result to a file beside the log. A step runs only if every step in STEP_NEEDS passed.
+STEP_NEEDS ?=
+STEP_OPTIONS ?=
+signoff-step:
+	@mkdir -p $(SIGNOFF_LOGS)/$(LEVEL)
+	@log=$(SIGNOFF_LOGS)/$(LEVEL)/$(STEP).log; result=$(SIGNOFF_LOGS)/$(LEVEL)/$(STEP).result; \
+	echo running > $$result; \
+	echo "$(LEVEL): $(STEP) started" | flock $(SIGNOFF_LOGS)/output.lock cat; \
+	missing=; \
+	for need in $(STEP_NEEDS); do \
+	    grep -qx passed $(SIGNOFF_LOGS)/$$need.result 2> /dev/null || missing="$$missing $$need"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	    echo "not run:$$missing did not pass" > $$log; echo failed > $$result; \
+	elif $(MAKE) --no-print-directory $(STEP) $(STEP_OPTIONS) > $$log 2>&1; then \
+	    echo passed > $$result; \
+	else \
+	    echo failed > $$result; \
+	fi; \
+	{ echo "=== $(LEVEL): $(STEP)"; cat $$log; echo "$(LEVEL): $(STEP) $$(cat $$result)"; } \
+	    | flock $(SIGNOFF_LOGS)/output.lock cat
+
+# A step still marked as running was cut short and counts as failed.
+signoff-summary:
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step SIM_NETLIST=$(BUILD)/11_final.v; then \
+	for result in $$(ls -tr $(SIGNOFF_LOGS)/*/*.result); do \
+	    step=$${result#$(SIGNOFF_LOGS)/}; step=$${step%.result}; \
+	    if grep -qx passed $$result; then \
 	        passed=$$((passed + 1)); \
 	    else \
-	        failed=$$((failed + 1)); echo "FAILED: $$step"; \
+	        failed=$$((failed + 1)); echo "FAILED: $${step%%/*}: $${step#*/}"; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-# Pictures of the placed and the final design for the README
+# Pictures of the placed and the final design for the README, named after the level
+IMAGES := $(CURDIR)/doc/images/$(if $(filter-out $(DESIGN),$(LEVEL)),$(patsubst $(DESIGN)_%,%_,$(LEVEL)))
 picture: $(BUILD)/6_placed.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/6_placed.def LAYOUT_PNG=$(CURDIR)/doc/images/placed.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/6_placed.def LAYOUT_PNG=$(IMAGES)placed.png \
 	    LAYOUT_WIDTH=900 $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 picture-routed: $(BUILD)/11_final.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/11_final.def LAYOUT_PNG=$(CURDIR)/doc/images/routed.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/11_final.def LAYOUT_PNG=$(IMAGES)routed.png \
 	    LAYOUT_WIDTH=900 $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 
 # Routing congestion of the clock tree's placement after a global route, for the run records
 congestion-map: $(BUILD)/8_cts.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/8_cts.def LAYOUT_PNG=$(CURDIR)/doc/images/congestion.png \
-	    LAYOUT_WIDTH=900 $(OPENROAD) -no_init -exit scripts/congestion_map.tcl > $(BUILD)/logs/congestion_map.log 2>&1
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/8_cts.def LAYOUT_PNG=$(IMAGES)congestion.png \
+	    CONGESTION_CSV=$(BUILD)/logs/congestion.csv LAYOUT_WIDTH=900 $(OPENROAD) -no_init -exit scripts/congestion_map.tcl \
+	    > $(BUILD)/logs/congestion_map.log 2>&1 || { tail -20 $(BUILD)/logs/congestion_map.log; false; }
+	grep -h "^congestion:" $(BUILD)/logs/congestion_map.log
 
 clean:
 	rm -rf $(BUILD)

@@ -2,6 +2,7 @@
 # repair at both corners
 set corners {slow fast}
 source flow/setup.tcl
+source flow/port_hold.tcl
 source flow/slice_groups.tcl
 
 set block [ord::get_db_block]
@@ -151,6 +152,69 @@ proc launch_arrival {inst corner} {
         }
     }
     expr {$count ? $sum / $count : ""}
+}
+
+# Port registers
+# The port budgets count from the mean clock arrival, so a port register clocked late gives that time
+# away on its port path. Where one arrives more than port_clock_late after the mean at SS, the first
+# buffer of its clock path below the trunk that can grow takes the next size, for up to four rounds.
+if {$port_clock_late > 0} {
+    set port_cells {}
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_name $port] in {clk rst_n scan_en}} {
+            continue
+        }
+        foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+            dict set port_cells [get_full_name $cell] 1
+        }
+    }
+    foreach port [get_ports -filter "direction == output"] {
+        foreach cell [get_fanin -to $port -startpoints_only -only_cells] {
+            dict set port_cells [get_full_name $cell] 1
+        }
+    }
+    for {set round 0} {$round < 4} {incr round} {
+        set ::clock_tree_built 1
+        set mean [mean_clock_arrival clk slow]
+        set late {}
+        foreach cell [dict keys $port_cells] {
+            set pin [get_pins -quiet $cell/CLK]
+            if {[llength $pin] && [set time [clock_arrival $pin slow]] ne "" && $time - $mean > $port_clock_late} {
+                lappend late $pin
+            }
+        }
+        set grown {}
+        foreach pin $late {
+            set net [get_nets -of_objects $pin]
+            while {[llength [set driver [get_pins -quiet -of_objects $net -filter "direction == output"]]]} {
+                set cell [get_cells -of_objects $driver]
+                set master [get_property $cell ref_name]
+                set size [lsearch -exact $clock_buffers $master]
+                if {[string match ICG* $master]} {
+                    set net [get_nets -of_objects [get_pins [get_full_name $cell]/CLK]]
+                    continue
+                }
+                if {$size < 0 || [llength [get_pins -of_objects $net -filter "direction == input"]] > 4} {
+                    break
+                }
+                if {$size < [llength $clock_buffers] - 1} {
+                    dict set grown [get_full_name $cell] [lindex $clock_buffers [expr {$size + 1}]]
+                    break
+                }
+                set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+            }
+        }
+        dict for {name master} $grown {
+            [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        }
+        puts [format "clock tree: %d port registers over %.1f ps after the mean of %.1f ps, %d buffers one size larger" \
+            [llength $late] $port_clock_late $mean [dict size $grown]]
+        if {![dict size $grown]} {
+            break
+        }
+        detailed_placement
+        estimate_parasitics -placement
+    }
 }
 
 # SRAM clock taps
@@ -306,7 +370,9 @@ estimate_parasitics -placement
 # Setup first, by sizing, buffering and threshold swaps; the repair's first sweep that rebuilds logic
 # across the whole design left the slack worse behind the tree. Hold follows at both corners.
 repair_timing -setup -setup_margin $setup_margin_tree -sequence {size buffer vt_swap}
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_port_margin {
+    repair_timing -hold -hold_margin $hold_margin
+}
 puts "clock tree: [join_slice_groups] buffers and inverters join the slice regions"
 detailed_placement
 estimate_parasitics -placement

@@ -3,10 +3,38 @@
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/port_hold.tcl
 
 # A few merge nets come out of detailed routing longer than the global routes, over the slew limit,
 # and the router's extraction differs from the placement estimate.
-repair_extracted 10 $hold_margin $slew_margin_routed $platform/rcx_patterns.rules M1-M7
+# Port budgets on extracted wires
+# The budgets count from the register nearest the mean clock arrival, chosen on the wires that the
+# session knew when it read the constraints. Sign-off chooses it on extracted wires, and on the
+# derivative's first layout the two lay 19 ps apart at SS. Where port_budgets_extracted is set, the
+# constraints are read again on extracted wires before the repair.
+if {$port_budgets_extracted} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/10_budgets.spef
+    foreach corner $corners {
+        read_spef -corner $corner $results/10_budgets.spef
+    }
+    read_sdc $::env(SDC)
+    puts "eco: port budgets count from [get_full_name [lindex [at_mean_arrival clk] end]] on extracted wires"
+}
+
+repair_hold_with_port_margin {
+    repair_extracted 10 $hold_margin $slew_margin_routed $platform/rcx_patterns.rules M1-M7
+}
+
+# Hold in the functional mode
+# The stages time scan_en free. With it held low, the router takes two inputs of a gate that come from
+# registers of one constant value as switching together, and reads less hold there.
+if {$hold_repair_functional} {
+    set_case_analysis 0 [get_ports scan_en]
+    repair_extracted 10 $hold_margin $slew_margin_routed $platform/rcx_patterns.rules M1-M7
+    unset_case_analysis [get_ports scan_en]
+}
 
 # M1 pin rectangles of a master, in its own coordinates
 proc master_pins {master} {
@@ -122,7 +150,7 @@ proc pin_crossings {} {
 
 # Such nets are routed again on M2 to M7, which leaves M1 to the ways into their pins. Rerouting may
 # move a neighbour onto a pin in turn, so the search runs again.
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
     set crossing [pin_crossings]
     puts "eco: [llength $crossing] nets with an M1 wire across a pin"
     if {![llength $crossing]} {

@@ -1,4 +1,4 @@
-# Floorplan: the outline and pins of release 1.1, SRAM rows, keep-outs and taps
+# Floorplan: the level's outline and pins, SRAM rows, keep-outs and taps
 source flow/setup.tcl
 
 set block [ord::get_db_block]
@@ -41,8 +41,9 @@ set macro_height [expr {double([$macro_master_db getHeight]) / $dbu}]
 set macro_area [expr {[llength $macros] * [master_area $macro_master_db]}]
 
 # Core
-# The outline was fixed at RTL freeze from the synthesized area at the starting utilization, with a
-# channel between the SRAM rows. A speed grade keeps it, so the SoC takes the block as a drop-in.
+# The outline is the level's, as figures: for mimo_demod fixed at RTL freeze from the synthesized area
+# at the starting utilization, with a channel between the SRAM rows, and kept by the speed grade so
+# that the SoC takes the block as a drop-in.
 lassign $die_size die_width die_height
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
@@ -94,8 +95,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 
 # Pins
 # FFT input on the west edge, LLR output on the east edge, clock, reset and scan on the south edge
-# east of the SRAMs, each where release 1.1 has it. No later stage moves them.
-source flow/pins.tcl
+# east of the SRAMs, each where the level's pin file puts it. No later stage moves them.
+source $pin_file
 
 write_db $results/1_floorplan.odb
 write_def $results/1_floorplan.def

@@ -2,6 +2,7 @@
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/port_hold.tcl
 source flow/slice_groups.tcl
 source flow/path_classes.tcl
 
@@ -21,7 +22,9 @@ report_path_classes
 # less overflow than an update of the routes.
 repair_timing -setup -setup_margin $setup_margin_routed -sequence {size vt_swap}
 repair_design -slew_margin $slew_margin_routed
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_port_margin {
+    repair_timing -hold -hold_margin $hold_margin
+}
 puts "route: [join_slice_groups] buffers and inverters join the slice regions"
 detailed_placement
 global_route -congestion_report_file $results/9_congestion.rpt -congestion_iterations 100 -verbose

@@ -1,4 +1,5 @@
-# Layout settings of mimo_demod, by stage
+# Layout settings of mimo_demod, by stage. A level that is a variant of this layout changes some of
+# them in a file of its own, which LEVEL_SETTINGS names and which is read last.
 
 # Floorplan
 set die_size {278.586 187.920}
@@ -8,10 +9,16 @@ set macro_halo 1.5
 set bank_channel 20.0
 set input_strip 16.2
 set site_name asap7sc7p5t
+# The check's band of the starting utilization, which sized the outline at RTL freeze
+set start_utilization 0.53
+set start_utilization_band 0.003
+# A horizontal channel between the SRAM rows only where the 1.5 aspect limit made the core taller
+set sram_row_channel aspect_limit
 
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_file flow/pins.tcl
 
 # Power grid
 set tap_master TAPCELL_ASAP7_75t_L
@@ -54,11 +61,26 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_delay 20
 set sram_gate_master ICGx4_ASAP7_75t_L
 set sram_gate_delay 22
+# Port registers clocked later than this after the mean at SS get larger clock buffers (0: none)
+set port_clock_late 0
 set setup_margin_tree 30
 # Hold repair keeps 4 ps in hand. The repair on extracted wires read hold within 1 ps of sign-off's in
 # run 7, where a 10 ps margin cost about 5,400 buffers on short register-to-register paths.
 set hold_margin 4
+# Hold margin of the input port paths beyond the register paths' (flow/port_hold.tcl)
+set port_hold_margin 0
+
+# Repair on extracted wires
+# Port budgets chosen again on extracted wires before the repair (0: on the wires known at the start)
+set port_budgets_extracted 0
+# A second hold repair with scan_en held low as in the functional mode (0: none)
+set hold_repair_functional 0
 
 # Finish
 # Each flavour needs fillers of its own threshold implant beside it.
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# The level's own settings
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
+}
