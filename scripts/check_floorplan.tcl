@@ -1,6 +1,7 @@
-# Floorplan and scan check of mimo_demod: the flow's settings and the placed design against the
-# specification's outline, keep-outs, pin sides, SRAM rows, scan chains and routing layers.
-# FLOORPLAN_DEF is the design as floorplanned (after the scan swap), PLACED_DEF the placed one.
+# Floorplan and scan check of a level: the flow's settings, as the level's own file changes them, and
+# the placed design against the outline, keep-outs, pin sides, SRAM rows, scan chains and routing layers.
+# FLOORPLAN_DEF is the design as floorplanned (after the scan swap), PLACED_DEF the placed one, and
+# GLOBAL_PLACE_DEF, if given, the global placement before the legalizer.
 
 source flow/settings.tcl
 
@@ -46,6 +47,7 @@ verdict [expr {$die_width / $die_height >= 1.0 && $die_width / $die_height <= 1.
 verdict [expr {$macro_halo == 1.5}] "settings: SRAM halo $macro_halo um"
 verdict [expr {$input_strip >= 15}] "settings: input strip $input_strip um"
 verdict [expr {$scan_chains == 8}] "settings: $scan_chains scan chains"
+verdict [expr {$sram_row_channel in {aspect_limit none}}] "settings: SRAM row channel rule $sram_row_channel"
 foreach {what range} [list signal $signal_layers clock $clock_layers] {
     lassign [split $range -] low high
     verdict [expr {[layer_level $low] >= [layer_level M1] && [layer_level $high] <= [layer_level M7]}] \
@@ -68,9 +70,10 @@ foreach inst [$block getInsts] {
 set floorplan_core [box_um [$block getCoreArea]]
 set floorplan_die [box_um [$block getDieArea]]
 lassign $floorplan_core cx0 cy0 cx1 cy1
-set start_utilization [expr {$start_area / (($cx1 - $cx0) * ($cy1 - $cy0))}]
-verdict [expr {abs($start_utilization - 0.53) <= 0.003}] \
-    [format "outline: starting utilization %.2f%%" [expr {100 * $start_utilization}]]
+set floorplan_utilization [expr {$start_area / (($cx1 - $cx0) * ($cy1 - $cy0))}]
+verdict [expr {abs($floorplan_utilization - $start_utilization) <= $start_utilization_band}] \
+    [format "outline: starting utilization %.2f%%, %.1f%% +- %.1f points" [expr {100 * $floorplan_utilization}] \
+        [expr {100 * $start_utilization}] [expr {100 * $start_utilization_band}]]
 odb::dbChip_destroy [[ord::get_db] getChip]
 
 # Placed design
@@ -95,8 +98,9 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {$area / ($width * $height)}]
-verdict [expr {$utilization >= $start_utilization && $utilization <= $place_density}] \
-    [format "outline: placed utilization %.2f%% with taps and repair" [expr {100 * $utilization}]]
+verdict [expr {$utilization >= $floorplan_utilization && $utilization <= $place_density}] \
+    [format "outline: placed utilization %.2f%% with taps and repair, placement density %.2f" \
+        [expr {100 * $utilization}] $place_density]
 
 # SRAM rows
 # Receive path 0 on the south core edge, path 1 on the north one; bank 0 mirrored and bank 1 upright
@@ -139,43 +143,231 @@ if {[dict size $sram] == 8} {
             set channel [expr {[lindex [dict get $sram $path${transmitter}1] 0] - [lindex [dict get $sram $path${transmitter}0] 2]}]
             verdict [expr {$channel >= 18 && $channel <= 22}] [format "SRAMs: channel of h%d%d %.2f um" $path $transmitter $channel]
         }
-        set gap [expr {[lindex [dict get $sram 1${path}0] 1] - [lindex [dict get $sram 0${path}0] 3]}]
     }
+
+    # Row gap
+    # Without a channel the rows stand two halos apart, and less than a row more. The aspect_limit rule
+    # allows a channel only in a core that the aspect limit made taller.
     set gap [expr {[lindex [dict get $sram 100] 1] - [lindex [dict get $sram 000] 3]}]
-    # A horizontal channel is only there where the aspect limit made the core taller.
     set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
     set tall [expr {abs($width / $height - 1.5) < 0.01}]
-    verdict [expr {$gap >= 2 * $macro_halo && ($tall || $gap < 2 * $macro_halo + $row_height)}] \
-        [format "SRAMs: %.3f um between the rows%s" $gap [expr {$tall ? ", core grown to the aspect limit" : ", no horizontal channel"}]]
+    set least [expr {2 * $macro_halo}]
+    if {$sram_row_channel eq "aspect_limit" && $tall} {
+        verdict [expr {$gap >= $least}] [format "SRAMs: %.3f um between the rows, core grown to the aspect limit" $gap]
+    } else {
+        verdict [expr {$gap >= $least && $gap < $least + $row_height}] \
+            [format "SRAMs: %.3f um between the rows, no horizontal channel (%.3f um to under %.3f um)" \
+                $gap $least [expr {$least + $row_height}]]
+    }
 }
 
 # Keep-outs
 # No row and no cell within a halo of an SRAM
-set row_faults 0
-set cell_faults 0
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(($macro_halo - 0.001) * $dbu)}]
+set keepouts {}
 foreach inst $macros {
-    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    set keepout [list [expr {$x0 - $macro_halo + 0.001}] [expr {$y0 - $macro_halo + 0.001}] \
-        [expr {$x1 + $macro_halo - 0.001}] [expr {$y1 + $macro_halo - 0.001}]]
-    lassign $keepout kx0 ky0 kx1 ky1
-    foreach row [$block getRows] {
-        lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
-        if {$rx0 < $kx1 && $kx0 < $rx1 && $ry0 < $ky1 && $ky0 < $ry1} {
-            incr row_faults
+    set box [$inst getBBox]
+    lappend keepouts [list $inst [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+
+# The keep-outs that a box reaches into, that of the instance itself left out
+proc keepout_hits {x0 y0 x1 y1 {self ""}} {
+    global keepouts
+    set hits 0
+    foreach keepout $keepouts {
+        lassign $keepout inst kx0 ky0 kx1 ky1
+        if {$x0 < $kx1 && $kx0 < $x1 && $y0 < $ky1 && $ky0 < $y1 && $inst ne $self} {
+            incr hits
         }
     }
-    foreach other [$block getInsts] {
-        if {$other eq $inst || [$other getPlacementStatus] in {NONE UNPLACED}} {
-            continue
-        }
-        lassign [box_um [$other getBBox]] ox0 oy0 ox1 oy1
-        if {$ox0 < $kx1 && $kx0 < $ox1 && $oy0 < $ky1 && $ky0 < $oy1} {
-            incr cell_faults
-        }
+    return $hits
+}
+
+set row_faults 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    incr row_faults [keepout_hits [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set cell_faults 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        continue
     }
+    set box [$inst getBBox]
+    incr cell_faults [keepout_hits [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
 }
 verdict [expr {!$row_faults}] "keep-outs: $row_faults rows within $macro_halo um of an SRAM"
 verdict [expr {!$cell_faults}] "keep-outs: $cell_faults cells within $macro_halo um of an SRAM"
+
+# Placement figures
+# The components of the placed and the global placement's DEF are read as text, which takes a small
+# part of the time that the same figures take through the database. Tcl's regular expressions are
+# slow on these lines, so they are split with string commands.
+proc read_components {path} {
+    set design ""
+    set units 0
+    set components [dict create]
+    set file [open $path]
+    while {[gets $file line] >= 0 && ![string match "COMPONENTS *" $line]} {
+        if {[string match "DESIGN *" $line]} {
+            scan $line "DESIGN %s" design
+        } elseif {[string match "UNITS DISTANCE MICRONS *" $line]} {
+            scan $line "UNITS DISTANCE MICRONS %d" units
+        }
+    }
+    set entry ""
+    while {[gets $file line] >= 0 && ![string match "END COMPONENTS*" $line]} {
+        append entry " " [string trim $line]
+        if {[string index $entry end] ne ";"} {
+            continue
+        }
+        scan $entry { - %s %s} name master
+        set open [string first " ( " $entry]
+        if {$open > 0} {
+            set status [string range $entry [expr {[string last " " $entry [expr {$open - 1}]] + 1}] [expr {$open - 1}]]
+            scan [string range $entry $open end] { ( %d %d ) %s} x y orient
+            dict set components $name [list $master $status $x $y $orient]
+        } else {
+            dict set components $name [list $master UNPLACED]
+        }
+        set entry ""
+    }
+    close $file
+    list $design $units $components
+}
+
+lassign [read_components $::env(PLACED_DEF)] placed_design placed_units placed_components
+if {!$placed_units || ![dict size $placed_components]} {
+    verdict 0 "placement: no components read from $::env(PLACED_DEF)"
+}
+
+# Densities
+# Cells outside the slice regions and in each region, on the free rows. The rows stop a halo short of
+# every SRAM (keep-outs above). The taps are fixed, so their area comes off the rows and does not count
+# as cells. A cell or row that crosses a region's edge counts by its parts.
+proc add_area {totals_name box sign} {
+    upvar $totals_name totals
+    global regions
+    lassign $box x0 y0 x1 y1
+    set rest [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    dict for {region boxes} $regions {
+        foreach area $boxes {
+            lassign $area ax0 ay0 ax1 ay1
+            if {$x0 < $ax1 && $ax0 < $x1 && $y0 < $ay1 && $ay0 < $y1} {
+                set inside [expr {double(min($x1, $ax1) - max($x0, $ax0)) * (min($y1, $ay1) - max($y0, $ay0))}]
+                dict set totals $region [expr {[dict get $totals $region] + $sign * $inside}]
+                set rest [expr {$rest - $inside}]
+            }
+        }
+    }
+    dict set totals outside [expr {[dict get $totals outside] + $sign * $rest}]
+}
+
+set regions [dict create]
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        dict lappend regions [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set free [dict create outside 0.0]
+set cells [dict create outside 0.0]
+foreach region [dict keys $regions] {
+    dict set free $region 0.0
+    dict set cells $region 0.0
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    add_area free [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+}
+set sizes [dict create]
+set unplaced 0
+set scale [expr {$placed_units ? double($dbu) / $placed_units : 1.0}]
+dict for {name component} $placed_components {
+    lassign $component master status x y orient
+    if {![dict exists $sizes $master]} {
+        set cell [[ord::get_db] findMaster $master]
+        dict set sizes $master [list [$cell isBlock] [$cell getWidth] [$cell getHeight]]
+    }
+    lassign [dict get $sizes $master] macro width height
+    if {$macro} {
+        continue
+    }
+    if {$status eq "UNPLACED"} {
+        incr unplaced
+        continue
+    }
+    if {$orient in {E W FE FW}} {
+        lassign [list $width $height] height width
+    }
+    set box [list [expr {$x * $scale}] [expr {$y * $scale}] [expr {$x * $scale + $width}] [expr {$y * $scale + $height}]]
+    if {$master eq $tap_master} {
+        add_area free $box -1
+    } else {
+        add_area cells $box 1
+    }
+}
+if {$unplaced} {
+    puts "      placement: $unplaced cells not placed, no densities"
+} else {
+    foreach region [list outside {*}[dict keys $regions]] {
+        set cell_area [expr {[dict get $cells $region] / $dbu / $dbu}]
+        set row_area [expr {[dict get $free $region] / $dbu / $dbu}]
+        puts [format "      placement: density %s %.1f%%, %.1f um2 of cells on %.1f um2 of rows less taps" \
+            [expr {$region eq "outside" ? "outside the slice regions" : "of region $region"}] \
+            [expr {$row_area > 0 ? 100 * $cell_area / $row_area : 0}] $cell_area $row_area]
+    }
+}
+
+# Legalizer displacement
+# Each cell that the global placement left movable, from its place there to its legal site
+if {[info exists ::env(GLOBAL_PLACE_DEF)] && $::env(GLOBAL_PLACE_DEF) ne ""} {
+    set global_def $::env(GLOBAL_PLACE_DEF)
+    if {![file readable $global_def] || [catch {read_components $global_def} global]} {
+        set global [list "" 0 {}]
+    }
+    lassign $global global_design global_units global_components
+    set compared 0
+    set total 0.0
+    set largest 0.0
+    set largest_cell ""
+    set gone 0
+    dict for {name component} $global_components {
+        lassign $component master status x y
+        if {$status ne "PLACED"} {
+            continue
+        }
+        if {![dict exists $placed_components $name]} {
+            incr gone
+            continue
+        }
+        lassign [dict get $placed_components $name] placed_master placed_status placed_x placed_y
+        if {$placed_status eq "UNPLACED"} {
+            incr gone
+            continue
+        }
+        set distance [expr {abs($placed_x * $scale - $x * double($dbu) / $global_units)
+            + abs($placed_y * $scale - $y * double($dbu) / $global_units)}]
+        set total [expr {$total + $distance}]
+        if {$distance > $largest} {
+            set largest $distance
+            set largest_cell $name
+        }
+        incr compared
+    }
+    if {!$global_units || ![dict size $global_components]} {
+        verdict 0 "placement: GLOBAL_PLACE_DEF $global_def is unreadable"
+    } elseif {!$compared || $global_design ne $placed_design} {
+        verdict 0 "placement: $global_def holds no global placement of $placed_design"
+    } else {
+        puts [format "      placement: legalizer displacement of %d cells, mean %.2f um, largest %.2f um (%s), Manhattan" \
+            $compared [expr {$total / $compared / $dbu}] [expr {$largest / $dbu}] $largest_cell]
+        if {$gone} {
+            puts "      placement: $gone movable cells of the global placement not placed in the placed design"
+        }
+    }
+}
 
 # Pins
 # FFT input west, LLR output east, clock, reset and scan south; signals on M1 to M7, supplies on M8 and M9
