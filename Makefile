@@ -426,7 +426,7 @@ compare-head-2.0:
 # CI: every step runs, those after a failed layout of their level are counted as failed, and the last
 # line sums up. The derivative is placed from the synthesis of mimo_demod, so its steps come last.
 CI_STEPS := $(addprefix mimo_demod:,model-tests rtl-checks placed equivalence early check-floorplan scan-shift four-state) \
-    $(addprefix mimo_demod_compact:,placed check-floorplan early)
+    $(addprefix mimo_demod_compact:,placed check-floorplan check-floorplan-broken early)
 ci:
 	@passed=0; failed=0; unplaced=; \
 	for item in $(CI_STEPS); do \
@@ -458,20 +458,24 @@ SIGNOFF_START_mimo_demod := mimo_demod/check-release-1.0
 SIGNOFF_START_mimo_demod_compact := mimo_demod/gds
 .PHONY: signoff-level signoff-command signoff-own-checks signoff-begin signoff-step signoff-summary
 
+# Eight jobs leave room for the own checks' lane beside a sign-off.
+SIGNOFF_JOBS ?= 8
 full-signoff: $(FINAL).gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
-# The two layouts start only once synthesis is done, and -o keeps both makes off its stamp. A whole
+# Release 1.0 is rebuilt in its own copy beside synthesis and the layouts. The two layouts start only
+# once synthesis is done, and -o keeps both makes off its stamp. A whole
 # sign-off needs about 36 GB of the machine's 47 GB, so the sign-offs run one after the other in a
 # lane of their own, and the own checks, which write none of the sign-off's files, run in a second
 # lane beside them.
 signoff: signoff-begin
-	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=check-release-1.0
-	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=synth
-	@for level in $(LEVELS); do \
-	    $(MAKE) --no-print-directory signoff-step LEVEL=$$level STEP=gds STEP_NEEDS=mimo_demod/synth \
-	        STEP_OPTIONS="-o $(SYNTH_NETLIST)" & \
-	done; \
+	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=check-release-1.0 & \
+	{ $(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=synth; \
+	  for level in $(LEVELS); do \
+	      $(MAKE) --no-print-directory signoff-step LEVEL=$$level STEP=gds STEP_NEEDS=mimo_demod/synth \
+	          STEP_OPTIONS="-o $(SYNTH_NETLIST)" & \
+	  done; \
+	  wait; } & \
 	wait
 	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=check-head-2.0 STEP_NEEDS=mimo_demod/gds
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-command LEVEL=$$level; done & \

@@ -71,7 +71,8 @@ proc placed_rect {inst rect} {
     }
 }
 
-# Signal nets with an M1 wire right across a pin rectangle of their own, at right angles to it
+# Signal nets with an M1 wire right across a pin rectangle of their own, at right angles to it, each
+# with the cell whose pin it crosses
 # A cell's V0 cut must be exactly as wide as the M1 around it (V0.M1.AUX.3). Where the router runs
 # M1 from one M2 track to the next across a pin finger, the cut under it is no longer.
 proc pin_crossings {} {
@@ -118,7 +119,7 @@ proc pin_crossings {} {
             }
         }
 
-        set crossed 0
+        set crossed ""
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set terminal [[$iterm getMTerm] getName]
@@ -136,35 +137,66 @@ proc pin_crossings {} {
                     set upright [expr {$sy1 - $sy0 > $sx1 - $sx0}]
                     if {($across && $upright && $sy0 < $py0 && $sy1 > $py1)
                             || (!$across && !$upright && $sx0 < $px0 && $sx1 > $px1)} {
-                        set crossed 1
+                        set crossed $inst
                     }
                 }
             }
         }
-        if {$crossed} {
-            lappend found $net
+        if {$crossed ne ""} {
+            dict set found $net $crossed
         }
     }
     return $found
 }
 
 # Such nets are routed again on M2 to M7, which leaves M1 to the ways into their pins. Rerouting may
-# move a neighbour onto a pin in turn, so the search runs again.
+# move a neighbour onto a pin in turn, so the search runs again. A net that crosses a pin again after
+# that takes the same way into it, so the cell is mirrored in its row, which moves its pins, and all
+# its nets are routed again.
+set mirror {R0 MY MY R0 MX R180 R180 MX}
+set rerouted {}
 for {set round 0} {$round < 6} {incr round} {
     set crossing [pin_crossings]
-    puts "eco: [llength $crossing] nets with an M1 wire across a pin"
-    if {![llength $crossing]} {
+    puts "eco: [dict size $crossing] nets with an M1 wire across a pin"
+    if {![dict size $crossing]} {
         break
     }
     global_route -start_incremental
     set names {}
-    foreach net $crossing {
+    set kept {}
+    dict for {net inst} $crossing {
+        lappend kept [$net getName]
+        if {[dict exists $rerouted [$net getName]]} {
+            set box [$inst getBBox]
+            set x [$box xMin]
+            set y [$box yMin]
+            $inst setOrient [dict get $mirror [$inst getOrient]]
+            $inst setLocation $x $y
+            set box [$inst getBBox]
+            if {[$box xMin] != $x || [$box yMin] != $y} {
+                error "eco: [$inst getName] moved from ($x, $y) when mirrored"
+            }
+            puts "eco: [$inst getName] mirrored to [$inst getOrient] for [$net getName]"
+            foreach iterm [$inst getITerms] {
+                set other [$iterm getNet]
+                if {$other ne "NULL" && [$other getSigType] eq "SIGNAL"} {
+                    lappend names [$other getName]
+                }
+            }
+        }
         lappend names [$net getName]
-        odb::dbWire_destroy [$net getWire]
+        dict set rerouted [$net getName] 1
     }
-    set objects [get_nets $names]
-    if {[llength $objects] != [llength $names]} {
-        error "eco: [llength $names] nets to route again, [llength $objects] found by name"
+    set names [lsort -unique $names]
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set objects [get_nets $kept]
+    if {[llength $objects] != [llength $kept]} {
+        error "eco: [llength $kept] nets to route again, [llength $objects] found by name"
     }
     keep_net_layers $objects M2-M7
     global_route -end_incremental
@@ -176,7 +208,7 @@ set markers [mend_routes]
 if {$markers} {
     error "eco: $markers router markers are left"
 }
-if {[llength [pin_crossings]]} {
+if {[dict size [pin_crossings]]} {
     error "eco: nets with an M1 wire across a pin are left"
 }
 check_routes

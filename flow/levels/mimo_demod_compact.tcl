@@ -18,8 +18,8 @@ set pin_file flow/pins_compact.tcl
 
 # Placement
 # The lane and merge regions hold their cells at a slice density of 0.55 in place of 0.4, which takes
-# about 2,400 um2 of rows from them. The cells outside them would sit at about 65% of their rows at
-# 2.0's slice density; at 0.55 they sit near 55%. The placement density then has to stand above the
+# about 3,400 um2 of the core from them. The cells outside them would sit at about 65% of their rows
+# at 2.0's slice density; at 0.55 they sit near 55%. The placement density then has to stand above the
 # 0.62 of mimo_demod: with the SRAMs, the placed design fills about two thirds of the core.
 set place_density 0.70
 set slice_density 0.55
