@@ -7,7 +7,8 @@ working concrete cases through it: ordinary streaming, limits, errors and mode c
 recomputed across boundaries and corners. Every fault was shown with a failing case. Rows R1 to R9 come
 from that review, rows S1 to S5 from a second reading of the plan, rows T1 to T4 from a review of the
 first full pass to GDS, rows E1 to E4 from a review of release 1.1, which added the SRAM clock gates
-as an ECO, and rows G1 to G5 from a review of release 2.0, the 1,100 MHz grade. Each fault is fixed in
+as an ECO, rows G1 to G5 from a review of release 2.0, the 1,100 MHz grade, and rows C1 to C5 (see
+`Release 3.0: the compact derivative`_) from a review of release 3.0. Each fault is fixed in
 *Chrysolite-MIMO specification* and *Chrysolite-MIMO interface*, and closes when the test or run named
 beside it passes.
 
@@ -315,3 +316,94 @@ capture, the unread transfer flop and the power estimate of about 27 mW against 
 The review of release 2.0 also found consistent the FFT side's margin at 909 ps, the SRAM gate enable
 budget (about 764 ps), power of about 28 to 29 mW (the 12 mW of SRAM allowances does not scale with the
 clock), IR drop of about 0.5%, and the period held by a goal rather than a second clock entry.
+
+
+Release 3.0: the compact derivative
+===================================
+
+The plan of the derivative was read with the requirements, the whole specification with its section
+*Release 3.0: the compact derivative*, the locked limits of both levels and the locked pending list, and
+the project's floorplan, pin, slice, clock-tree and power-grid scripts, floorplan check, sign-off
+configuration, constraints, makefile, CI script and the run records of release 2.0. Four serious faults
+and three lesser points were shown with a failing case, and the plan was changed for each. The covers
+quote run 16, the derivative's first layout at 909 ps, where it shows a figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan check held the starting utilization to 53% plus or minus 0.3 points and the placed
+       utilization under the 0.62 placement density, and read the settings of ``mimo_demod`` alone. The
+       derivative starts at about 63.4%, so the check failed on it twice, and no 44,000 um2 die can
+       start at 53%.
+     - serious
+     - The derivative's starting utilization, 63.4% plus or minus 0.3 points on its fixed core, is a
+       setting of its own with its reason. The check reads each level's settings and takes the band,
+       the density ceiling (the placement density) and the row-gap rule from them.
+     - ``make check-floorplan`` on both levels in CI, at 53.1% and 63.38% at the floorplan (64.94%
+       placed in run 16, under the ceiling of 70%), and ``make check-floorplan-broken``, a copy of the
+       derivative 58 rows taller that must fail on the row gap
+   * - C2
+     - The plan kept the 187.92 um height of 2.0 as set by the two SRAM rows, but the rows need only
+       171 um. That height came from the 1.5 aspect limit and leaves a 15.6 um channel between the rows,
+       which the check allows only at an aspect within 0.01 of 1.5, so at 1.25 its row-gap verdict
+       fails.
+     - serious
+     - The core is two SRAMs high, 634 rows (171.18 um), with the rows 3.168 um apart, in a die of
+       250.668 x 175.500 um (43,992.2 um2) with a core aspect of 1.44. The west and east pins keep
+       their heights, which fit.
+     - The floorplan check's row and aspect verdicts on the derivative, and the frozen ``pin_order``
+       item of its sign-off against ``mimo_demod`` built at the same head. ``make compare-lef`` on the
+       views of run 16, 221 pins by edge and order (passes).
+   * - C3
+     - With the lane and merge regions at the size of 2.0 (slice density 0.4) and the SRAM block giving
+       at most about 8 um, the other 10,500 um2 of cells get about 16,200 um2 of rows, about 65% at
+       placement against 43% in 2.0 and the 0.62 placement density.
+     - serious
+     - The regions are sized from the units' cell area at a slice density of 0.55, and the placement
+       density is 0.70, each with its reason in the derivative's settings, so that the logic outside
+       the regions stays near 55%. The trial's congestion map weighs the two.
+     - CI's placement of the derivative, with the density outside the regions and the legalizer's
+       displacement from the floorplan check (run 16: 55.8% outside, 56.5, 55.9, 56.2 and 57.5% in the
+       regions, displacement 0.58 um mean and 63.75 um largest). The trial's path classes, overflow and
+       congestion map at global route (run 16: no overflow, 22.4% of the resources, register to
+       register -98.6 ps before and -3.2 ps after the repair, 0.37% of the die in full cells, 91.9% at
+       the seam of the lanes and the merge).
+   * - C4
+     - The plan let run 15 stand for 2.0 and checked only its MD5, so no run of the head would sign off
+       both levels, and the own checks of 2.0 and the current sign-off command would never run on it
+       again.
+     - serious
+     - ``make signoff`` builds 1.0, 2.0 and the derivative side by side at four threads, checks the MD5
+       of 2.0, and runs the sign-off command and the own checks on each level, one whole sign-off at a
+       time for the machine's memory. Only SIGNOFF PASS on both levels signs off the head.
+     - Run 18, ``make signoff`` from a clean checkout, ending in SIGNOFF PASS for ``mimo_demod`` and
+       ``mimo_demod_compact``, with the MD5 line of 2.0 and both levels' own checks
+   * - C5
+     - Lesser points. The view sessions read about 5 ps less hold than the flow, so a port hold margin
+       must be at least 5 ps. As a change in the shared constraints it would move the DEF of 2.0, and as
+       a global margin it would cost thousands of buffers. The derivative had no CI steps, so C1 and C2
+       would first show at ``make signoff``. The SRAM block with the input strip is 126 um wide, not
+       110.
+     - minor
+     - The 86 input port paths, ``clk`` and ``rst_n`` left out, get 6 ps of hold margin beyond the
+       register paths' 4 ps, as the derivative's setting. CI places the derivative and runs its
+       floorplan check and early sign-off. The width is corrected to 126.1 um, and ``make signoff``
+       runs at four threads.
+     - The derivative's FF view session with its timing end checks (``make views`` on run 16 wrote an
+       FF model whose hold at ``llr_ready`` lies 20.7 ps inside the minimum delay of 0, and
+       ``check-views`` passed on it). CI's log of the derivative's steps. The MD5 line of 2.0 (run 16's
+       working tree rebuilt ``mimo_demod`` with 91641ece297c0050890f56cef265cb97, and ``make
+       check-release-2.0`` rebuilt release 2.0 from 6713482 with the same sum).
+
+The review of release 3.0 also found consistent the outline's arithmetic (area, aspect and utilization),
+the derivative's limits equal to those of ``mimo_demod`` without the die-area goal, the period held by a
+goal, power of about 28 mW and IR drop near 0.6%, the 77 west, 123 east and 19 south pins and their
+order, a clear M5 strap offset for bank channels of 18 to 22 um, room for the slice regions, the SRAM
+gate enable budget, and one whole sign-off at a time for the machine's memory.

@@ -16,6 +16,12 @@ commit, which has the same pins and outline as 1.1, and it passed on run 14. Ins
 block is laid out again from the committed RTL, which now contains the SRAM clock gates that release 1.1
 added as an ECO. Measured figures come from run 14, the first layout at 909 ps.
 
+Release 3.0 (``mimo_demod_compact``) is a compact derivative of release 2.0 for an SoC slot of at most
+44,000 um2. It has the same RTL, function, clock, ports, port budgets and pin order as 2.0, in a die of
+250.668 x 175.500 um, and the west and south pins and the LLR pins' heights are those of 2.0 (see `From
+release 2.0 to release 3.0`_). Both releases are built from one head, and the SoC takes the one that
+fits its slot. The derivative's figures in these notes come from run 16, its first layout.
+
 .. contents::
    :local:
    :depth: 1
@@ -24,26 +30,37 @@ added as an ECO. Measured figures come from run 14, the first layout at 909 ps.
 Outline and pins
 ================
 
-The outline was fixed at RTL freeze from the floorplan of the three-lane synthesis, and every release
-keeps it.
+The outline of ``mimo_demod`` was fixed at RTL freeze from the floorplan of the three-lane synthesis,
+and releases 1.0 to 2.0 keep it. Release 3.0 is two SRAMs high and as wide as a die of 44,000 um2 allows
+on the site grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 20 20 20 20 20
 
    * - Figure
-     - Die
-     - Core
+     - 2.0 die
+     - 2.0 core
+     - 3.0 die
+     - 3.0 core
    * - Width
      - 278.586 um
      - 274.266 um
+     - 250.668 um
+     - 246.348 um
    * - Height
      - 187.920 um
      - 183.600 um
+     - 175.500 um
+     - 171.180 um
    * - Area
      - 52,351.9 um2
      - 50,355.2 um2
+     - 43,992.2 um2
+     - 42,169.9 um2
    * - Lower-left corner
+     - 0, 0
+     - 2.160, 2.160 um
      - 0, 0
      - 2.160, 2.160 um
 
@@ -55,37 +72,82 @@ straps. The north edge has no pins.
 Signal pins are 24 nm wide and 84 nm deep, at the die edge, at least 0.192 um apart. The positions below
 were set in the three-lane layout of release 1.0, where placement repair moved the pins along their
 edges to the registers that drive or take them. Release 2.0 places every pin at its 1.1 position in the
-floorplan, and no later stage moves it. Positions are measured from the die's lower-left corner, along
-the edge.
+floorplan, and release 3.0 places every pin at its 2.0 position, with the east pins on its own east
+edge. No later stage moves them. Positions are pin centres, measured from the die's lower-left corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 42 10 30
+   :widths: 8 7 33 7 21 12 12
 
    * - Edge
      - Layer
      - Ports
      - Pins
-     - Position along the edge
+     - Position along the edge, both releases
+     - Across the edge, 2.0
+     - Across the edge, 3.0
    * - West
      - M4
      - ``fft_valid``, ``fft_ready``, ``fft_data[47:0]``, ``fft_tag[26:0]``
      - 77
      - y = 83.676 to 105.948 um
+     - x = 0.042 um
+     - x = 0.042 um
    * - East
      - M4
      - ``llr_valid``, ``llr_ready``, ``llr_data[95:0]``, ``llr_tag[24:0]``
      - 123
      - y = 30.876 to 131.868 um
+     - x = 278.544 um
+     - x = 250.626 um
    * - South
      - M5
      - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 19
      - x = 129.756 to 246.492 um
+     - y = 0.042 um
+     - y = 0.042 um
 
 On the south edge ``clk`` lies at x = 143.388 um, ``rst_n`` at 205.980 um and ``scan_en`` at 174.684 um.
-The eight ``scan_out`` pins lie together between 173.340 and 174.876 um, and each ``scan_in`` pin near
-the first flop of its chain.
+The eight ``scan_out`` pins lie together between 173.340 and 174.876 um, and in release 1.0 each
+``scan_in`` pin stood near the first flop of its chain.
+
+From release 2.0 to release 3.0
+-------------------------------
+
+The derivative is a drop-in for 2.0 in everything but the outline. The SoC's slot shrinks by 27.918 um
+in x and 12.420 um in y, and the block keeps its south-west corner as the reference for every pin and
+strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 2.0
+     - Release 3.0
+   * - Die
+     - 278.586 x 187.920 um
+     - 250.668 x 175.500 um
+   * - Core
+     - 274.266 x 183.600 um
+     - 246.348 x 171.180 um
+   * - East pins, x
+     - 278.544 um
+     - 250.626 um
+   * - M9 strap pairs
+     - 13
+     - 12
+   * - M8 strap pairs
+     - 9
+     - 8
+
+Everything else stays: the ports, their order on every edge, the west pins and the south pins at the
+same places, the east pins at the same heights, the layers, the core margin of 2.160 um, and the strap
+pitch, width and places measured from the die's south-west corner. The FFT bus therefore meets both
+blocks at the same points, and the LLR bus at the same heights 27.918 um further west. The block is laid
+out afresh inside the smaller outline, so its clock tree, timing models and scan order are its own, and
+the SoC takes them from the level that it integrates (see `Clock`_, `Port timing`_ and `Scan`_).
 
 
 Supply
@@ -98,34 +160,54 @@ M5 to M7, which the SoC does not see.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 12 10 8 26 26 10
+   :widths: 8 8 12 8 8 20 20 16
 
-   * - Layer
+   * - Release
+     - Layer
      - Direction
      - Pairs
      - Width
      - ``VSS`` strap centres
      - ``VDD`` strap centres
      - Span
-   * - M9
+   * - 2.0
+     - M9
      - vertical
      - 13
      - 1.6 um
      - x = 4.16 + 21.6 k um, k = 0 to 12
      - x = 7.36 + 21.6 k um, k = 0 to 12
      - y = 2.151 to 185.769 um
-   * - M8
+   * - 2.0
+     - M8
      - horizontal
      - 9
      - 1.6 um
      - y = 4.16 + 21.6 k um, k = 0 to 8
      - y = 7.36 + 21.6 k um, k = 0 to 8
      - x = 2.160 to 276.426 um
+   * - 3.0
+     - M9
+     - vertical
+     - 12
+     - 1.6 um
+     - x = 4.16 + 21.6 k um, k = 0 to 11
+     - x = 7.36 + 21.6 k um, k = 0 to 11
+     - y = 2.151 to 173.349 um
+   * - 3.0
+     - M8
+     - horizontal
+     - 8
+     - 1.6 um
+     - y = 4.16 + 21.6 k um, k = 0 to 7
+     - y = 7.36 + 21.6 k um, k = 0 to 7
+     - x = 2.160 to 248.508 um
 
 The pitch is 21.6 um on both layers, and within a pair the ``VDD`` strap lies 3.2 um east of (or above)
 the ``VSS`` strap, with 1.6 um between them. The first ``VSS`` strap is centred 2.0 um from the core
-corner, that is 4.16 um from the die corner. For example, if the SoC's ``VSS`` M9 straps are centred at
-x = 10.0 + 21.6 n um, the block's lower-left corner must stand at x = 5.84 + 21.6 n um.
+corner, that is 4.16 um from the die corner, in both releases. For example, if the SoC's ``VSS`` M9
+straps are centred at x = 10.0 + 21.6 n um, the block's lower-left corner must stand at
+x = 5.84 + 21.6 n um.
 
 The specification allows a static IR drop of 2% of the supply on each rail, and the drop inside the
 block adds to the drop of the SoC's grid down to the block's straps. Sign-off feeds the block over its
@@ -134,7 +216,8 @@ block adds to the drop of the SoC's grid down to the block's straps. Sign-off fe
 SoC's grid may drop at most 1.49% on ``VDD`` and 1.52% on ``VSS`` at the block's straps. Both figures rest
 on the SRAM power estimate in `Power`_. Release 2.0 builds its grid with the script of release 1.0 on
 the same core, and the 44 M8 and M9 stripes of run 14's final DEF are the same as those of the rebuilt
-1.0 layout.
+1.0 layout. Release 3.0 builds it with the same script on its own core, which gives the 40 straps of the
+table.
 
 
 Clock
@@ -174,6 +257,10 @@ registers to it. The port registers lie within 8.6 ps of the mean at SS, 11.8 ps
 FF (the block's limit is 30 ps). The clock must run through reset, and the same pin takes the 100 MHz
 shift clock in scan. Note that the tree differs from that of release 1.1, which had 317.2 ps at SS and
 196.3 ps at FF, so an SoC that balanced its registers to 1.1 must take the new means.
+
+Release 3.0 has a tree of its own, built for its placement with the same structure. It is shallower than
+that of 2.0, and on its first layout (run 16) the mean insertion at SS was 266.7 ps against 328.7 ps.
+An SoC that moves from 2.0 to 3.0 must therefore balance its registers to the derivative's means.
 
 
 Port timing
@@ -239,6 +326,30 @@ so the SoC's path must stay within its 650 ps and must not change before the mea
 
 Every input was timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF load. A weaker
 driver or a larger load at the SoC needs the port timing repeated with the block's timing views.
+Release 3.0 has the same budgets, minimum delays, driver and load.
+
+Hold at ``llr_ready`` in the timing models
+------------------------------------------
+
+A timing model is written from constraints without driving cells, so in the model an input reaches its
+first registers about 5 ps sooner than through the ``BUFx4_ASAP7_75t_R`` above. A model can therefore
+ask the SoC for a little more hold than the block's own timing shows.
+
+For release 2.0 this happens at ``llr_ready`` at FF. The FF model of its views (the layout of run 14,
+which run 15 rebuilt byte for byte) gives ``llr_ready`` a hold time against ``clk`` of 176.26 ps for a
+rising and 174.04 ps for a falling input at the smallest transitions (0 ps on ``clk`` and on
+``llr_ready``). Over the model's table it ranges from 167.4 to 200.2 ps (rise) and from 142.9 to
+198.0 ps (fall). The budgets count from the register nearest the mean clock arrival,
+``u_interpolator.blend_cell[34]``, which is clocked 183.56 ps after the ``clk`` pin at FF. With the 8 ps
+hold uncertainty the model asks 0.70 ps beyond the interface's minimum delay of 0 on a rising
+``llr_ready``, and meets a falling one with 1.52 ps to spare. An SoC that integrates release 2.0 must
+therefore hold a rising ``llr_ready`` until 0.70 ps after the mean arrival at FF. Sign-off with the
+block's own constraints, which have the driving cell, reads +3.5 ps of hold on this path.
+
+Release 3.0 repairs hold on its input port paths with 6 ps more margin than its register paths, so that
+its FF model asks for no hold beyond the minimum delay of 0 at any input. The sessions that write its
+models end on their timing checks, hold included. Run 16's FF model gives ``llr_ready`` 108.2 ps (rise) and 104.2 ps
+(fall) at the smallest transitions, 20.7 ps inside the minimum delay of 0.
 
 
 Reset
@@ -295,6 +406,11 @@ them. The stitch log gives only the lengths, so the polarities follow from them,
 Because the grade is placed and stitched afresh, the order of the flops differs from release 1.1, and
 patterns must be generated again from the grade's netlist.
 
+Release 3.0 is stitched the same way on its own placement. Its stitch in run 16 gives the lengths of the
+table, 2,413 flops in chains 0 to 6 and 2,414 in chain 7, so the polarities are those of the table too,
+with scan in and scan out at the same south pins as in 2.0. The order of its flops is its own, so its
+patterns come from its own netlist.
+
 The scan shift simulation shifts one random pattern through every chain of the netlist at 100 MHz,
 with ``scan_in`` changed at both ends of its 4 ns budget, and checks each chain's length and polarity
 against the table and that the chains hold every flop. It passed on the final netlist of runs 14 and
@@ -309,7 +425,8 @@ at TT with extracted parasitics, release 2.0 draws 27.9 mW in run 14. Of this, 1
 and that part is an estimate. The ``fakeram_256x128`` has a typical view only, and sign-off adds the
 specification's 1.5 mW for each SRAM to the energy that its Liberty view gives at the pins. Leakage is
 1.3 mW and the clock network 5.1 mW. Glitch power is left out, because the activity comes from a
-simulation without cell delays. The goal is at most 32 mW, and about 29 mW was expected.
+simulation without cell delays. The goal is at most 32 mW, and about 29 mW was expected. Release 3.0
+has the same goal on the same workload.
 
 The view of ``fakeram_256x128`` charges 1.345 pJ at every edge of its clock pin, whatever ``ce_in`` is,
 so the eight SRAM clocks alone cost 21.5 mW at 1.0 GHz in release 1.0, which drew 47.8 mW on the
@@ -324,12 +441,13 @@ The slice placement script places the registers of each candidate lane (the lane
 running minima) and those of the merge and the output in bit-ordered columns, one region per unit. The
 lane regions are stacked north to south east of preprocessing, all as wide as the widest needs, and the
 merge and output region stands against the east core edge over the full height, beside the LLR pins.
-Within a unit the words follow in pipeline order (the number that ends a word's name), each with its bits
-in order. Wide flat vectors of the minimum-tracking datapath are cut into words of the widths that the
-flow's settings give (``minima`` 18 bits, ``difference`` 19, ``llr`` 6 and so on). Each region is sized
-for its unit's cells at 40% density. Every cell of a unit joins the region's group, the registers
-stay in their columns, and the placer puts the rest of the unit around them inside the region. Later
-stages add buffers and inverters that serve a region to its group.
+Within a unit the words follow in pipeline order (the number that ends a word's name), each with its
+bits in order. Wide flat vectors of the minimum-tracking datapath are cut into words of the widths that
+the flow's settings give (``minima`` 18 bits, ``difference`` 19, ``llr`` 6 and so on). Each region is
+sized for its unit's cells at a slice density of 0.4 in release 2.0 and 0.55 in release 3.0. Every cell
+of a unit joins the region's group, the registers stay in their columns, and the placer puts the rest of
+the unit around them inside the region. Later stages add buffers and inverters that serve a region to
+its group.
 
 The script works on the layout database, not on a netlist. It needs the floorplan ahead of it, with the
 SRAMs, rows and taps in place, and it finds the cells of each unit by the module path that synthesis
@@ -352,8 +470,30 @@ from run 14:
    slice placement: lane2 region 207.54 2.70 243.60 63.72, 5528 cells, 952 registers in 9 columns
    slice placement: merge region 243.60 2.16 276.43 185.76, 13497 cells, 3505 registers in 6 columns
 
-The region boxes are x and y of the lower-left and upper-right corners in um. A routed layout is checked
-against its regions, which its DEF carries, with
+The region boxes are x and y of the lower-left and upper-right corners in um. ``make slices
+LEVEL=mimo_demod_compact THREADS=4`` does the same for release 3.0. Its regions in run 16 were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Region
+     - x
+     - y
+   * - ``lane0``
+     - 194.81 to 222.90 um
+     - 116.37 to 173.34 um
+   * - ``lane1``
+     - 194.81 to 222.90 um
+     - 59.40 to 116.37 um
+   * - ``lane2``
+     - 194.81 to 222.90 um
+     - 2.43 to 59.40 um
+   * - ``merge``
+     - 222.90 to 248.51 um
+     - 2.16 to 173.34 um
+
+A routed layout is checked against its regions, which its DEF carries, with
 
 ::
 
@@ -453,6 +593,30 @@ top level and compares them with the final DEF and the block's own timing at SS 
    * - SDC
      - The ``func`` and ``shift`` modes as the timer writes them for the final layout
 
+``make views LEVEL=mimo_demod_compact`` builds the same views of release 3.0 from
+build/mimo_demod_compact/11_final into build/mimo_demod_compact/views/, and ``make check-views
+LEVEL=mimo_demod_compact`` checks them. Its timing models come from sessions that end on their setup,
+hold and limit checks as well as on placement and routing (see `Port timing`_). ``make compare-lef
+LEVEL=mimo_demod_compact`` then compares its abstract with that of release 2.0, which ``make views``
+writes for ``mimo_demod``. It requires the same pin names, layers, edges and order, the same places
+along the west, south and east edges, the derivative's outline and the supply straps at 2.0's places.
+On run 16's layout the checks passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Run 16
+   * - ``check-views``
+     - 832 port times within 1.37 ps of the block's at SS and 2.18 ps at FF. The abstract is 250.668 x
+       175.500 um with 2 supply pins and 19 south, 77 west and 123 east signal pins.
+   * - ``compare-lef``
+     - 221 pins by edge and order, with the west, south and east places equal to 2.0's, and 40 supply
+       shapes at 2.0's places
+   * - A copy of the abstract with ``llr_valid`` on the west edge
+     - Fails both checks, as it must
+
 The slice placement script and the reference model are delivered in the repository itself.
 
 
@@ -467,6 +631,7 @@ Open items
 - The block holds about twice the 50,000 cells of the first estimate, because preprocessing alone
   needs about 45,000. The specification now plans the three-lane synthesis (94,537 cells).
 - Run 14's DRC check ran the deck on 107 of the die's 532 windows.
-- The router's own view session at FF reads -1.4 ps of hold on the ``llr_ready`` paths, because the
+- Release 2.0's own view session at FF reads -1.4 ps of hold on the ``llr_ready`` paths, because the
   timing model is written from constraints without driving cells. Sign-off reads +3.5 ps there with
-  the block's constraints, and the model's port times lie within 2.41 ps of the block's at FF.
+  the block's constraints, and the model's port times lie within 2.41 ps of the block's at FF. `Port
+  timing`_ gives the 0.70 ps that this FF model asks of the SoC at ``llr_ready``.

@@ -8,9 +8,11 @@ from the scattered pilots, and sends sixteen 6-bit max-log LLRs per data cell to
 The block is flat, runs on one clock (``clk``) in ASAP7, and contains about 50,000 standard cells
 (estimate) and eight 256x128 SRAMs. This document describes release 2.0, the 1,100 MHz speed grade
 (909 ps at SS) of the 1.0 GHz design of releases 1.0 and 1.1, with the same function, cycles per cell,
-netlist size, outline and pins (see *Release 2.0: the 1,100 MHz grade*). The reference model
-(model/mimo_model.py) carries out the arithmetic of this document on Python integers, and the RTL must
-give the same bits for every input stream. Ports, tags and the register map are given in *Chrysolite-MIMO interface*.
+netlist size, outline and pins (see *Release 2.0: the 1,100 MHz grade*). Release 3.0 is a compact
+derivative of 2.0 with the same function and clock in a die of at most 44,000 um2 (see *Release 3.0:
+the compact derivative*). The reference model (model/mimo_model.py) carries out the arithmetic of
+this document on Python integers, and the RTL must give the same bits for every input stream. Ports,
+tags and the register map are given in *Chrysolite-MIMO interface*.
 
 .. contents::
    :local:
@@ -1115,7 +1117,7 @@ the rows. The first synthesis set the cell area and so the outline, runs/ record
 outline was fixed at RTL freeze (see *Figures set by the first synthesis*). Up to release 1.1 the
 floorplan script derived the outline from the synthesized area. From release 2.0 it takes the frozen
 die and core, and the signal pins of release 1.1, as fixed figures (see *Release 2.0: the 1,100 MHz
-grade*).
+grade*). Release 3.0 takes a smaller outline of its own (see *Release 3.0: the compact derivative*).
 
 Placement, from west to east:
 
@@ -1509,6 +1511,403 @@ path at TT and FF (+71.9 and +101.9 ps). DRC and LVS pass.
      - 108,894
 
 
+Release 3.0: the compact derivative
+===================================
+
+Release 3.0 is a compact derivative of release 2.0 for an SoC whose floorplan gives the block a smaller
+slot, a die of at most 44,000 um2 against the 52,351.9 um2 of release 2.0 (16% less). It has the same
+RTL, function and cycles per cell, the same 909 ps clock and modes, the same port budgets in
+picoseconds, the same SLVT cap, routing layers and IR-drop limit. Only the layout changes. Release 2.0
+stays as it is, at the outline fixed at RTL freeze, and both are built and signed off from one head.
+
+There is room because the outline of release 2.0 is not tight. Its core is 183.6 um high only because
+the 1.5 aspect limit made the floorplan grow the height, which leaves a 15.6 um channel between the SRAM
+rows with few cells in it. The synthesized cells and the SRAMs fill 53.1% of that core at the floorplan,
+and its global route used 18.5% of the routing resources.
+
+The derivative is a second level, ``mimo_demod_compact``, of the same top module ``mimo_demod``, with
+the same clock, modes and port names. Its locked limits are those of ``mimo_demod`` without the die-area
+goal of the RTL freeze. Its sign-off configuration adds three goals of its own: ``period_ns`` at most
+0.909, power on the workload at most 32 mW (estimate) and ``die_area_um2`` at most 44,000.
+
+Outline
+-------
+
+The SRAM rows set the height, as the first plan of the floorplan intended (see *Floorplan* above). Two
+rows of 84.0 um SRAMs stand flush with the south and north core edges, each with a 1.5 um halo on its
+inner side, and there is no channel between them. That needs 2 x 84.0 + 2 x 1.5 = 171.0 um, which rounds
+up to 634 rows of 0.27 um (171.18 um). With the 2.16 um margin on both sides the die is 175.50 um high.
+
+The width then follows from the area. 44,000 um2 over 175.50 um allows a die 250.71 um wide, so the core
+may be 250.71 - 2 x 2.16 = 246.39 um wide. We take the widest core on the site grid, 4,562 sites of
+0.054 um (246.348 um), which gives a die of 250.668 um.
+
+.. list-table:: Outline of the two levels
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``mimo_demod`` (release 2.0)
+     - ``mimo_demod_compact`` (release 3.0)
+   * - Die
+     - 278.586 x 187.920 um, 52,351.9 um2
+     - 250.668 x 175.500 um, 43,992.2 um2
+   * - Core
+     - 274.266 x 183.600 um, 50,355.2 um2
+     - 246.348 x 171.180 um, 42,169.9 um2
+   * - Aspect, die and core
+     - 1.48 and 1.49
+     - 1.43 and 1.44
+   * - Utilization at the floorplan
+     - 53.1%
+     - 63.38%
+
+The shared synthesis and the eight SRAMs take 15,491.0 + 11,235.8 = 26,726.8 um2, which is 63.38% of the
+derivative's core at the floorplan. No 44,000 um2 die can start at the specification's 53%, since
+26,726.8 um2 at 53% needs a core of 50,428 um2. The starting utilization is therefore a setting of the
+level, 63.4%, and the floorplan check holds it to plus or minus 0.3 points, as it holds 53% for
+``mimo_demod``.
+
+The SRAM block keeps its width of 16.2 + 2 x (2 x 16.72 + 20) + 2 x 1.5 = 126.1 um with the input strip,
+because the bank channels hold the capture registers, the window and the writer's merge, and the strip
+holds the input unit and pilot separation. The area comes out of the channel between the rows and out of
+the logic east of the SRAMs, which gets 120.3 um of the core width against 148.2 um in 2.0.
+
+Floorplan
+---------
+
+The south SRAM row stands flush with the south core edge. The north row's y is rounded down onto the M4
+pitch of 0.048 um so that its pins lie on tracks, which puts its top 0.012 um below the north core edge.
+The rows are then 3.168 um apart, the two 1.5 um halos and 0.168 um, less than a row. In x the SRAMs
+stand where they do in 2.0, after the 16.2 um input strip with 20 um bank channels, in the same
+orientations.
+
+The lane and merge regions are sized from the units' cell area at a slice density of 0.55, against 0.4
+in 2.0. At 0.4 the four regions would cover 12,629 um2 of the core, and at 0.55 they cover 9,185 um2.
+The 3,444 um2 that this frees go to the logic outside the regions, which would otherwise sit near 68% of
+its rows. We stay under 0.6, because the first routed layout of the block overflowed at the seam between
+the lanes and the merge with its regions at 60%.
+
+.. list-table:: Slice regions, x and y in um
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Region
+     - Release 2.0, slice density 0.4
+     - Release 3.0, slice density 0.55
+   * - ``lane0``
+     - 207.54 to 243.60, 124.74 to 185.76
+     - 194.81 to 222.90, 116.37 to 173.34
+   * - ``lane1``
+     - 207.54 to 243.60, 63.72 to 124.74
+     - 194.81 to 222.90, 59.40 to 116.37
+   * - ``lane2``
+     - 207.54 to 243.60, 2.70 to 63.72
+     - 194.81 to 222.90, 2.43 to 59.40
+   * - ``merge``
+     - 243.60 to 276.43, 2.16 to 185.76
+     - 222.90 to 248.51, 2.16 to 173.34
+
+The placement density is 0.70 in place of 0.62. With the SRAMs the placed design fills about two thirds
+of the core, above the 0.62 of ``mimo_demod``, and the floorplan check holds the placed utilization
+under the placement density. At 0.70 about five points remain for the repair stages, against seven in
+2.0.
+
+The floorplan check runs on each level with that level's settings. It takes the band of the starting
+utilization, the density ceiling and the rule for the gap between the SRAM rows from them:
+
+.. list-table:: Floorplan check by level
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - ``mimo_demod``
+     - ``mimo_demod_compact``
+   * - Utilization at the floorplan
+     - 53% plus or minus 0.3 points
+     - 63.4% plus or minus 0.3 points
+   * - Placed utilization
+     - from the floorplan's figure up to 62%
+     - from the floorplan's figure up to 70%
+   * - Gap between the SRAM rows
+     - a channel only where the core stands at the 1.5 aspect limit (within 0.01)
+     - 3.0 um to under 3.27 um, two halos and less than a row
+
+``make check-floorplan LEVEL=mimo_demod_compact`` runs the check on the derivative's placed design.
+``make check-floorplan-broken`` builds a copy of the derivative 58 rows (15.66 um) taller up to the scan
+swap, which opens a channel between the rows, and passes only if the check fails on the row gap.
+
+Run 16 is the derivative's first layout at 909 ps, built before any tuning by ``make gds
+LEVEL=mimo_demod_compact`` at four threads from the shared synthesis. Its global route had no overflow
+on any layer. The congestion map (``make congestion-map``) finds the tightest windows at (220, 70) um and
+(210, 70) um (91.9% and 91.8%), on the seam between the lanes and the merge. The table compares run 16
+with the same checks and scripts on the layout of release 2.0.
+
+.. list-table:: Placement and global route of run 16 against release 2.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0
+     - Run 16
+   * - Placed utilization
+     - 54.45%
+     - 64.94%
+   * - Density outside the slice regions
+     - 44.8%
+     - 55.8% (10,769.1 um2 of cells on 19,313.9 um2 of rows less taps)
+   * - Density of ``lane0``, ``lane1``, ``lane2``, ``merge``
+     - 41.1%, 40.5%, 40.9%, 42.2%
+     - 56.5%, 55.9%, 56.2%, 57.5%
+   * - Legalizer displacement, mean and largest
+     - 0.66 um, 79.91 um
+     - 0.58 um, 63.75 um
+   * - Routing resources used at global route
+     - 18.5%
+     - 22.4% (M3 30.9%, M4 25.1%)
+   * - Die in full cells of the congestion map
+     - 0.30%
+     - 0.37%
+   * - Tightest 10 um window
+     - 89.0% at (250, 80) um
+     - 91.9% at (220, 70) um
+
+.. image:: images/compact_congestion.png
+   :width: 90%
+   :alt: Congestion map of run 16 after the clock tree's global route
+
+The path classes of *Timing at 909 ps* at global route, before and after the repair there, are in the
+next table. Every class but register to register had positive slack before the repair, and the register
+paths, again the merge's carry paths (``u_merge.g_path[1].part_low[34]`` to ``carry[26]``), came to -3.2
+ps after it.
+
+.. list-table:: Path classes at global route, run 16 against run 14, in ps
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Class
+     - Run 16 before
+     - Run 16 after
+     - Run 14 before
+     - Run 14 after
+   * - ``llr_ready`` to its flops
+     - +17.0
+     - +17.1
+     - -10.1
+     - -7.2
+   * - Output flops to ``llr_*``
+     - +4.1
+     - +16.8
+     - +55.4
+     - +27.1
+   * - ``fft_*`` inputs
+     - +65.3
+     - +107.0
+     - +77.1
+     - +78.7
+   * - ``fft_ready``
+     - +200.4
+     - +201.5
+     - +242.3
+     - +240.6
+   * - Register to register
+     - -98.6
+     - -3.2
+     - -99.5
+     - -12.9
+   * - SRAM read
+     - +589.0
+     - +589.0
+     - +614.2
+     - +613.1
+   * - SRAM input
+     - +235.0
+     - +234.4
+     - +247.3
+     - +224.8
+   * - SRAM gate enable
+     - +215.9
+     - +208.0
+     - +157.7
+     - +129.8
+   * - Scan inputs in ``func``
+     - +180.7
+     - +177.7
+     - +93.7
+     - +182.7
+   * - Scan outputs in ``func``
+     - +180.1
+     - +162.7
+     - +142.3
+     - +144.6
+
+Pins
+----
+
+The derivative keeps every signal pin of release 2.0 at its height and in its order along its edge, so
+the FFT and LLR buses meet the SoC where they met release 2.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 10 72
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position
+   * - West
+     - M4
+     - 77
+     - y = 83.676 to 105.948 um, as in 2.0
+   * - East
+     - M4
+     - 123
+     - y = 30.876 to 131.868 um, as in 2.0, at x = 250.626 um (the die edge less half the 0.084 um
+       pin depth)
+   * - South
+     - M5
+     - 19
+     - x = 129.756 to 246.492 um, as in 2.0
+
+The west and east pins fit the lower die with room to spare, and the easternmost south pin stays west of
+the core's east edge at 248.508 um. flow/pins_compact.tcl places them. scripts/pin_placement.tcl
+generates it from the final DEF of release 2.0 with the derivative's die width, which moves only the
+east pins. The floorplan places the pins once, and no later stage moves them.
+
+The supply pins are the M8 and M9 straps, 1.6 um wide at a pitch of 21.6 um, the first centred 2.0 um
+from the core's south-west corner as in 2.0. The core margin is the same, so the straps stand at the
+same places measured from the die's south-west corner, and the smaller die holds 12 pairs on M9 and 8
+on M8 (13 and 9 in 2.0). The M5 straps keep their offset of 0.540 um, since the SRAMs' M4 supply pins
+stand where they do in 2.0.
+
+The sign-off configuration's frozen table starts from the final DEF of ``mimo_demod`` built at the same
+head and keeps ``ports`` and ``pin_order``. The outline and the east pins' x differ by design, so
+neither is frozen. The places along the west, south and east edges are compared in the views (see
+*Levels and sign-off*).
+
+Clocking
+--------
+
+The clock tree is built for the derivative's placement as in 2.0. Each SRAM's gate is an ICGx4 beside
+the SRAM's clock pin and the pin's only driver, and the branch is aimed at the gate's clock pin with the
+gate's delay counted in the advance. The clock report recomputes every SRAM's window on the derivative's
+layout from the slack of its read and input paths at each corner.
+
+In run 16 every SRAM branch starts at the root net. The derivative's tree is shallower than 2.0's (mean
+insertion at SS 266.7 ps on run 16's final layout against 328.7 ps), so the registers are clocked
+earlier and the SRAMs can get less ahead of them. The north row, farthest from the ``clk`` pin on the
+south edge, gets the least. Every SRAM lay inside its window.
+
+.. list-table:: SRAM advance of run 16 from the tree stage, in ps
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - SRAM
+     - SS
+     - FF
+   * - ``u_sram_h00_b0``
+     - 82.5
+     - 53.0
+   * - ``u_sram_h00_b1``
+     - 84.3
+     - 54.4
+   * - ``u_sram_h01_b0``
+     - 92.7
+     - 64.6
+   * - ``u_sram_h01_b1``
+     - 98.5
+     - 69.7
+   * - ``u_sram_h10_b0``
+     - 8.9
+     - 10.3
+   * - ``u_sram_h10_b1``
+     - 11.4
+     - 11.9
+   * - ``u_sram_h11_b0``
+     - 26.5
+     - 25.6
+   * - ``u_sram_h11_b1``
+     - 59.8
+     - 44.5
+
+After the last repair the router read +10.6 ps of setup and +7.2 ps of hold on run 16. It has 110,215
+placed cells with 19.5% SLVT (the cap is 28%), and none of its 6,361 slice registers lies outside its
+region.
+
+Port hold
+~~~~~~~~~
+
+A timing model is written from constraints without driving cells, so an input of the model reaches its
+first registers about 5 ps sooner than through the interface's BUFx4 driver. On release 2.0 the FF
+model's own session read -1.4 ps of hold from ``llr_ready`` where sign-off reads +3.5 ps, so the model
+asks the SoC for a little hold beyond the interface's minimum delay of 0 (see *Chrysolite-MIMO
+integration notes*, section *Port timing*).
+
+The derivative repairs hold on its input port paths with 6 ps more margin than the register paths' 4 ps
+(``port_hold_margin`` in flow/levels/mimo_demod_compact.tcl). While hold is repaired in the tree stage,
+at global route and on the extracted wires, flow/port_hold.tcl moves the earliest arrival of the 86
+input ports 6 ps earlier and then back to 0. ``clk`` and ``rst_n`` are left out. The ideal edge takes
+about 5 ps of the 10 ps, so the model keeps about 5 ps, more than the register paths' 4 ps. It therefore
+asks nothing beyond the minimum delay of 0, and the sessions that write the derivative's models end on
+their timing checks as well as on placement and routing.
+
+The margin is a setting of the derivative rather than a change in the shared constraints, which would
+move the layout of release 2.0. It applies to the input port paths only, because a global hold margin of
+10 ps cost about 5,400 buffers in run 7. Run 16's FF model gives ``llr_ready`` a hold time of 108.2 ps
+(rise) and 104.2 ps (fall) at the smallest transitions, 20.7 ps inside the minimum delay of 0.
+
+Port registers and budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two further settings of the derivative act on the port paths. In the tree stage, where a port register
+is clocked more than 15 ps after the mean arrival at SS, the first buffer of its clock path below the
+trunk that can grow takes the next size, for up to four rounds (``port_clock_late``). The port budgets
+count from the mean arrival, so a late port register gives that time away on its port path.
+
+The budgets count from the register nearest the mean clock arrival. The constraints choose it on the
+wires that a session knows when it reads them, and sign-off chooses it on extracted wires. With
+``port_budgets_extracted`` set, the repair on extracted wires first extracts the routed design and reads
+the constraints again, so the repair and sign-off count from the same register.
+
+Levels and sign-off
+-------------------
+
+``make`` takes ``LEVEL=mimo_demod`` (the default) or ``LEVEL=mimo_demod_compact``. The derivative's
+settings file, flow/levels/mimo_demod_compact.tcl, is read after flow/settings.tcl and changes only the
+settings named above. The stages are those of ``mimo_demod``. Synthesis is shared in build/mimo_demod
+(94,820 cells, 19,305 of them registers), and the derivative's layout goes to build/mimo_demod_compact.
+
+The flow's changes for the derivative leave release 2.0 alone. Every new setting defaults to the
+behaviour of 2.0, and the layout of ``mimo_demod`` built at the head must have release 2.0's final DEF,
+MD5 91641ece297c0050890f56cef265cb97. ``make check-head-2.0`` builds it and compares the sum. The
+working tree of run 16 rebuilt it with that sum. ``make check-release-2.0`` rebuilds release 2.0 from
+commit 6713482 under build/releases/2.0 and compares the same sum. It gave that sum in 16 minutes at four
+threads.
+
+``make signoff`` runs at four threads. It rebuilds release 1.0 from its commit as the frozen start of
+``mimo_demod``, synthesizes once, builds both levels to GDS side by side and checks release 2.0's MD5 on
+the head's ``mimo_demod``. It then runs the sign-off command on each level in turn, because a whole
+sign-off needs about 36 GB of the machine's 47 GB, with the own checks of both levels beside it (clock
+report, SLVT share, slice regions, scan shift, four-state simulation and the floorplan check). Only a
+run that ends in SIGNOFF PASS on both levels, with every step passing, signs off the head. ``make
+signoff-level LEVEL=...`` signs off one level after its frozen start.
+
+CI places the derivative from the shared synthesis after the steps of ``mimo_demod``, and runs its
+floorplan check and early sign-off.
+
+The derivative's views are built and checked as 2.0's are (``make views``, ``make check-views``). ``make
+compare-lef LEVEL=mimo_demod_compact`` compares its abstract with 2.0's, which ``make views`` writes for
+``mimo_demod``. It expects the same pin names, layers, edges and order, the same places along the west,
+south and east edges, the outline of the derivative's settings and the supply straps at the reference's
+places. On run 16's layout check-views passed (832 port times within 1.37 ps at SS and 2.18 ps at FF)
+and compare-lef passed (221 pins, 40 supply shapes). A copy of the abstract with ``llr_valid`` on the
+west edge fails both.
+
+If three different, well-founded attempts miss a goal of the derivative, that goal stays in its pending
+rows with the best figure and the limiting cause. The views and the release then go on from its best
+routed database, and the README says what is not signed off.
+
+
 Verification plan
 =================
 
@@ -1626,3 +2025,8 @@ from the stitch log of the full flow, which has no polarity lines, so each chain
 the parity of its length as in release 1.0. The four-state simulation watches every clock gate of the
 netlist and requires eight of them in front of SRAMs (G1). The clock report recomputes the SRAM windows
 at 909 ps on the grade's layout and reads the SRAM clock-pin slews (G1, G5).
+
+Release 3.0 runs the checks of release 2.0 on its own layout, from the same RTL and synthesis. Its
+floorplan check takes the band, the density ceiling and the row-gap rule from the derivative's settings,
+and ``make check-floorplan-broken`` must fail on the row gap (C1, C2). Its view sessions end on their
+timing checks (C5), and ``make signoff`` signs off both levels from one head (C4).
