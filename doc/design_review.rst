@@ -326,7 +326,8 @@ The plan of the derivative was read with the requirements, the whole specificati
 the project's floorplan, pin, slice, clock-tree and power-grid scripts, floorplan check, sign-off
 configuration, constraints, makefile, CI script and the run records of release 2.0. Four serious faults
 and three lesser points were shown with a failing case, and the plan was changed for each. The covers
-quote run 16, the derivative's first layout at 909 ps, where it shows a figure.
+quote run 16, the derivative's first layout at 909 ps, or runs 17 and 18, the released layout, where
+they show a figure.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +361,8 @@ quote run 16, the derivative's first layout at 909 ps, where it shows a figure.
        their heights, which fit.
      - The floorplan check's row and aspect verdicts on the derivative, and the frozen ``pin_order``
        item of its sign-off against ``mimo_demod`` built at the same head. ``make compare-lef`` on the
-       views of run 16, 221 pins by edge and order (passes).
+       views of runs 17 and 18, 221 pins by edge and order (passes), and its copy with ``llr_valid``
+       moved, which fails.
    * - C3
      - With the lane and merge regions at the size of 2.0 (slice density 0.4) and the SRAM block giving
        at most about 8 um, the other 10,500 um2 of cells get about 16,200 um2 of rows, about 65% at
@@ -396,10 +398,10 @@ quote run 16, the derivative's first layout at 909 ps, where it shows a figure.
        register paths' 4 ps, as the derivative's setting. CI places the derivative and runs its
        floorplan check and early sign-off. The width is corrected to 126.1 um, and ``make signoff``
        runs at four threads.
-     - The derivative's FF view session with its timing end checks (``make views`` on run 16 wrote an
-       FF model whose hold at ``llr_ready`` lies 20.7 ps inside the minimum delay of 0, and
-       ``check-views`` passed on it). CI's log of the derivative's steps. The MD5 line of 2.0 (run 16's
-       working tree rebuilt ``mimo_demod`` with 91641ece297c0050890f56cef265cb97, and ``make
+     - The derivative's FF view session with its timing end checks: it failed on run 16 (two lane
+       adders, see the run record) and passed on runs 17 and 18 with +5.1 ps, and ``check-views``
+       passed on those views. CI's log of the derivative's steps (12 of 12 at commit 17929c5). The MD5
+       line of 2.0 (``make check-head-2.0`` with 91641ece297c0050890f56cef265cb97, and ``make
        check-release-2.0`` rebuilt release 2.0 from 6713482 with the same sum).
 
 The review of release 3.0 also found consistent the outline's arithmetic (area, aspect and utilization),

@@ -20,7 +20,8 @@ Release 3.0 (``mimo_demod_compact``) is a compact derivative of release 2.0 for 
 44,000 um2. It has the same RTL, function, clock, ports, port budgets and pin order as 2.0, in a die of
 250.668 x 175.500 um, and the west and south pins and the LLR pins' heights are those of 2.0 (see `From
 release 2.0 to release 3.0`_). Both releases are built from one head, and the SoC takes the one that
-fits its slot. The derivative's figures in these notes come from run 16, its first layout.
+fits its slot. Each figure of the derivative names its run: run 16 is its first layout, and runs 17
+and 18 built the released one (one DEF).
 
 .. contents::
    :local:
@@ -348,8 +349,9 @@ block's own constraints, which have the driving cell, reads +3.5 ps of hold on t
 
 Release 3.0 repairs hold on its input port paths with 6 ps more margin than its register paths, so that
 its FF model asks for no hold beyond the minimum delay of 0 at any input. The sessions that write its
-models end on their timing checks, hold included. Run 16's FF model gives ``llr_ready`` 108.2 ps (rise) and 104.2 ps
-(fall) at the smallest transitions, 20.7 ps inside the minimum delay of 0.
+models end on their timing checks, hold included, and on the layout of release 3.0 (runs 17 and 18) the
+FF session passed them. Its FF model gives ``llr_ready`` 113.2 ps (rise) and 107.9 ps (fall) at the
+smallest transitions, against a mean clock arrival of 161.9 ps at FF.
 
 
 Reset
@@ -600,16 +602,16 @@ hold and limit checks as well as on placement and routing (see `Port timing`_). 
 LEVEL=mimo_demod_compact`` then compares its abstract with that of release 2.0, which ``make views``
 writes for ``mimo_demod``. It requires the same pin names, layers, edges and order, the same places
 along the west, south and east edges, the derivative's outline and the supply straps at 2.0's places.
-On run 16's layout the checks passed:
+On the layout of release 3.0 (runs 17 and 18, one DEF) the checks passed:
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - Check
-     - Run 16
+     - Runs 17 and 18
    * - ``check-views``
-     - 832 port times within 1.37 ps of the block's at SS and 2.18 ps at FF. The abstract is 250.668 x
+     - 832 port times within 5.49 ps of the block's at SS and 2.69 ps at FF. The abstract is 250.668 x
        175.500 um with 2 supply pins and 19 south, 77 west and 123 east signal pins.
    * - ``compare-lef``
      - 221 pins by edge and order, with the west, south and east places equal to 2.0's, and 40 supply

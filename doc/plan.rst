@@ -1853,8 +1853,11 @@ their timing checks as well as on placement and routing.
 
 The margin is a setting of the derivative rather than a change in the shared constraints, which would
 move the layout of release 2.0. It applies to the input port paths only, because a global hold margin of
-10 ps cost about 5,400 buffers in run 7. Run 16's FF model gives ``llr_ready`` a hold time of 108.2 ps
-(rise) and 104.2 ps (fall) at the smallest transitions, 20.7 ps inside the minimum delay of 0.
+10 ps cost about 5,400 buffers in run 7. On the layout of runs 17 and 18 (one DEF) the FF model gives
+``llr_ready`` a hold time of 113.2 ps (rise) and 107.9 ps (fall) at the smallest transitions, and the FF
+session's hold check, which times every input with an ideal edge, passed with +5.1 ps at a register
+path. On run 16, before the functional-mode hold repair below, that session had failed on two lane
+adders.
 
 Port registers and budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1899,9 +1902,9 @@ The derivative's views are built and checked as 2.0's are (``make views``, ``mak
 compare-lef LEVEL=mimo_demod_compact`` compares its abstract with 2.0's, which ``make views`` writes for
 ``mimo_demod``. It expects the same pin names, layers, edges and order, the same places along the west,
 south and east edges, the outline of the derivative's settings and the supply straps at the reference's
-places. On run 16's layout check-views passed (832 port times within 1.37 ps at SS and 2.18 ps at FF)
-and compare-lef passed (221 pins, 40 supply shapes). A copy of the abstract with ``llr_valid`` on the
-west edge fails both.
+places. On the layout of runs 17 and 18 every view session ended on its timing checks and passed,
+check-views passed (832 port times within 5.49 ps at SS and 2.69 ps at FF) and compare-lef passed (221
+pins, 40 supply shapes). A copy of the abstract with ``llr_valid`` on the west edge fails both.
 
 If three different, well-founded attempts miss a goal of the derivative, that goal stays in its pending
 rows with the best figure and the limiting cause. The views and the release then go on from its best

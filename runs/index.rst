@@ -183,3 +183,25 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - 108,894
      - 16,848 (sign-off, no fill or taps)
      - *Release 2.0: the 1,100 MHz grade*, Run 15
+   * - 16
+     - 001712d, the derivative's closure settings off
+     - first layout of the derivative (``mimo_demod_compact``, 250.668 x 175.500 um) at 909 ps, whole sign-off (28 passed; slack -9.8 ps from ``llr_ready``, record without rows of the derivative)
+     - -98.6 (global route), +10.6 (router), -9.8 (sign-off)
+     - -5.97 (global route)
+     - +7.2 (router), +7.1 (sign-off, FF)
+     - 0
+     - 0
+     - 110,215
+     - 16,876 (sign-off, no fill or taps)
+     - *Release 3.0: the compact derivative*, Run 16
+   * - 17
+     - 6ce83b3
+     - closure attempt 1 of the derivative: sign-off's slack, clocks and electrical checks passed, clock report in func passed, all view sessions passed their timing checks
+     - -116.1 (global route), +21.4 (router), +8.1 (sign-off)
+     - -11.07 (global route), 0 (router)
+     - +0.8 (router), +4.7 (sign-off, FF)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - *Release 3.0: the compact derivative*, Run 17
