@@ -201,7 +201,18 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - -11.07 (global route), 0 (router)
      - +0.8 (router), +4.7 (sign-off, FF)
      - 0
-     - not run
-     - not counted
-     - not counted
+     - 0 (run 18, the same DEF)
+     - 110,791
+     - 16,907 (run 18, the same DEF)
      - *Release 3.0: the compact derivative*, Run 17
+   * - 18
+     - 17929c5
+     - make signoff from a clean checkout: release 1.0 rebuilt, both levels to GDS (2.0's DEF with its released MD5, the derivative's equal to run 17's), whole sign-off of each level (PASS, 29 checks each) and their own checks, 21 of 21 steps; recorded
+     - +15.5 (2.0), +8.1 (3.0), sign-off
+     - 0
+     - +3.5 (2.0), +4.7 (3.0), sign-off, FF
+     - 0
+     - 0
+     - 108,894 (2.0), 110,791 (3.0)
+     - 16,848 (2.0), 16,907 (3.0), sign-off, no fill or taps
+     - *Release 3.0: the compact derivative*, Run 18

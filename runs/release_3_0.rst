@@ -222,3 +222,70 @@ Every view session ended on its timing checks and passed. The FF model gives ``l
 113.2 ps (rise) and 107.9 ps (fall) at the smallest transitions, where the mean clock arrival at FF is
 161.9 ps. The last line is the comparison of the copy with ``llr_valid`` on the west edge, which fails
 as it must, as does ``check-views-broken``.
+
+Run 18: make signoff from a clean checkout
+------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` in a clean clone of commit 17929c5 beside the
+project's folder, with an empty build folder, took 1 hour 48 minutes. It rebuilt release 1.0 from its
+commit beside synthesis and the two layouts, checked the head's ``mimo_demod`` against release 2.0,
+then ran the two sign-offs one after the other in one lane and the own checks of both levels in the
+other::
+
+   mimo_demod: check-release-1.0 passed
+   head: build/mimo_demod/11_final.def has MD5 91641ece297c0050890f56cef265cb97
+   SIGNOFF PASS mimo_demod: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mimo_demod_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   21 passed, 0 failed
+
+The derivative's final DEF (MD5 9f005a77938269bc1dd8464c3339a399) equals run 17's, so the views and
+figures of run 17 stand for it. The own checks of the derivative passed: SLVT 17.0% of 110,791 cells,
+0 of 6,361 slice registers outside their regions, the clock report in both modes (port registers within
+25.1 ps of the mean, SRAM clock-pin slew at TT 42.3 ps at most), its ICGx1 case failing at 140.4 ps as it
+must, scan shift through the eight chains (19,305 flops), four-state with 256 gates watched and the
+floorplan check. The frozen check passed on ports and pin order against the ``mimo_demod`` of the same
+run (2 of 2). The record wrote the derivative's 16 figures to runs/signoff.csv and left the rows of
+``mimo_demod`` as they were.
+
+.. list-table:: Release 2.0 and release 3.0 at sign-off, run 18
+   :header-rows: 1
+
+   * - Figure
+     - 2.0, ``mimo_demod``
+     - 3.0, ``mimo_demod_compact``
+   * - Die
+     - 278.586 x 187.920 um, 52,351.9 um2
+     - 250.668 x 175.500 um, 43,992.2 um2 (-16.0%)
+   * - Utilization at the floorplan, routed
+     - 53.1%, 56.2%
+     - 63.4%, 67.2%
+   * - Cells placed, cell area
+     - 108,894, 16,848 um2
+     - 110,791, 16,907 um2
+   * - SLVT share
+     - 14.2%
+     - 17.0%
+   * - Setup at SS
+     - +15.5 ps
+     - +8.1 ps
+   * - Hold at FF
+     - +3.5 ps
+     - +4.7 ps
+   * - Mean clock arrival at SS
+     - 328.7 ps
+     - 266.8 ps
+   * - SRAM advance at SS
+     - 39.0 to 113.3 ps
+     - 6.3 to 92.2 ps
+   * - Wire length, vias
+     - 945,336 um, 1,169,070
+     - 922,509 um, 1,210,960
+   * - Power on the workload (estimate)
+     - 27.9 mW, 13.1 mW of it the SRAMs
+     - 26.9 mW, 13.1 mW of it the SRAMs
+   * - Static IR drop
+     - 0.51%
+     - 0.57%
+   * - Clock-pin slew at TT
+     - 34.6 ps
+     - 34.0 ps
