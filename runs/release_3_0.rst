@@ -289,3 +289,29 @@ run (2 of 2). The record wrote the derivative's 16 figures to runs/signoff.csv a
    * - Clock-pin slew at TT
      - 34.6 ps
      - 34.0 ps
+
+Release run
+-----------
+
+``signoff run signoff/mimo_demod_compact.toml --release`` in the project's own folder, on
+build/mimo_demod_compact, whose final DEF equals run 18's, with the record of run 18 committed and the
+derivative's row gone from tb/pending::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       2 of 2 items passed, 739 s
+   PASS  slack        36 of 36 items passed, 1039 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mimo_demod_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing is open. Release 3.0 is therefore the layout of run 18, built from commit 17929c5, and release
+2.0 at the same head is the layout released from 6713482, byte for byte.
+
+Not checked
+-----------
+
+The drc check ran its deck on 94 of the derivative's 468 windows (107 of 532 on ``mimo_demod``). The rtl
+check rests 2,532 of 59,158 compare points on random simulation. Power, IR drop and the SRAM margins
+rest on the SRAM's typical view and are estimates. The port-register step of the tree stage did not
+converge on its own estimate (five registers late in each of its four rounds); the clock report on the
+extracted layout is what holds the 30 ps rule. Only one closure attempt was run, since it met every
+goal, so other ways to give the north SRAMs more advance on the shallower tree were not tried.
