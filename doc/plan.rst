@@ -1882,21 +1882,22 @@ settings named above. The stages are those of ``mimo_demod``. Synthesis is share
 
 The flow's changes for the derivative leave release 2.0 alone. Every new setting defaults to the
 behaviour of 2.0, and the layout of ``mimo_demod`` built at the head must have release 2.0's final DEF,
-MD5 91641ece297c0050890f56cef265cb97. ``make check-head-2.0`` builds it and compares the sum. The
-working tree of run 16 rebuilt it with that sum. ``make check-release-2.0`` rebuilds release 2.0 from
+MD5 91641ece297c0050890f56cef265cb97. ``make check-head-2.0`` builds it and compares the sum, and it gave
+that sum in runs 16 to 18. ``make check-release-2.0`` rebuilds release 2.0 from
 commit 6713482 under build/releases/2.0 and compares the same sum. It gave that sum in 16 minutes at four
 threads.
 
-``make signoff`` runs at four threads. It rebuilds release 1.0 from its commit as the frozen start of
-``mimo_demod``, synthesizes once, builds both levels to GDS side by side and checks release 2.0's MD5 on
-the head's ``mimo_demod``. It then runs the sign-off command on each level in turn, because a whole
+``make signoff`` lays out at four threads and runs the sign-off command at eight jobs. It rebuilds release
+1.0 from its commit as the frozen start of ``mimo_demod`` beside synthesis and the layouts, builds both
+levels to GDS side by side and checks release 2.0's MD5 on the head's ``mimo_demod``. It then runs the sign-off command on each level in turn, because a whole
 sign-off needs about 36 GB of the machine's 47 GB, with the own checks of both levels beside it (clock
 report, SLVT share, slice regions, scan shift, four-state simulation and the floorplan check). Only a
-run that ends in SIGNOFF PASS on both levels, with every step passing, signs off the head. ``make
-signoff-level LEVEL=...`` signs off one level after its frozen start.
+run that ends in SIGNOFF PASS on both levels, with every step passing, signs off the head. Run 18 did,
+from a clean checkout of commit 17929c5, in 1 hour 48 minutes. ``make signoff-level LEVEL=...`` signs
+off one level after its frozen start.
 
 CI places the derivative from the shared synthesis after the steps of ``mimo_demod``, and runs its
-floorplan check and early sign-off.
+floorplan check, the failing copy with a channel and its early sign-off.
 
 The derivative's views are built and checked as 2.0's are (``make views``, ``make check-views``). ``make
 compare-lef LEVEL=mimo_demod_compact`` compares its abstract with 2.0's, which ``make views`` writes for
