@@ -385,8 +385,9 @@ they show a figure.
      - ``make signoff`` builds 1.0, 2.0 and the derivative side by side at four threads, checks the MD5
        of 2.0, and runs the sign-off command and the own checks on each level, one whole sign-off at a
        time for the machine's memory. Only SIGNOFF PASS on both levels signs off the head.
-     - Run 18, ``make signoff`` from a clean checkout, ending in SIGNOFF PASS for ``mimo_demod`` and
-       ``mimo_demod_compact``, with the MD5 line of 2.0 and both levels' own checks
+     - Run 18, ``make signoff`` from a clean checkout of 17929c5, which ended in SIGNOFF PASS for
+       ``mimo_demod`` and ``mimo_demod_compact`` (29 checks each), with the MD5 line of 2.0 and both
+       levels' own checks, 21 of 21 steps
    * - C5
      - Lesser points. The view sessions read about 5 ps less hold than the flow, so a port hold margin
        must be at least 5 ps. As a change in the shared constraints it would move the DEF of 2.0, and as
