@@ -191,8 +191,8 @@ through placement, equivalence of the placed netlist with the RTL, the early sig
 check, and the scan shift and four-state simulations of the placed netlist; then it places
 `mimo_demod_compact` from the same synthesis and runs its floorplan check, the failing row-channel copy
 and its early sign-off. It ends with a line `N passed, N failed`. .ci/run starts it from an empty build
-folder of its own; at commit 17929c5 it passed 12 of 12 in 22 minutes with a sign-off sharing the
-machine.
+folder of its own; it passed 12 of 12 at commit 17929c5 in 22 minutes with a sign-off sharing the
+machine, and at 1d863b9 in 21 minutes.
 
 ## Layout of the repository
 
