@@ -40,7 +40,7 @@ define layout
 RESULTS=$(BUILD) THREADS=$(THREADS) SDC=$(SDC) LEVEL_SETTINGS=$(LEVEL_SETTINGS) $(if $(filter %.v,$(2)),NETLIST,DATABASE)=$(2) STAGE=flow/$(1).tcl \
     END_CHECKS='$(3)' $(LAYPNR) --no-guess --allow $(LAYOUT_ALLOW) $(LAYOUT_OPTIONS_$(1)) -exit tools/layout_stage.tcl \
     > $(BUILD)/logs/$(1).log 2>&1 || { tail -30 $(BUILD)/logs/$(1).log; false; }
-@grep -h "^floorplan:\|^power grid:\|^scan \|^slice placement:\|^placed design:\|^placement repair:\|^clock tree:\|^route:\|^eco:\|^finish:\|The run ends" \
+@grep -h "^floorplan:\|^power grid:\|^scan \|^slice placement:\|^spare cells:\|^placed design:\|^placement repair:\|^clock tree:\|^route:\|^eco:\|^finish:\|The run ends" \
     $(BUILD)/logs/$(1).log
 endef
 
@@ -56,6 +56,18 @@ LAYOUT_ALLOW := STA-1140:fakeram_256x128,STA-1122:asap7sc7p5t_SIMPLE_RVT_FF_nldm
 # at placement and behind the clock tree, for about twice their time.
 LAYOUT_OPTIONS_placement_repair := -effort high
 LAYOUT_OPTIONS_clock_tree := -effort high
+
+# A layout stage that starts from a DEF rather than a database: $(call layout_from_def,SCRIPT,DEF,LOG[,CHECKS]),
+# with the log named apart since one script serves two steps. Such a session reads no Liberty or
+# constraints, so the global router's notes that it routes without timing (GRT-0300, GRT-0301) may pass.
+LAYOUT_ALLOW_FROM_DEF := $(LAYOUT_ALLOW),GRT-0300,GRT-0301
+define layout_from_def
+@mkdir -p $(BUILD)/logs
+RESULTS=$(BUILD) THREADS=$(THREADS) LEVEL_SETTINGS=$(LEVEL_SETTINGS) DEF=$(2) STAGE=flow/$(1).tcl END_CHECKS='$(4)' \
+    $(LAYPNR) --no-guess --allow $(LAYOUT_ALLOW_FROM_DEF) -exit tools/layout_stage.tcl \
+    > $(BUILD)/logs/$(3).log 2>&1 || { tail -30 $(BUILD)/logs/$(3).log; false; }
+@grep -h "^route:\|^finish:\|The run ends" $(BUILD)/logs/$(3).log
+endef
 
 # Equivalence of the last netlist of the layout with the RTL: $(call equivalence,NETLIST). The
 # synthesis stages are the hints, those of the build whose netlist the layout started from.
@@ -131,8 +143,8 @@ SIM_OPTIONS = --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS
     $(addprefix -v ,$(CELL_MODELS))
 
 define simulation_result
-@grep -E "^[a-z -]+: " $(1)
-@grep -qE "^[a-z -]+: PASS" $(1) || { echo "no PASS line in $(1)"; false; }
+@grep -E "^[a-z -]+: |^BENCH " $(1)
+@grep -qE "^[a-z -]+: PASS|^BENCH PASS" $(1) && ! grep -q "^BENCH FAIL" $(1) || { echo "no PASS line in $(1)"; false; }
 endef
 
 # On the RTL: $(call simulate_rtl,LOG,TOP,FILES[,PLUSARGS])
@@ -148,7 +160,7 @@ endef
 # netlist gives every LVT and SLVT cell the name of its RVT twin, whose function is the same.
 define simulate_netlist
 @mkdir -p $(dir $(1))
-sed -E 's/^( [A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(3) > $(basename $(1)).v
+sed -E 's/^( +[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $(3) > $(basename $(1)).v
 timeout $(SIM_TIMEOUT) $(POPPY) sim --top $(2) $(SIM_OPTIONS) -nospecify -DGATE_LEVEL $(basename $(1)).v $(4) $(5) \
     > $(1) 2>&1 || { echo "simulation failed with exit code $$?, log in $(1)"; grep -v "^ *Time:" $(1) | tail -20; false; }
 $(call simulation_result,$(1))
