@@ -24,9 +24,9 @@ FINAL ?= $(BUILD)/11_final
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan_swap power_grid slices global_place placed
+.PHONY: all synth floorplan scan_swap power_grid slices global_place spare_cells placed
 .PHONY: signoff full-signoff picture picture-routed congestion-map model-tests rtl-checks equivalence early check-floorplan scan-shift four-state ci clean FORCE
-.PHONY: repaired cts routed eco final gds check-vt-share check-slices report-clocks cell-kinds
+.PHONY: repaired cts routed eco final gds check-vt-share check-slices report-clocks cell-kinds report-spares
 .DELETE_ON_ERROR:
 
 all: placed
@@ -55,7 +55,9 @@ $(BUILD)/stamps/slices: $(BUILD)/3_power_grid.odb $(LAYOUT_COMMON) flow/slice_pl
 	$(call stamp,$(LAYOUT_VERSION))
 $(BUILD)/stamps/global_place: $(BUILD)/4_slices.odb $(LAYOUT_COMMON) flow/global_placement.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION))
-$(BUILD)/stamps/placed: $(BUILD)/5_global_place.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl FORCE
+$(BUILD)/stamps/spare_cells: $(BUILD)/5_global_place.odb $(LAYOUT_COMMON) flow/spare_cells.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION) spares $(SPARES))
+$(BUILD)/stamps/placed: $(BUILD)/5_spare_cells.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 $(BUILD)/stamps/repaired: $(BUILD)/6_placed.odb $(LAYOUT_COMMON) flow/placement_repair.tcl flow/slice_groups.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_placement_repair))
@@ -99,9 +101,24 @@ global_place: $(BUILD)/5_global_place.odb
 $(BUILD)/5_global_place.odb: $(BUILD)/stamps/global_place
 	$(call layout,global_placement,$(BUILD)/4_slices.odb)
 
+# Spare cells for changes in metal alone after sign-off, by level. Without them the stage copies the
+# global placement unchanged, so that mimo_demod still builds release 2.0's DEF byte for byte.
+SPARES_mimo_demod := 0
+SPARES_mimo_demod_compact := 1
+SPARES := $(SPARES_$(LEVEL))
+
+spare_cells: $(BUILD)/5_spare_cells.odb
+$(BUILD)/5_spare_cells.odb $(BUILD)/5_spare_cells.def &: $(BUILD)/stamps/spare_cells
+ifeq ($(SPARES),1)
+	$(call layout,spare_cells,$(BUILD)/5_global_place.odb,placement)
+else
+	cp $(BUILD)/5_global_place.odb $(BUILD)/5_spare_cells.odb
+	cp $(BUILD)/5_global_place.def $(BUILD)/5_spare_cells.def
+endif
+
 placed: $(BUILD)/6_placed.odb
 $(BUILD)/6_placed.odb $(BUILD)/6_placed.def $(BUILD)/6_placed.v &: $(BUILD)/stamps/placed
-	$(call layout,scan_stitch,$(BUILD)/5_global_place.odb,placement clocked timed)
+	$(call layout,scan_stitch,$(BUILD)/5_spare_cells.odb,placement clocked timed)
 
 repaired: $(BUILD)/7_repaired.odb
 $(BUILD)/7_repaired.odb $(BUILD)/7_repaired.def &: $(BUILD)/stamps/repaired
@@ -139,6 +156,19 @@ rtl-checks:
 
 model-tests:
 	python3 -m pytest -q tests/test_model.py
+
+# The symmetric-LLR patch derived on a netlist, by default the synthesis netlist: the nets that carry
+# the rounded LLRs, or the LLR registers' inputs where the netlist keeps none, the cells by kind, and
+# the netlist with the patch applied. PATCH_FORM=register takes the register form on any netlist.
+PATCH_NETLIST ?= $(SYNTH_NETLIST)
+PATCH_DIR ?= $(BUILD)/patch
+PATCH_FORM ?= any
+.PHONY: patch-derivation
+patch-derivation: $(PATCH_NETLIST)
+	@mkdir -p $(PATCH_DIR)
+	python3 scripts/derive_llr_patch.py $(PATCH_NETLIST) $(SLOW_LIBS) --form $(PATCH_FORM) --sites $(PATCH_DIR)/sites.txt --cells $(PATCH_DIR)/cells.txt \
+	    --patched $(PATCH_DIR)/patched.v > $(PATCH_DIR)/derivation.log 2>&1 || { tail -20 $(PATCH_DIR)/derivation.log; false; }
+	grep -h "^derive: form\|^derive: cells\|no net carries" $(PATCH_DIR)/derivation.log
 
 equivalence: $(BUILD)/equivalence/passed
 $(BUILD)/equivalence/passed: $(BUILD)/stamps/equivalence
@@ -192,6 +222,11 @@ report-clocks-broken: $(CHECK_DEF)
 	tclsh tests/cases/sram_gate_x1.tcl $(CHECK_DEF) $(BROKEN_CLOCKS)/broken.def
 	! $(MAKE) --no-print-directory report-clocks BUILD=$(BROKEN_CLOCKS) CHECK_DEF=$(BROKEN_CLOCKS)/broken.def
 	grep "^FAIL  func typical: SRAM clock-pin slew .* at u_memory.u_sram_h00_b0.u_macro/clk," $(BROKEN_CLOCKS)/logs/clocks_func.log
+
+# Spare cells of the layout by kind, and by unit the distance from each register to the nearest
+# cluster. A layout without spare cells fails.
+report-spares: $(CHECK_DEF)
+	CHECK_DEF=$(CHECK_DEF) LEVEL_SETTINGS=$(LEVEL_SETTINGS) $(OPENROAD) -exit -no_init scripts/report_spares.tcl
 
 # Cells of the layout by the step that added them, for the run record
 cell-kinds: $(CHECK_DEF)
@@ -379,7 +414,7 @@ sequencer-last:
 # Earlier releases, each rebuilt from its own commit by that commit's make, in a copy of the commit
 # under the build folder. RELEASE_FINAL_x is the final layout that the rebuild leaves, and its DEF
 # must come back with the released MD5.
-RELEASES := 1.0 1.1 2.0
+RELEASES := 1.0 1.1 2.0 3.0
 RELEASE_ROOT ?= build/releases
 RELEASE_COMMIT_1.0 := 2356f35248f85ed88a1adf8259512253d3a6acb5
 RELEASE_TARGET_1.0 := gds
@@ -393,6 +428,10 @@ RELEASE_COMMIT_2.0 := 67134824f75bc9739876ee23511d92dee4f3d652
 RELEASE_TARGET_2.0 := gds
 RELEASE_FINAL_2.0 := build/mimo_demod/11_final
 RELEASE_MD5_2.0 := 91641ece297c0050890f56cef265cb97
+RELEASE_COMMIT_3.0 := 17929c5be6341c31df08c5914c946f1c698c155b
+RELEASE_TARGET_3.0 := gds LEVEL=mimo_demod_compact
+RELEASE_FINAL_3.0 := build/mimo_demod_compact/11_final
+RELEASE_MD5_3.0 := 9f005a77938269bc1dd8464c3339a399
 .PHONY: $(addprefix release-,$(RELEASES)) $(addprefix check-release-,$(RELEASES))
 
 # The copy is taken once; the commit's own make then reruns only the steps whose inputs changed.
@@ -453,7 +492,8 @@ ci:
 # runs/signoff.csv. signoff-level signs off LEVEL alone, after its frozen start.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_OWN_CHECKS := check-vt-share check-slices report-clocks report-clocks-broken scan-shift four-state check-floorplan
+SIGNOFF_OWN_CHECKS := check-vt-share check-slices report-clocks report-clocks-broken scan-shift four-state check-floorplan \
+    $(if $(filter 1,$(SPARES)),report-spares)
 SIGNOFF_START_mimo_demod := mimo_demod/check-release-1.0
 SIGNOFF_START_mimo_demod_compact := mimo_demod/gds
 .PHONY: signoff-level signoff-command signoff-own-checks signoff-begin signoff-step signoff-summary
@@ -568,6 +608,51 @@ congestion-map: $(BUILD)/8_cts.def
 	    CONGESTION_CSV=$(BUILD)/logs/congestion.csv LAYOUT_WIDTH=900 $(OPENROAD) -no_init -exit scripts/congestion_map.tcl \
 	    > $(BUILD)/logs/congestion_map.log 2>&1 || { tail -20 $(BUILD)/logs/congestion_map.log; false; }
 	grep -h "^congestion:" $(BUILD)/logs/congestion_map.log
+
+# Metal-only patch of a routed layout. BASE_FINAL names the base's final layout without extension, and
+# PATCH_FILE the edits, one a line: 'connect INSTANCE PIN NET' or 'disconnect INSTANCE PIN'. The
+# router moves neighbours and clock trunks on a routed database, so the touched nets are routed in a
+# scratch session from the patched DEF in which every other net is held as special wiring, and only
+# their entries are spliced into the patched DEF. Once the router's end checks pass on it, the spliced
+# DEF is the final DEF.
+BASE_FINAL ?= $(BUILD)/11_final
+PATCH_FILE ?=
+PATCH_NETS := $(BUILD)/12_patch_nets.txt
+PATCH_FINAL := $(BUILD)/15_final
+LAYOUT_FROM_DEF := tools/layout_stage.tcl tools/router_hooks.tcl flow/settings.tcl $(LEVEL_SETTINGS) flow/route_held.tcl
+.PHONY: patch-connections route-held patch-splice patch-final
+
+$(BUILD)/stamps/patch_connections: $(BASE_FINAL).odb $(PATCH_FILE) $(LAYOUT_COMMON) flow/patch_connections.tcl FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+$(BUILD)/stamps/route_held: $(BUILD)/12_patch.def $(PATCH_NETS) $(LAYOUT_FROM_DEF) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+$(BUILD)/stamps/patch_splice: $(BUILD)/12_patch.def $(BUILD)/13_held_route.def $(PATCH_NETS) scripts/splice_routes.py FORCE
+	$(call stamp,)
+$(BUILD)/stamps/patch_final: $(BUILD)/14_spliced.def $(LAYOUT_FROM_DEF) FORCE
+	$(call stamp,$(LAYOUT_VERSION))
+
+PATCH_OUTPUTS := $(BUILD)/12_patch.odb $(BUILD)/12_patch.def $(BUILD)/12_patch.v $(PATCH_NETS)
+patch-connections: $(BUILD)/12_patch.odb
+$(PATCH_OUTPUTS): export PATCH_FILE := $(PATCH_FILE)
+$(PATCH_OUTPUTS): export PATCH_NETS := $(PATCH_NETS)
+$(PATCH_OUTPUTS) &: $(BUILD)/stamps/patch_connections
+	@[ -f "$(PATCH_FILE)" ] || { echo "patch-connections: PATCH_FILE names no file: '$(PATCH_FILE)'"; false; }
+	$(call layout,patch_connections,$(BASE_FINAL).odb,placement)
+
+route-held: $(BUILD)/13_held_route.def
+$(BUILD)/13_held_route.def: export PATCH_NETS := $(PATCH_NETS)
+$(BUILD)/13_held_route.def: $(BUILD)/stamps/route_held
+	$(call layout_from_def,route_held,$(BUILD)/12_patch.def,route_held)
+
+patch-splice: $(BUILD)/14_spliced.def
+$(BUILD)/14_spliced.def: $(BUILD)/stamps/patch_splice
+	python3 scripts/splice_routes.py --nets $(PATCH_NETS) $(BUILD)/12_patch.def $(BUILD)/13_held_route.def $@
+
+patch-final: $(PATCH_FINAL).odb
+$(PATCH_FINAL).odb $(PATCH_FINAL).v $(PATCH_FINAL).def: export PATCH_FINAL := $(PATCH_FINAL)
+$(PATCH_FINAL).odb $(PATCH_FINAL).v $(PATCH_FINAL).def &: $(BUILD)/stamps/patch_final
+	$(call layout_from_def,route_held,$(BUILD)/14_spliced.def,patch_final,placement routed route_violations)
+	cp $(BUILD)/14_spliced.def $(PATCH_FINAL).def
 
 clean:
 	rm -rf $(BUILD)

@@ -158,6 +158,8 @@ proc launch_arrival {inst corner} {
 # The port budgets count from the mean clock arrival, so a port register clocked late gives that time
 # away on its port path. Where one arrives more than port_clock_late after the mean at SS, the first
 # buffer of its clock path below the trunk that can grow takes the next size, for up to four rounds.
+# The step stops after a round that leaves the late registers and their arrivals as they were, since
+# a larger leaf no longer moves them there.
 if {$port_clock_late > 0} {
     set port_cells {}
     foreach port [get_ports -filter "direction == input"] {
@@ -173,16 +175,25 @@ if {$port_clock_late > 0} {
             dict set port_cells [get_full_name $cell] 1
         }
     }
+    set previous {}
     for {set round 0} {$round < 4} {incr round} {
         set ::clock_tree_built 1
         set mean [mean_clock_arrival clk slow]
         set late {}
-        foreach cell [dict keys $port_cells] {
+        set arrivals {}
+        foreach cell [lsort [dict keys $port_cells]] {
             set pin [get_pins -quiet $cell/CLK]
             if {[llength $pin] && [set time [clock_arrival $pin slow]] ne "" && $time - $mean > $port_clock_late} {
                 lappend late $pin
+                lappend arrivals $cell [format %.1f [expr {$time - $mean}]]
+                puts [format "clock tree: round %d, port register %s %.1f ps after the mean" $round $cell [expr {$time - $mean}]]
             }
         }
+        if {$arrivals eq $previous} {
+            puts "clock tree: round $round found the late port registers as the round before, so the step stops"
+            break
+        }
+        set previous $arrivals
         set grown {}
         foreach pin $late {
             set net [get_nets -of_objects $pin]

@@ -45,6 +45,38 @@ set slice_density 0.4
 set slice_units {lane {^g_lane\[(\d+)\]\.u_lane\.} merge {^u_(merge|output)\.}}
 set slice_words {minima 18 part_low 18 part_high 18 carry 18 difference 19 llr 6 held_a 6}
 
+# Spare cells
+# Gates added after global placement, inputs tied low and outputs open, so that a later change can be
+# made in metal alone. Every spare's name begins with the prefix, which the spare report goes by.
+set spare_prefix spare_
+set spare_flavour _ASAP7_75t_L
+# One cluster: LVT gates at the smallest full drive (the kit's smallest OA21 is x2) and BUFx4, the
+# smallest buffer of the clock tree. The kit has no MUX2 cell, so a patch builds a mux from NAND2
+# gates and an inverter.
+set spare_mix {INVx1 2 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 AO21x1 1 OA21x2 1 XOR2xp5 1 XNOR2xp5 1 BUFx4 1}
+set spare_tie TIELOx1
+# Clusters at the registers of each unit group: its name, the pattern of its register names and its
+# count of clusters. A register belongs to the first group that matches it. The merge and output,
+# the input side, the sequencer and the configuration registers decide what leaves the block and
+# when, which is where changes after tape-out are expected. On the derivative these counts put the
+# median register of u_merge, u_output, u_input, u_separator and u_sequencer 8 to 12 um from a
+# cluster, against 16 to 21 um in the lanes and preprocessing on the floor.
+set spare_units {
+    llr       {^u_merge\.g_path\[\d+\]\.llr\[}          4
+    config    {^u_input\.(cfg_|g_hop\[)|\.u_config\.}    4
+    merge     {^u_(merge|output)\.}                      10
+    input     {^u_(input|separator)\.}                   6
+    sequencer {^u_sequencer\.}                           3
+}
+# Elsewhere a cluster every 40 um or so. No point of the core is then more than about 28 um from a
+# cluster, some 5 fF of wire at the platform's estimate of 0.17 fF/um, or the load of five x1 inputs.
+set spare_floor_pitch 40
+# Cells of a planned patch by function, which the clusters of the patch's group hold on top of the
+# mix, and the margin over them (none planned here)
+set spare_patch_group llr
+set spare_patch_cells {}
+set spare_patch_margin 0.0
+
 # Placement repair
 set setup_margin_placed 120
 set slvt_share_max 0.28

@@ -220,11 +220,15 @@ foreach corner $corners {
     }
 
     # Port registers against the mean
+    # Those later than half the window are named, for comparison with the clock tree step's estimate
     set worst 0.0
     set worst_name ""
-    foreach name [dict keys $port_cells] {
+    foreach name [lsort [dict keys $port_cells]] {
         if {[dict exists $arrival $name/CLK]} {
             set off [expr {[dict get $arrival $name/CLK] - $average}]
+            if {$off > $port_window / 2.0} {
+                puts [format "clocks: %s %s: port register %s %.1f ps after the mean" $mode $corner $name $off]
+            }
             if {abs($off) > abs($worst)} {
                 set worst $off
                 set worst_name $name

@@ -29,6 +29,16 @@ set slice_density 0.55
 # interface's driving cell), still meets hold at FF on every input port path
 set port_hold_margin 6
 
+# Spare cells
+# The patch of release 3.1 (symmetric LLRs) as derived on the synthesis netlist by
+# scripts/derive_llr_patch.py: the netlist keeps a rounded value for three of the four rounding
+# instances only, so the patch takes the per-register form, two NOR2, a NAND2, an inverter and an
+# AO21 at each of the 16 LLR registers (80 cells). The margin of 50% leaves room for a second change
+# of the same size at the merge, and lets each register take its cells from the cluster beside it
+# rather than from one farther along the merge.
+set spare_patch_cells {NOR2 32 NAND2 16 INV 16 AO21 16}
+set spare_patch_margin 0.5
+
 # Clock tree
 # The first layout clocked u_output.out_valid 34.7 ps after the mean at SS, through two BUFx4 leaf
 # buffers in a chain, where the clock report allows 30 ps at port registers.
