@@ -174,15 +174,18 @@ cells. Pilot, configuration and ignored cells give none.
      - Meaning
    * - stream 1, LLR ``j``
      - [6j+5:6j]
-     - ``j`` from 0 to 7, signed
+     - ``j`` from 0 to 7, signed, -31 to +31
    * - stream 2, LLR ``j``
      - [48+6j+5:48+6j]
-     - ``j`` from 0 to 7, signed
+     - ``j`` from 0 to 7, signed, -31 to +31
 
 LLR ``j`` below ``q`` belongs to bit ``q - 1 - j`` of the Gray code of the I axis, and LLR ``q + j`` to
 bit ``q - 1 - j`` of the Q axis, for a stream with ``q`` bits per axis. A positive LLR favours bit 0. LLRs
 that the stream's constellation does not have are 0. For example a 16QAM stream fills LLRs 0 to 3 and
 leaves 4 to 7 at 0.
+
+The LLR range is symmetric, and the code 100000 (-32) never appears on ``llr_data``. Releases 2.0 and 3.0
+give [-32, +31], with -32 for every LLR that saturates low.
 
 .. list-table:: ``llr_tag``
    :header-rows: 1

@@ -10,9 +10,10 @@ The block is flat, runs on one clock (``clk``) in ASAP7, and contains about 50,0
 (909 ps at SS) of the 1.0 GHz design of releases 1.0 and 1.1, with the same function, cycles per cell,
 netlist size, outline and pins (see *Release 2.0: the 1,100 MHz grade*). Release 3.0 is a compact
 derivative of 2.0 with the same function and clock in a die of at most 44,000 um2 (see *Release 3.0:
-the compact derivative*). The reference model (model/mimo_model.py) carries out the arithmetic of
-this document on Python integers, and the RTL must give the same bits for every input stream. Ports,
-tags and the register map are given in *Chrysolite-MIMO interface*.
+the compact derivative*). Release 3.1 is the derivative with a symmetric LLR range, made as a metal-only
+change (see *Release 3.1: symmetric LLRs*). The reference model (model/mimo_model.py) carries out the
+arithmetic of this document on Python integers, and the RTL must give the same bits for every input
+stream. Ports, tags and the register map are given in *Chrysolite-MIMO interface*.
 
 .. contents::
    :local:
@@ -582,10 +583,15 @@ of the sixteen over the lanes, and then:
 
 ::
 
-   LLR_j = sat6(rhu((min1[j] - min0[j]) * scale, 16))     for j < 2 q_u, else 0
+   LLR_j = clamp(rhu((min1[j] - min0[j]) * scale, 16), -31, 31)     for j < 2 q_u, else 0
 
 A positive LLR favours bit 0. Ordering A gives the LLRs of stream 2 with ``scale = LLR_SCALE2``, and
 ordering B those of stream 1 with ``LLR_SCALE1``. An erased cell gives sixteen zeros.
+
+The LLR range is symmetric, so -32 never appears, and a rounded -32 leaves as -31 like any value below
+it. This clamp applies to the LLR alone. Every other narrowing in this document keeps the full range of
+``satN``. Releases 2.0 and 3.0 narrow the LLR with ``sat6`` and give [-32, +31] (see *Release 3.1:
+symmetric LLRs*).
 
 
 Sequencing and throughput
@@ -1912,6 +1918,39 @@ rows with the best figure and the limiting cause. The views and the release then
 routed database, and the README says what is not signed off.
 
 
+Release 3.1: symmetric LLRs
+===========================
+
+Release 3.1 is the compact derivative of release 3.0 with the LLR range changed from [-32, +31] to
+[-31, +31]. A saturated -32 has no positive counterpart, so a strong 0 and a strong 1 differed by one
+step, and a decoder that reads an LLR as sign and five-bit magnitude had to clip it again. Every LLR in
+[-31, +31] keeps its value. Releases 2.0 and 3.0 keep [-32, +31] and are rebuilt from their own commits.
+
+``llr_round`` of ``llr_merge`` still rounds and saturates to [-32, +31] in its four instances
+(ordering A and ordering B, each for the even and the odd LLR of a pair). Each of the sixteen LLR
+registers then loads -31 where its next value is -32, so a rounded value below -31 leaves as -31, and
+that includes an exact -32. For example, with ``LLR_SCALE1`` at 4096 a minima difference of -520 is
+-32.5 after scaling, rounds half up to -32 and leaves as -31. Where 3.0 gave -32, release 3.1 gives
+-31, and every other value is unchanged. The registers only ever load rounded values or zero, so the
+clamp there gives the same LLRs as a clamp in ``llr_round``. It sits at the registers because the
+synthesized merge keeps a rounded value of its own for three of the four instances only (see
+*Release 3.1: the patch*), and the RTL must match the patched netlist register by register for the
+equivalence proofs. The reference model does the same with ``clamp_llr`` on the LLR only, and its
+``sat()`` keeps the two's complement range for pilot separation, interpolation and preprocessing.
+
+The release is made the way a block on silicon is changed, in metal only. Its base is the derivative laid
+out again from the RTL before the change, with spare cells added after global placement, and signed off
+on its own. The patch then connects spare cells near the LLR registers and changes no cell and no other
+wiring of the base.
+
+The bench keeps its twelve runs. The numerics case gains cells of a flat 256QAM channel whose LLRs round
+to -33, -32, -31, +31 and +32, in each of the four rounding instances and each of the four pair slots.
+The case generator (model/make_cases.py) prints how many LLRs reach each value in each instance and
+slot, and it stops without writing the case when one is missing. The numerics run must fail on the RTL
+and the synthesized netlist of the base and pass on those of release 3.1. Every case already held LLRs
+of -32, so the expected files of the other cases change too, in those LLRs alone.
+
+
 Verification plan
 =================
 
@@ -2006,6 +2045,13 @@ and against floating point:
      - With a linear phase across the band the three-tap estimate has no offset and no false ``h_r1``,
        where the pair form has both
      - S2
+   * - ``test_llr_clamp_is_symmetric``
+     - Rounded LLRs of -33, -32 and -31 leave as -31, and +31 and +32 as +31, also on 300 cells of a flat
+       256QAM channel, where no -32 appears
+     - M4
+   * - ``test_sat_keeps_twos_complement_range``
+     - ``sat6`` still gives -32, and pilot separation still reaches -128
+     - M4
 
 Sign-off runs the bench on the RTL and on both netlists (gate-level simulation from random starts and
 from all ones, R4), coverage and mutants, and checks the locked goals on the workload's figures:

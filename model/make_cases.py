@@ -580,7 +580,120 @@ def case_numerics():
             s.add(model.pack_tag(model.KIND_DATA, carrier, (symbol - 1) & 0xFF, int(sent == 0)),
                   model.pack_received(values))
             sent += 1
+
+    # LLRs at the clamp, from a well-conditioned flat channel at 256QAM on both streams, which fills all
+    # four pair slots of both orderings.  Its minima differences cluster by bit (about 2,300 for the last
+    # pair and 9,000 to 33,000 for the others), so each of CLAMP_SCALES brings one cluster near 32.  We
+    # draw cells of symbols and noise at each scale and send the fewest that together round to every
+    # clamp value in every rounding instance and slot.
+    entries = [(40, 12), (-9, 25), (14, -20), (38, 7)]
+    writes = [(model.ADDR_PILOT_GAIN, 512), (model.ADDR_CONSTELLATION, 3 | (3 << 2)),
+              (model.ADDR_HOP_LENGTH, 0), (model.ADDR_HOP, 256)]
+    writes += [(model.ADDR_COMBINE + n, value) for n, value in enumerate((256, 0, 0, 256))]
+    registers = model.Registers()
+    for address, value in writes:
+        s.write(address, value)
+        registers.write(address, value)
+    for n in range(4):
+        flat_symbol(symbol, entries)
+        symbol = (symbol + 1) & 0xFF
+
+    channel = [(4 * i, 4 * q) for i, q in entries]
+    heff = model.effective_channel(channel, 256, 0, registers.combine)
+    pool = []
+    for scale in CLAMP_SCALES:
+        registers.scale1 = registers.scale2 = scale
+        for n in range(CLAMP_DRAWS):
+            points = [complex(2 * rng.randrange(16) - 15, 2 * rng.randrange(16) - 15) for _ in range(2)]
+            values = []
+            for path in range(2):
+                v = sum(complex(*heff[path][stream]) * points[stream] for stream in range(2))
+                v += complex(rng.gauss(0, 2), rng.gauss(0, 2))
+                values += [model.sat(int(round(v.real)), 12), model.sat(int(round(v.imag)), 12)]
+            received = ((values[0], values[1]), (values[2], values[3]))
+            rounded = model.rounded_llrs(received, channel, 0, registers)
+            hits = {(value, index) for index, value in enumerate(rounded) if value in CLAMP_VALUES}
+            pool.append((scale, values, hits))
+
+    missing = {(value, index) for value in CLAMP_VALUES for index in range(16)}
+    chosen = []
+    while missing:
+        best = max(pool, key=lambda drawn: len(drawn[2] & missing))
+        if not best[2] & missing:
+            raise model.ModelError("no drawn cell rounds to %s" % sorted(missing))
+        chosen.append(best)
+        missing -= best[2]
+    for scale in CLAMP_SCALES:
+        cells = [values for drawn_scale, values, _ in chosen if drawn_scale == scale]
+        if not cells:
+            continue
+        s.write(model.ADDR_LLR_SCALE1, scale)
+        s.write(model.ADDR_LLR_SCALE2, scale)
+        for values in cells:
+            carrier = rng.randrange(0, s.last_column * s.dx + 1)
+            s.add(model.pack_tag(model.KIND_DATA, carrier, (symbol - 1) & 0xFF, 0),
+                  model.pack_received(values))
     return s
+
+
+CLAMP_VALUES = (-33, -32, -31, 31, 32)
+CLAMP_SCALES = (900, 230, 64)
+CLAMP_DRAWS = 400
+
+
+def llr_place(index):
+    """Rounding instance of llr_merge (ordering and even or odd LLR) and pair slot of output LLR `index`."""
+    stream, j = divmod(index, 8)
+    return ("B" if stream == 0 else "A") + (" even" if j % 2 == 0 else " odd"), j // 2
+
+
+class RoundingProbe(model.Demodulator):
+    """The model, keeping the LLRs of every data cell as they were before the clamp."""
+
+    def __init__(self):
+        super().__init__()
+        self.rounded = []
+
+    def data(self, data, tag):
+        hop = 0 if tag["first"] else self.hop_index
+        out_tag, llrs = super().data(data, tag)
+        if out_tag["erased"]:
+            return out_tag, llrs
+        values = model.unpack_received(data)
+        received = ((values[0], values[1]), (values[2], values[3]))
+        channel = model.interpolate(self.memory, tag["symbol"], tag["carrier"], self.registers)
+        rounded = model.rounded_llrs(received, channel, hop, self.registers)
+        if [model.clamp_llr(value) for value in rounded] != llrs:
+            raise model.ModelError("the probe's LLRs differ from the model's at %s" % tag)
+        self.rounded.append(rounded)
+        return out_tag, llrs
+
+
+def clamp_hits(cells):
+    """Count the LLRs of a case that round to each clamp value by instance and slot, and stop at a gap."""
+    probe = RoundingProbe()
+    for ctl, tag, data in cells:
+        if ctl == CTL_RESET:
+            probe.reset()
+        probe.cell(data, tag)
+    hits = {}
+    for rounded in probe.rounded:
+        for index, value in enumerate(rounded):
+            if value in CLAMP_VALUES:
+                place = (value,) + llr_place(index)
+                hits[place] = hits.get(place, 0) + 1
+    instances = ("A even", "A odd", "B even", "B odd")
+    print("LLRs before the clamp, by value, rounding instance and pair slot")
+    print("  value  instance  slot 0  slot 1  slot 2  slot 3")
+    for value in CLAMP_VALUES:
+        for instance in instances:
+            counts = [hits.get((value, instance, slot), 0) for slot in range(4)]
+            print("  %5d  %-8s  %s" % (value, instance, "  ".join("%6d" % count for count in counts)))
+    gaps = [(value, instance, slot) for value in CLAMP_VALUES for instance in instances for slot in range(4)
+            if (value, instance, slot) not in hits]
+    if gaps:
+        raise SystemExit("no LLR rounds to %d in %s, slot %d (and %d more)" % (gaps[0] + (len(gaps) - 1,)))
+    return hits
 
 
 CASES = [
@@ -603,7 +716,10 @@ def main():
         os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     os.makedirs(directory, exist_ok=True)
     for name, builder, title in CASES:
-        write_case(directory, name, builder(), title)
+        stream = builder()
+        if name == "numerics":
+            clamp_hits(stream.cells)
+        write_case(directory, name, stream, title)
 
 
 if __name__ == "__main__":

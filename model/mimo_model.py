@@ -7,7 +7,7 @@ saturation is the one that the RTL must reproduce.  The block reorders nothing, 
 
 LANE_METRIC_MAX = (1 << 18) - 1
 LLR_MAX = 31
-LLR_MIN = -32
+LLR_MIN = -31
 
 KIND_DATA = 0
 KIND_PILOT = 1
@@ -59,6 +59,15 @@ def signed(value, bits):
 
 def clamp(value, low, high):
     return max(low, min(high, value))
+
+
+def clamp_llr(value):
+    """Limit a rounded LLR to [LLR_MIN, LLR_MAX].
+
+    The range is symmetric for the LLR alone, and every other narrowing keeps the two's complement range
+    of sat().
+    """
+    return clamp(value, LLR_MIN, LLR_MAX)
 
 
 # configuration registers
@@ -404,7 +413,7 @@ def candidate_bits(index_i, index_q, bits):
 
 
 def ordering_llrs(params, upper_code, lower_code, scale):
-    """Eight LLRs of the upper stream of one ordering."""
+    """Eight LLRs of the upper stream of one ordering, rounded but not yet clamped."""
     bits = upper_code + 1
     levels = 1 << bits
     lower_levels = 2 << lower_code
@@ -420,19 +429,24 @@ def ordering_llrs(params, upper_code, lower_code, scale):
     llrs = []
     for j in range(8):
         if j < 2 * bits:
-            llrs.append(sat(rhu((minima[j][1] - minima[j][0]) * scale, 16), 6))
+            llrs.append(rhu((minima[j][1] - minima[j][0]) * scale, 16))
         else:
             llrs.append(0)
     return llrs
 
 
-def detect(received, channel, hop_index, registers):
-    """Sixteen LLRs of a data cell: stream 1's eight, then stream 2's eight."""
+def rounded_llrs(received, channel, hop_index, registers):
+    """Sixteen LLRs of a data cell before the clamp: stream 1's eight, then stream 2's eight."""
     order_a, order_b = preprocess(received, channel, registers.hop_cos[hop_index],
                                   registers.hop_sin[hop_index], registers.combine)
     stream2 = ordering_llrs(order_a, registers.const2, registers.const1, registers.scale2)
     stream1 = ordering_llrs(order_b, registers.const1, registers.const2, registers.scale1)
     return stream1 + stream2
+
+
+def detect(received, channel, hop_index, registers):
+    """Sixteen LLRs of a data cell: stream 1's eight, then stream 2's eight."""
+    return [clamp_llr(value) for value in rounded_llrs(received, channel, hop_index, registers)]
 
 
 # channel memory

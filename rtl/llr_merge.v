@@ -103,6 +103,21 @@ module llr_merge #(
         end
     endfunction
 
+    // LLRs clamped to [-31, +31]. Rounding still gives -32, which has no positive twin, and each LLR
+    // register loads -31 in its place. The clamp sits at the registers because release 3.1 makes it as a
+    // metal-only patch there: the synthesized merge keeps no rounded value of its own for one of the
+    // four rounding instances.
+    function [47:0] symmetric;
+        input [47:0] llrs;
+        integer field;
+        begin
+            symmetric = llrs;
+            for (field = 0; field < 8; field = field + 1)
+                if (llrs[6 * field +: 6] == 6'b100000)
+                    symmetric[6 * field] = 1'b1;
+        end
+    endfunction
+
     wire [95:0] path_llr;
     wire [1:0]  path_done;
 
@@ -329,7 +344,7 @@ module llr_merge #(
             );
 
             always @(posedge llr_clk) begin
-                llr <= llr_next;
+                llr <= symmetric(llr_next);
             end
 
             clock_gate u_gate_done (

@@ -117,3 +117,40 @@ def test_three_tap_separation_is_centred():
     pair_q, false_q = model.separate(values[0][1], values[1][1], None, 1, 1024)
     assert abs(complex(pair_i, pair_q) - centre) > 1.5
     assert abs(complex(false_i, false_q)) > 1.5
+
+
+def test_llr_clamp_is_symmetric():
+    for rounded, expected in ((-40, -31), (-33, -31), (-32, -31), (-31, -31), (-30, -30), (0, 0), (30, 30),
+                              (31, 31), (32, 31), (40, 31)):
+        assert model.clamp_llr(rounded) == expected
+
+    # Real cells through a flat channel at 256QAM, with a scale that brings the last pair near 32. Every
+    # LLR must be its rounded value clamped, and the values around both ends must all occur.
+    rng = random.Random(5)
+    registers = model.Registers()
+    registers.scale1 = registers.scale2 = 900
+    channel = [(160, 48), (-36, 100), (56, -80), (152, 28)]
+    heff = model.effective_channel(channel, 256, 0, registers.combine)
+    seen = set()
+    for trial in range(300):
+        points = [complex(2 * rng.randrange(16) - 15, 2 * rng.randrange(16) - 15) for _ in range(2)]
+        received = []
+        for path in range(2):
+            v = sum(complex(*heff[path][stream]) * points[stream] for stream in range(2))
+            v += complex(rng.gauss(0, 2), rng.gauss(0, 2))
+            received.append((int(round(v.real)), int(round(v.imag))))
+        rounded = model.rounded_llrs(tuple(received), channel, 0, registers)
+        llrs = model.detect(tuple(received), channel, 0, registers)
+        assert llrs == [min(31, max(-31, value)) for value in rounded]
+        assert -32 not in llrs
+        seen.update(value for value in rounded if value in (-33, -32, -31, 31, 32))
+    assert seen == {-33, -32, -31, 31, 32}
+
+
+def test_sat_keeps_twos_complement_range():
+    assert model.sat(-33, 6) == -32
+    assert model.sat(-32, 6) == -32
+    assert model.sat(32, 6) == 31
+    assert model.sat(-200, 8) == -128
+    # pilot separation still reaches the most negative 8-bit entry
+    assert model.separate(None, -4095, None, 1, 4095) == (-128, 0)
