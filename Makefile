@@ -19,8 +19,18 @@ RTL_INCLUDE ?= rtl
 SDC := constraints/$(DESIGN).sdc
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-# The layout that the own checks and the views read, without its extension
-FINAL ?= $(BUILD)/11_final
+# The layout that the own checks and the views read, without its extension. The derivative's is
+# release 3.1, its base with the metal-only patch.
+FINAL_mimo_demod := $(BUILD)/11_final
+FINAL_mimo_demod_compact := $(BUILD)/15_final
+FINAL ?= $(FINAL_$(LEVEL))
+
+# Release 3.1's base, rebuilt from its own commit under the releases
+RELEASE_ROOT ?= build/releases
+BASE_ROOT := $(RELEASE_ROOT)/3.1-base
+BASE_BUILD := $(BASE_ROOT)/build/mimo_demod_compact
+BASE_FINAL := $(BASE_BUILD)/11_final
+BASE_SYNTH := $(BASE_ROOT)/build/mimo_demod/synth/synth.v
 
 include tools/tools.mk
 
@@ -70,7 +80,7 @@ $(BUILD)/stamps/eco: $(BUILD)/9_route.odb $(LAYOUT_COMMON) flow/eco.tcl flow/por
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_eco))
 $(BUILD)/stamps/final: $(BUILD)/10_eco.odb $(LAYOUT_COMMON) flow/finish.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_finish))
-$(BUILD)/stamps/gds: $(BUILD)/11_final.def flow/stream_gds.py FORCE
+$(BUILD)/stamps/gds: $(FINAL).def flow/stream_gds.py FORCE
 	$(call stamp,$(STREAM_VERSION))
 $(BUILD)/stamps/equivalence: $(BUILD)/6_placed.v $(SYNTH_NETLIST) $(RTL) $(EQUIVALENCE_FILES) FORCE
 	$(call stamp,$(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION))
@@ -102,8 +112,8 @@ $(BUILD)/5_global_place.odb: $(BUILD)/stamps/global_place
 	$(call layout,global_placement,$(BUILD)/4_slices.odb)
 
 # Spare cells for changes in metal alone after sign-off, by level. Without them the stage copies the
-# global placement unchanged, so that mimo_demod still builds release 2.0's DEF byte for byte.
-SPARES_mimo_demod := 0
+# global placement unchanged.
+SPARES_mimo_demod := 1
 SPARES_mimo_demod_compact := 1
 SPARES := $(SPARES_$(LEVEL))
 
@@ -141,9 +151,9 @@ $(BUILD)/11_final.odb $(BUILD)/11_final.def $(BUILD)/11_final.v &: $(BUILD)/stam
 	$(call layout,finish,$(BUILD)/10_eco.odb,placement routed route_violations)
 
 # GDS: the final DEF merged with the cells' layouts
-gds: $(BUILD)/11_final.gds
-$(BUILD)/11_final.gds: $(BUILD)/stamps/gds
-	$(call stream_gds,$(BUILD)/11_final.def,$@)
+gds: $(FINAL).gds
+$(FINAL).gds: $(BUILD)/stamps/gds
+	$(call stream_gds,$(FINAL).def,$@)
 
 # GDS of the layout that FINAL names, which another build's rule has made
 .PHONY: stream
@@ -157,18 +167,32 @@ rtl-checks:
 model-tests:
 	python3 -m pytest -q tests/test_model.py
 
-# The symmetric-LLR patch derived on a netlist, by default the synthesis netlist: the nets that carry
-# the rounded LLRs, or the LLR registers' inputs where the netlist keeps none, the cells by kind, and
-# the netlist with the patch applied. PATCH_FORM=register takes the register form on any netlist.
-PATCH_NETLIST ?= $(SYNTH_NETLIST)
-PATCH_DIR ?= $(BUILD)/patch
+# The symmetric-LLR patch derived on a netlist: the nets that carry the rounded LLRs, or the LLR
+# registers' inputs where the netlist keeps none, the cells by kind, and the netlist with the patch
+# applied. PATCH_FORM=register takes the register form on any netlist. The derivative's default is
+# the synthesis netlist of release 3.1's base, from its own commit.
+# $(call derive_patch,NETLIST,DIR,FORM)
+define derive_patch
+@mkdir -p $(2)
+python3 scripts/derive_llr_patch.py $(1) $(SLOW_LIBS) --form $(3) --sites $(2)/sites.txt --cells $(2)/cells.txt \
+    --patched $(2)/patched.v > $(2)/derivation.log 2>&1 || { tail -20 $(2)/derivation.log; false; }
+grep -h "^derive: form\|^derive: cells\|no net carries" $(2)/derivation.log
+endef
+
+PATCH_NETLIST_mimo_demod := $(SYNTH_NETLIST)
+PATCH_NETLIST_mimo_demod_compact = $(BASE_SYNTH)
+PATCH_NETLIST ?= $(PATCH_NETLIST_$(LEVEL))
+PATCH_DIR ?= $(BUILD)/patch/derivation
 PATCH_FORM ?= any
 .PHONY: patch-derivation
 patch-derivation: $(PATCH_NETLIST)
-	@mkdir -p $(PATCH_DIR)
-	python3 scripts/derive_llr_patch.py $(PATCH_NETLIST) $(SLOW_LIBS) --form $(PATCH_FORM) --sites $(PATCH_DIR)/sites.txt --cells $(PATCH_DIR)/cells.txt \
-	    --patched $(PATCH_DIR)/patched.v > $(PATCH_DIR)/derivation.log 2>&1 || { tail -20 $(PATCH_DIR)/derivation.log; false; }
-	grep -h "^derive: form\|^derive: cells\|no net carries" $(PATCH_DIR)/derivation.log
+	$(call derive_patch,$(PATCH_NETLIST),$(PATCH_DIR),$(PATCH_FORM))
+
+# The bench's numerics run on the RTL, which holds the LLRs at the ends of their range
+.PHONY: numerics
+numerics:
+	$(call simulate_rtl,$(BUILD)/numerics/rtl.log,mimo_demod_tb,$(SRAM_MODEL) $(RTL) tb/mimo_demod_tb.sv,\
+	    +test=numerics +period_ns=0.909)
 
 equivalence: $(BUILD)/equivalence/passed
 $(BUILD)/equivalence/passed: $(BUILD)/stamps/equivalence
@@ -180,11 +204,16 @@ $(BUILD)/equivalence/passed: $(BUILD)/stamps/equivalence
 equivalence-of:
 	$(call equivalence,$(NETLIST))
 
-early: $(BUILD)/6_placed.def
-	$(call early_signoff,$(BUILD)/6_placed.def)
+# The placed design of a level. The derivative's is that of release 3.1's base.
+PLACED_BUILD_mimo_demod = $(BUILD)
+PLACED_BUILD_mimo_demod_compact = $(BASE_BUILD)
+PLACED_BUILD = $(PLACED_BUILD_$(LEVEL))
 
-check-floorplan: $(BUILD)/6_placed.def
-	$(call floorplan_check,$(BUILD)/2_scan_swap.def,$(BUILD)/6_placed.def,$(BUILD)/5_global_place.def)
+early: $(PLACED_BUILD)/6_placed.def
+	$(call early_signoff,$(PLACED_BUILD)/6_placed.def)
+
+check-floorplan: $(PLACED_BUILD)/6_placed.def
+	$(call floorplan_check,$(PLACED_BUILD)/2_scan_swap.def,$(PLACED_BUILD)/6_placed.def,$(PLACED_BUILD)/5_global_place.def)
 
 # The floorplan check on a copy of the derivative whose die is 58 rows taller, which leaves a channel
 # between the SRAM rows. It must fail on the row gap, so the status is inverted and the FAIL line is
@@ -233,13 +262,13 @@ cell-kinds: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) -exit -no_init scripts/cell_kinds.tcl
 
 # Simulation of the stitched netlist, the placed one until a routed one is given
-SIM_NETLIST ?= $(BUILD)/6_placed.v
+SIM_NETLIST ?= $(PLACED_BUILD)/6_placed.v
 SRAM_MODEL := tb/models/fakeram_256x128.v
 
 # Chain lengths and polarities as the stitch reported them, and every flop of the netlist, which the
 # chains must hold. A log without polarity lines leaves each chain to the parity of its length, unless
 # SCAN_OPTIONS has +require_polarity.
-SCAN_LOG ?= $(BUILD)/logs/scan_stitch.log
+SCAN_LOG ?= $(PLACED_BUILD)/logs/scan_stitch.log
 SCAN_LENGTHS = $(shell sed -n 's/^scan stitch: chain \([0-9]*\), \([0-9]*\) flops$$/+length\1=\2/p' $(SCAN_LOG))
 SCAN_POLARITIES = $(shell sed -n 's/^scan stitch: chain \([0-9]*\), polarity \([0-9]*\)$$/+polarity\1=\2/p' $(SCAN_LOG))
 SCAN_FLOPS = $(shell grep -cE '^ S?DF[FHL]' $(SIM_NETLIST))
@@ -310,16 +339,14 @@ path-classes:
 # The abstract against an earlier one. The copy with llr_valid moved must fail.
 .PHONY: compare-lef compare-lef-broken
 ifeq ($(LEVEL),mimo_demod_compact)
-# The derivative keeps the pins of release 2.0, whose layout mimo_demod rebuilds byte for byte: the
-# same names, layers, edges and order, and the same places along the west, south and east edges, in
-# the outline of its settings. make views at LEVEL=mimo_demod writes the reference.
-LEF_REFERENCE := build/mimo_demod/views/$(DESIGN).lef
-LEF_COMPARISON = -size $(shell echo 'source flow/settings.tcl; puts $$die_size' | LEVEL_SETTINGS=$(LEVEL_SETTINGS) tclsh) \
-    -along west,south,east
-LEF_MOVED_PIN := FAIL  edges: 1 pin on another edge or layer: llr_valid
-compare-lef:
-	@[ -f $(LEF_REFERENCE) ] || { echo "compare-lef: $(LEF_REFERENCE) is missing, make views LEVEL=mimo_demod writes it"; false; }
-	tclsh scripts/compare_lef.tcl $(LEF_COMPARISON) $(LEF_REFERENCE) $(VIEWS)/$(DESIGN).lef
+# Release 3.1 keeps the outline, pins, order and straps of release 3.0, whose abstract its rebuild from
+# its own commit writes.
+LEF_REFERENCE := $(RELEASE_ROOT)/3.0/build/mimo_demod_compact/views/$(DESIGN).lef
+LEF_COMPARISON :=
+LEF_MOVED_PIN := FAIL  pins: 1 with another direction, layer or shape: llr_valid
+compare-lef: release-3.0
+	$(MAKE) --no-print-directory -C $(RELEASE_ROOT)/3.0 views LEVEL=mimo_demod_compact THREADS=$(THREADS)
+	tclsh scripts/compare_lef.tcl $(LEF_REFERENCE) $(VIEWS)/$(DESIGN).lef
 else
 # Outline and pins equal to those of release 1.1, built by its own commit. At that commit the views
 # target reads FINAL, which names the ECO's layout here.
@@ -414,8 +441,7 @@ sequencer-last:
 # Earlier releases, each rebuilt from its own commit by that commit's make, in a copy of the commit
 # under the build folder. RELEASE_FINAL_x is the final layout that the rebuild leaves, and its DEF
 # must come back with the released MD5.
-RELEASES := 1.0 1.1 2.0 3.0
-RELEASE_ROOT ?= build/releases
+RELEASES := 1.0 1.1 2.0 3.0 3.1-base
 RELEASE_COMMIT_1.0 := 2356f35248f85ed88a1adf8259512253d3a6acb5
 RELEASE_TARGET_1.0 := gds
 RELEASE_FINAL_1.0 := build/mimo_demod/11_final
@@ -432,16 +458,23 @@ RELEASE_COMMIT_3.0 := 17929c5be6341c31df08c5914c946f1c698c155b
 RELEASE_TARGET_3.0 := gds LEVEL=mimo_demod_compact
 RELEASE_FINAL_3.0 := build/mimo_demod_compact/11_final
 RELEASE_MD5_3.0 := 9f005a77938269bc1dd8464c3339a399
+RELEASE_COMMIT_3.1-base := 4a30009233c5fbfac725f3b6a4518ec974b3a07b
+RELEASE_TARGET_3.1-base := gds LEVEL=mimo_demod_compact
+RELEASE_FINAL_3.1-base := build/mimo_demod_compact/11_final
+RELEASE_MD5_3.1-base := e82d9b2691732f650ee1399a4a080dd0
 .PHONY: $(addprefix release-,$(RELEASES)) $(addprefix check-release-,$(RELEASES))
 
 # The copy is taken once; the commit's own make then reruns only the steps whose inputs changed.
-$(addprefix release-,$(RELEASES)): release-%:
+.PHONY: $(addprefix release-copy-,$(RELEASES))
+$(addprefix release-copy-,$(RELEASES)): release-copy-%:
 	@mkdir -p $(RELEASE_ROOT)
-	if [ ! -f $(RELEASE_ROOT)/$*/Makefile ]; then \
+	@if [ ! -f $(RELEASE_ROOT)/$*/Makefile ]; then \
 	    rm -rf $(RELEASE_ROOT)/$*.partial && mkdir -p $(RELEASE_ROOT)/$*.partial && \
 	    git archive $(RELEASE_COMMIT_$*) | tar -x -C $(RELEASE_ROOT)/$*.partial && \
 	    mv $(RELEASE_ROOT)/$*.partial $(RELEASE_ROOT)/$*; \
 	fi
+
+$(addprefix release-,$(RELEASES)): release-%: release-copy-%
 	$(MAKE) --no-print-directory -C $(RELEASE_ROOT)/$* $(RELEASE_TARGET_$*) THREADS=$(THREADS)
 
 $(addprefix check-release-,$(RELEASES)): check-release-%: release-%
@@ -449,23 +482,11 @@ $(addprefix check-release-,$(RELEASES)): check-release-%: release-%
 	echo "release $*: $(RELEASE_FINAL_$*).def of commit $(RELEASE_COMMIT_$*) has MD5 $$md5"; \
 	[ "$$md5" = "$(RELEASE_MD5_$*)" ] || { echo "release $*: the released DEF has MD5 $(RELEASE_MD5_$*)"; false; }
 
-# The head's mimo_demod must still build release 2.0 byte for byte, now that the flow has the
-# derivative's settings. compare-head-2.0 only compares, and HEAD_FINAL_2.0 may name a copy.
-HEAD_FINAL_2.0 ?= build/mimo_demod/11_final
-.PHONY: check-head-2.0 compare-head-2.0
-check-head-2.0:
-	$(MAKE) --no-print-directory gds LEVEL=mimo_demod
-	$(MAKE) --no-print-directory compare-head-2.0
-
-compare-head-2.0:
-	@md5=$$(md5sum < $(HEAD_FINAL_2.0).def | cut -d' ' -f1); \
-	echo "head: $(HEAD_FINAL_2.0).def has MD5 $$md5"; \
-	[ "$$md5" = "$(RELEASE_MD5_2.0)" ] || { echo "head: the DEF of release 2.0 has MD5 $(RELEASE_MD5_2.0)"; false; }
-
 # CI: every step runs, those after a failed layout of their level are counted as failed, and the last
-# line sums up. The derivative is placed from the synthesis of mimo_demod, so its steps come last.
-CI_STEPS := $(addprefix mimo_demod:,model-tests rtl-checks placed equivalence early check-floorplan scan-shift four-state) \
-    $(addprefix mimo_demod_compact:,placed check-floorplan check-floorplan-broken early)
+# line sums up. The derivative's placement is that of release 3.1's base, placed from its own commit,
+# and its patch is derived on the base's synthesis netlist.
+CI_STEPS := $(addprefix mimo_demod:,model-tests numerics rtl-checks placed equivalence early check-floorplan scan-shift \
+    four-state) $(addprefix mimo_demod_compact:,patch-derivation check-floorplan check-floorplan-broken early)
 ci:
 	@passed=0; failed=0; unplaced=; \
 	for item in $(CI_STEPS); do \
@@ -485,9 +506,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of both levels: release 1.0 rebuilt from its commit as the frozen start of mimo_demod,
-# synthesis once, both layouts to GDS side by side, the MD5 of release 2.0 on the head's mimo_demod, then
-# the sign-off command and the own checks of each level. Every step runs, a step whose layout failed
+# Sign-off of both levels: release 1.0 rebuilt from its commit as the frozen start of mimo_demod, the
+# head's synthesis and mimo_demod to GDS, beside them the base of release 3.1 rebuilt from its commit
+# and checked against its MD5, and its patch to GDS, then the sign-off command and the own checks of
+# each level. Every step runs, a step whose layout failed
 # counts as failed, and the last line sums up. SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/signoff.csv. signoff-level signs off LEVEL alone, after its frozen start.
 SIGNOFF_FLAGS ?=
@@ -495,7 +517,7 @@ SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_OWN_CHECKS := check-vt-share check-slices report-clocks report-clocks-broken scan-shift four-state check-floorplan \
     $(if $(filter 1,$(SPARES)),report-spares)
 SIGNOFF_START_mimo_demod := mimo_demod/check-release-1.0
-SIGNOFF_START_mimo_demod_compact := mimo_demod/gds
+SIGNOFF_START_mimo_demod_compact := mimo_demod_compact/gds
 .PHONY: signoff-level signoff-command signoff-own-checks signoff-begin signoff-step signoff-summary
 
 # Eight jobs leave room for the own checks' lane beside a sign-off.
@@ -511,13 +533,12 @@ full-signoff: $(FINAL).gds
 signoff: signoff-begin
 	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=check-release-1.0 & \
 	{ $(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=synth; \
-	  for level in $(LEVELS); do \
-	      $(MAKE) --no-print-directory signoff-step LEVEL=$$level STEP=gds STEP_NEEDS=mimo_demod/synth \
-	          STEP_OPTIONS="-o $(SYNTH_NETLIST)" & \
-	  done; \
-	  wait; } & \
+	  $(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=gds STEP_NEEDS=mimo_demod/synth \
+	      STEP_OPTIONS="-o $(SYNTH_NETLIST)"; } & \
+	{ $(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod_compact STEP=check-release-3.1-base; \
+	  $(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod_compact STEP=gds \
+	      STEP_NEEDS=mimo_demod_compact/check-release-3.1-base; } & \
 	wait
-	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=check-head-2.0 STEP_NEEDS=mimo_demod/gds
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-command LEVEL=$$level; done & \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-own-checks LEVEL=$$level; done & \
 	wait
@@ -527,13 +548,12 @@ signoff-level: signoff-begin
 ifeq ($(LEVEL),mimo_demod)
 	@$(MAKE) --no-print-directory signoff-step STEP=check-release-1.0
 endif
-	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=synth
-ifeq ($(LEVEL),mimo_demod_compact)
-	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=gds STEP_NEEDS=mimo_demod/synth
-endif
-	@$(MAKE) --no-print-directory signoff-step STEP=gds STEP_NEEDS=mimo_demod/synth
 ifeq ($(LEVEL),mimo_demod)
-	@$(MAKE) --no-print-directory signoff-step STEP=check-head-2.0 STEP_NEEDS=mimo_demod/gds
+	@$(MAKE) --no-print-directory signoff-step STEP=synth
+	@$(MAKE) --no-print-directory signoff-step STEP=gds STEP_NEEDS=mimo_demod/synth
+else
+	@$(MAKE) --no-print-directory signoff-step STEP=check-release-3.1-base
+	@$(MAKE) --no-print-directory signoff-step STEP=gds STEP_NEEDS=mimo_demod_compact/check-release-3.1-base
 endif
 	@$(MAKE) --no-print-directory signoff-command
 	@$(MAKE) --no-print-directory signoff-own-checks
@@ -541,7 +561,7 @@ endif
 
 # The steps on a built layout take its files as they are (-o), so none of them starts a layout stage
 # beside another make on the same folder.
-SIGNOFF_AS_BUILT = -o $(BUILD)/6_placed.def -o $(BUILD)/11_final.def -o $(BUILD)/11_final.v -o $(BUILD)/11_final.gds
+SIGNOFF_AS_BUILT = -o $(PLACED_BUILD)/6_placed.def -o $(FINAL).def -o $(FINAL).v -o $(FINAL).gds
 signoff-command:
 	@$(MAKE) --no-print-directory signoff-step STEP=full-signoff STEP_NEEDS="$(LEVEL)/gds $(SIGNOFF_START_$(LEVEL))" \
 	    STEP_OPTIONS="$(SIGNOFF_AS_BUILT)"
@@ -549,7 +569,7 @@ signoff-command:
 signoff-own-checks:
 	@for step in $(SIGNOFF_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory signoff-step STEP=$$step STEP_NEEDS=$(LEVEL)/gds \
-	        STEP_OPTIONS="$(SIGNOFF_AS_BUILT) SIM_NETLIST=$(BUILD)/11_final.v"; \
+	        STEP_OPTIONS="$(SIGNOFF_AS_BUILT) SIM_NETLIST=$(FINAL).v"; \
 	done
 
 signoff-begin:
@@ -609,14 +629,64 @@ congestion-map: $(BUILD)/8_cts.def
 	    > $(BUILD)/logs/congestion_map.log 2>&1 || { tail -20 $(BUILD)/logs/congestion_map.log; false; }
 	grep -h "^congestion:" $(BUILD)/logs/congestion_map.log
 
-# Metal-only patch of a routed layout. BASE_FINAL names the base's final layout without extension, and
-# PATCH_FILE the edits, one a line: 'connect INSTANCE PIN NET' or 'disconnect INSTANCE PIN'. The
-# router moves neighbours and clock trunks on a routed database, so the touched nets are routed in a
+# Release 3.1: the base rebuilt from its commit in its own copy, its final DEF checked against the
+# signed-off base's MD5 (check-release-3.1-base), then the metal-only patch. The base's synthesis alone
+# is built for CI.
+$(BASE_FINAL).odb $(BASE_FINAL).def $(BASE_FINAL).v &: check-release-3.1-base
+	@true
+
+$(BASE_SYNTH): | release-copy-3.1-base
+	$(MAKE) --no-print-directory -C $(BASE_ROOT) synth THREADS=$(THREADS)
+
+$(BASE_BUILD)/6_placed.def: | release-copy-3.1-base
+	$(MAKE) --no-print-directory -C $(BASE_ROOT) placed LEVEL=mimo_demod_compact THREADS=$(THREADS)
+
+# The patch on the base: derived in the register form on its synthesis netlist, which with the patch's
+# cells is the reference of equivalence, and on its final netlist, whose cells then take the nearest
+# free spares of their kinds (scripts/map_llr_patch.tcl).
+PATCH_REFERENCE := $(BUILD)/patch/reference.v
+PATCH_FILE := $(BUILD)/patch/connections.txt
+$(BUILD)/stamps/patch_map: $(BASE_SYNTH) $(BASE_FINAL).v $(BASE_FINAL).def scripts/derive_llr_patch.py \
+    scripts/map_llr_patch.tcl flow/settings.tcl $(LEVEL_SETTINGS) FORCE
+	$(call stamp,)
+$(PATCH_REFERENCE) $(PATCH_FILE) &: $(BUILD)/stamps/patch_map
+	$(call derive_patch,$(BASE_SYNTH),$(BUILD)/patch/synthesis,register)
+	cp $(BUILD)/patch/synthesis/patched.v $(PATCH_REFERENCE)
+	$(call derive_patch,$(BASE_FINAL).v,$(BUILD)/patch/layout,register)
+	CHECK_DEF=$(BASE_FINAL).def PATCH_CELLS=$(BUILD)/patch/layout/cells.txt PATCH_FILE=$(PATCH_FILE) \
+	    LEVEL_SETTINGS=$(LEVEL_SETTINGS) $(OPENROAD) -exit -no_init scripts/map_llr_patch.tcl > $(BUILD)/patch/map.log 2>&1 \
+	    || { tail -20 $(BUILD)/patch/map.log; false; }
+	grep -h "^patch map: [0-9]" $(BUILD)/patch/map.log
+
+# The reference against the head's RTL, with the hints of the base's synthesis
+.PHONY: patch-equivalence
+patch-equivalence: EQUIVALENCE_STAGES := $(BASE_ROOT)/build/mimo_demod/synth/stages
+patch-equivalence: $(PATCH_REFERENCE)
+	$(call equivalence,$(PATCH_REFERENCE))
+
+# Timing of the LLR registers' inputs on the base and on the patched layout, at SS and FF
+.PHONY: patch-paths
+patch-paths:
+	@mkdir -p $(BUILD)/patch/paths
+	@for layout in base:$(BASE_FINAL).def patched:$(FINAL).def; do \
+	    for corner in slow fast; do \
+	        log=$(BUILD)/patch/paths/$${layout%%:*}_$$corner.log; \
+	        CHECK_DEF=$${layout#*:} CHECK_CORNER=$$corner SDC=$(SDC) LEVEL_SETTINGS=$(LEVEL_SETTINGS) \
+	            $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_patch_paths.tcl > $$log 2>&1 \
+	            || { tail -20 $$log; exit 1; }; \
+	        echo "$${layout%%:*}:"; grep -h "^patch paths:" $$log; \
+	    done; \
+	done
+
+# Shapes of the patched layout's GDS against the base's, layer by layer, a measurement for the record
+.PHONY: compare-gds-layers
+compare-gds-layers:
+	$(STREAM_PYTHON) scripts/compare_gds_layers.py $(BASE_FINAL).gds $(FINAL).gds
+
+# The router moves neighbours and clock trunks on a routed database, so the touched nets are routed in a
 # scratch session from the patched DEF in which every other net is held as special wiring, and only
 # their entries are spliced into the patched DEF. Once the router's end checks pass on it, the spliced
 # DEF is the final DEF.
-BASE_FINAL ?= $(BUILD)/11_final
-PATCH_FILE ?=
 PATCH_NETS := $(BUILD)/12_patch_nets.txt
 PATCH_FINAL := $(BUILD)/15_final
 LAYOUT_FROM_DEF := tools/layout_stage.tcl tools/router_hooks.tcl flow/settings.tcl $(LEVEL_SETTINGS) flow/route_held.tcl
@@ -633,14 +703,14 @@ $(BUILD)/stamps/patch_final: $(BUILD)/14_spliced.def $(LAYOUT_FROM_DEF) FORCE
 
 PATCH_OUTPUTS := $(BUILD)/12_patch.odb $(BUILD)/12_patch.def $(BUILD)/12_patch.v $(PATCH_NETS)
 patch-connections: $(BUILD)/12_patch.odb
-$(PATCH_OUTPUTS): export PATCH_FILE := $(PATCH_FILE)
-$(PATCH_OUTPUTS): export PATCH_NETS := $(PATCH_NETS)
+$(PATCH_OUTPUTS): private export PATCH_FILE := $(PATCH_FILE)
+$(PATCH_OUTPUTS): private export PATCH_NETS := $(PATCH_NETS)
 $(PATCH_OUTPUTS) &: $(BUILD)/stamps/patch_connections
 	@[ -f "$(PATCH_FILE)" ] || { echo "patch-connections: PATCH_FILE names no file: '$(PATCH_FILE)'"; false; }
 	$(call layout,patch_connections,$(BASE_FINAL).odb,placement)
 
 route-held: $(BUILD)/13_held_route.def
-$(BUILD)/13_held_route.def: export PATCH_NETS := $(PATCH_NETS)
+$(BUILD)/13_held_route.def: private export PATCH_NETS := $(PATCH_NETS)
 $(BUILD)/13_held_route.def: $(BUILD)/stamps/route_held
 	$(call layout_from_def,route_held,$(BUILD)/12_patch.def,route_held)
 
@@ -649,7 +719,7 @@ $(BUILD)/14_spliced.def: $(BUILD)/stamps/patch_splice
 	python3 scripts/splice_routes.py --nets $(PATCH_NETS) $(BUILD)/12_patch.def $(BUILD)/13_held_route.def $@
 
 patch-final: $(PATCH_FINAL).odb
-$(PATCH_FINAL).odb $(PATCH_FINAL).v $(PATCH_FINAL).def: export PATCH_FINAL := $(PATCH_FINAL)
+$(PATCH_FINAL).odb $(PATCH_FINAL).v $(PATCH_FINAL).def: private export PATCH_FINAL := $(PATCH_FINAL)
 $(PATCH_FINAL).odb $(PATCH_FINAL).v $(PATCH_FINAL).def &: $(BUILD)/stamps/patch_final
 	$(call layout_from_def,route_held,$(BUILD)/14_spliced.def,patch_final,placement routed route_violations)
 	cp $(BUILD)/14_spliced.def $(PATCH_FINAL).def

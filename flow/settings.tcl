@@ -71,6 +71,10 @@ set spare_units {
 # Elsewhere a cluster every 40 um or so. No point of the core is then more than about 28 um from a
 # cluster, some 5 fF of wire at the platform's estimate of 0.17 fF/um, or the load of five x1 inputs.
 set spare_floor_pitch 40
+# Clusters start on registers at least this far inside the core. On mimo_demod at 909 ps a cluster 12 um
+# from the east edge took the sites beside u_output.out_valid, and placement repair left llr_valid 94 ps
+# short, where the same layout without spares met it with 43 ps to spare.
+set spare_edge_margin 20
 # Cells of a planned patch by function, which the clusters of the patch's group hold on top of the
 # mix, and the margin over them (none planned here)
 set spare_patch_group llr

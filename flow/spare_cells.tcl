@@ -109,7 +109,9 @@ dict for {function count} $spare_patch_cells {
 # Registers by unit group, at their centres
 # A register that global placement left within an SRAM's halo, where there are no rows, is passed over:
 # on the first trial a cluster begun at one was legalized in two halves on either side of the SRAM.
+# So is one within the edge margin of the core, where the port registers and their buffers stand.
 set halo [expr {round($macro_halo * $dbu)}]
+set edge [expr {round($spare_edge_margin * $dbu)}]
 set keepouts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -127,7 +129,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set covered 0
+    set covered [expr {$x < [$core xMin] + $edge || $x > [$core xMax] - $edge
+        || $y < [$core yMin] + $edge || $y > [$core yMax] - $edge}]
     foreach keepout $keepouts {
         lassign $keepout x0 y0 x1 y1
         if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {

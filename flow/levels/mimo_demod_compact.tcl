@@ -38,6 +38,8 @@ set port_hold_margin 6
 # rather than from one farther along the merge.
 set spare_patch_cells {NOR2 32 NAND2 16 INV 16 AO21 16}
 set spare_patch_margin 0.5
+# The base of release 3.1 was laid out with clusters up to the core's edge, and met timing so
+set spare_edge_margin 0
 
 # Clock tree
 # The first layout clocked u_output.out_valid 34.7 ps after the mean at SS, through two BUFx4 leaf
