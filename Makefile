@@ -618,8 +618,8 @@ picture: $(BUILD)/6_placed.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/6_placed.def LAYOUT_PNG=$(IMAGES)placed.png \
 	    LAYOUT_WIDTH=900 $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
-picture-routed: $(BUILD)/11_final.def
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/11_final.def LAYOUT_PNG=$(IMAGES)routed.png \
+picture-routed: $(FINAL).def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL).def LAYOUT_PNG=$(IMAGES)routed.png \
 	    LAYOUT_WIDTH=900 $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1
 
 # Routing congestion of the clock tree's placement after a global route, for the run records
@@ -678,10 +678,47 @@ patch-paths:
 	    done; \
 	done
 
+# Registers that hold one value in operation, over every run of the main bench on a netlist. Each flop
+# output is watched from 20 cycles after each reset release, and a flop that no run moves counts as
+# constant. The netlist is read as it stands and never rebuilt here.
+CONSTANT_NETLIST ?= $(SYNTH_NETLIST)
+CONSTANT_DIR := $(BUILD)/constant_registers
+CONSTANT_PLUSARGS ?=
+CONSTANT_RUNS = $(shell python3 scripts/constant_registers.py runs design.json)
+
+# The blank line keeps each run's lines apart in the foreach.
+define constant_run
+$(call simulate_netlist,$(CONSTANT_DIR)/run$(1).log,constant_registers_tb,$(CONSTANT_NETLIST),\
+    $(SRAM_MODEL) tb/mimo_demod_tb.sv $(CONSTANT_DIR)/probe.sv tests/constant/constant_registers_tb.sv,\
+    $(shell python3 scripts/constant_registers.py runs design.json $(1)) +period_ns=0.909 \
+    +constant_result=$(CONSTANT_DIR)/run$(1).txt $(CONSTANT_PLUSARGS))
+rm -f $(CONSTANT_DIR)/run$(1).v
+
+endef
+
+.PHONY: constant-registers
+constant-registers:
+	@[ -f $(CONSTANT_NETLIST) ] || { echo "constant-registers: no netlist $(CONSTANT_NETLIST)"; false; }
+	rm -rf $(CONSTANT_DIR) && mkdir -p $(CONSTANT_DIR)
+	python3 scripts/constant_registers.py probe $(CONSTANT_NETLIST) --probe $(CONSTANT_DIR)/probe.sv \
+	    --registers $(CONSTANT_DIR)/registers.tsv
+	$(foreach run,$(CONSTANT_RUNS),$(call constant_run,$(run)))
+	python3 scripts/constant_registers.py summary --registers $(CONSTANT_DIR)/registers.tsv --design design.json \
+	    --list $(CONSTANT_DIR)/constant_registers.tsv $(foreach run,$(CONSTANT_RUNS),$(CONSTANT_DIR)/run$(run).txt) \
+	    > $(CONSTANT_DIR)/summary.txt; status=$$?; cat $(CONSTANT_DIR)/summary.txt; exit $$status
+
+# The patch's wiring and the spare cells it uses, over the base's cells, cropped to the LLR registers
+PATCH_PICTURE_AREA ?= 224 90 238 112
+.PHONY: picture-patch
+picture-patch:
+	$(STREAM_PYTHON) scripts/patch_picture.py --base $(BASE_FINAL).gds --patched $(FINAL).gds --def $(FINAL).def \
+	    --patch-file $(PATCH_FILE) --png $(IMAGES)patch.png --area $(PATCH_PICTURE_AREA) --width 560
+
 # Shapes of the patched layout's GDS against the base's, layer by layer, a measurement for the record
 .PHONY: compare-gds-layers
 compare-gds-layers:
-	$(STREAM_PYTHON) scripts/compare_gds_layers.py $(BASE_FINAL).gds $(FINAL).gds
+	$(STREAM_PYTHON) scripts/compare_gds_layers.py $(BASE_FINAL).gds $(FINAL).gds \
+	    $(if $(DRC_WINDOWS),--drc-windows $(DRC_WINDOWS))
 
 # The router moves neighbours and clock trunks on a routed database, so the touched nets are routed in a
 # scratch session from the patched DEF in which every other net is held as special wiring, and only
