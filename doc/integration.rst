@@ -23,6 +23,32 @@ release 2.0 to release 3.0`_). Both releases are built from one head, and the So
 fits its slot. Each figure of the derivative names its run: run 16 is its first layout, and runs 17
 and 18 built the released one (one DEF).
 
+Release 3.1 is release 3.0 with the LLR range made symmetric, [-31, +31], as a metal-only change. Its
+layout is a base of the derivative with spare cells, laid out again from the RTL of 3.0 and signed off
+on its own, with 80 of those spares connected by new wiring on M1 to M7. Outline, pins, pin order, the
+M8 and M9 straps, every cell and every other net are those of the base, so an SoC that takes 3.0 takes
+3.1 with the same abstract (see `From release 3.0 to release 3.1`_). The LLR range of each release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Release
+     - Level
+     - LLRs at ``llr_data``
+   * - 1.0, 1.1, 2.0
+     - ``mimo_demod``
+     - -32 to +31, -32 for every LLR that saturates low
+   * - 3.0
+     - ``mimo_demod_compact``
+     - -32 to +31
+   * - 3.1
+     - ``mimo_demod_compact``
+     - -31 to +31, the code 100000 never appears
+
+``mimo_demod`` at the head is laid out from the RTL of 3.1 with spare cells and has the symmetric range,
+but it is not a release. An SoC that needs 2.0's outline takes release 2.0, rebuilt from its commit.
+
 .. contents::
    :local:
    :depth: 1
@@ -149,6 +175,15 @@ pitch, width and places measured from the die's south-west corner. The FFT bus t
 blocks at the same points, and the LLR bus at the same heights 27.918 um further west. The block is laid
 out afresh inside the smaller outline, so its clock tree, timing models and scan order are its own, and
 the SoC takes them from the level that it integrates (see `Clock`_, `Port timing`_ and `Scan`_).
+
+From release 3.0 to release 3.1
+-------------------------------
+
+Release 3.1 keeps 3.0's outline, pins, pin order, layers and M8 and M9 straps exactly, so the abstract
+of 3.0 serves for floorplanning. Its base was laid out again with spare cells, so the clock tree, the
+placement and the scan order inside the block are those of the base, not of 3.0, and the SoC takes the
+timing models, the netlist and the scan tables of 3.1. The patch itself adds no cell and moves no
+clock wire. The only change at the ports is the LLR range.
 
 
 Supply

@@ -1933,9 +1933,9 @@ that includes an exact -32. For example, with ``LLR_SCALE1`` at 4096 a minima di
 -32.5 after scaling, rounds half up to -32 and leaves as -31. Where 3.0 gave -32, release 3.1 gives
 -31, and every other value is unchanged. The registers only ever load rounded values or zero, so the
 clamp there gives the same LLRs as a clamp in ``llr_round``. It sits at the registers because the
-synthesized merge keeps a rounded value of its own for three of the four instances only (see
-*Release 3.1: the patch*), and the RTL must match the patched netlist register by register for the
-equivalence proofs. The reference model does the same with ``clamp_llr`` on the LLR only, and its
+synthesized merge keeps a rounded value of its own for three of the four instances only (see *The
+patch* below), and the RTL must match the patched netlist register by register for the equivalence
+proofs. The reference model does the same with ``clamp_llr`` on the LLR only, and its
 ``sat()`` keeps the two's complement range for pilot separation, interpolation and preprocessing.
 
 The release is made the way a block on silicon is changed, in metal only. Its base is the derivative laid
@@ -1943,12 +1943,74 @@ out again from the RTL before the change, with spare cells added after global pl
 on its own. The patch then connects spare cells near the LLR registers and changes no cell and no other
 wiring of the base.
 
+Spare cells
+-----------
+
+The base has 39 clusters of spare gates, added after global placement (flow/spare_cells.tcl). A
+cluster holds two each of INVx1, NAND2x1 and NOR2x1, one each of AOI21x1, OAI21x1, AO21x1, OA21x2,
+XOR2xp5, XNOR2xp5 and BUFx4 (the clock tree's smallest buffer), all LVT, and one TIELOx1 that holds every
+input of the cluster low. Outputs are open, and every spare and tie net is dont_touch. The kit has no
+MUX2, so a mux is built from NAND2 gates and an inverter. The spares hold no flops, so the scan chains
+and the scan shift check are the same as without them.
+
+The clusters stand where changes after tape-out are expected: four at the LLR registers, ten over the
+merge and output, six on the input side, three at the sequencer and four at the configuration
+registers, each placed on a register of its group by k-means of the group's register positions. A
+floor of twelve more lies on a 40 um grid over the rest of the core, so that no register is more than
+about 28 um from a cluster, some 5 fF of wire, or the load of five x1 inputs. The four clusters at the
+LLR registers also hold the patch's cells with a margin of 50% (NOR2 48, NAND2 24, INV 24 and AO21 24
+over the four), which leaves room for a second change of the same size there. The settings are in
+flow/settings.tcl and flow/levels/mimo_demod_compact.tcl.
+
+The patch
+---------
+
+The patch is derived before the base is laid out, on its synthesis netlist (scripts/derive_llr_patch.py,
+``make patch-derivation``). For each rounding instance, bit and pair slot the script looks for a net in
+the fan-in of the four slot registers that equals the rounded bit on random and edge-case products,
+simulated with the cells' Liberty functions. Three instances keep such nets, but ordering B's odd LLR
+has no net of bit 5 after ``round_zero`` and no bit 0 of its own before it, so the patch takes the
+per-register form. Only bit 0 changes (-32 is 100000 and -31 is 100001):
+
+::
+
+   bit0' = bit0 | (bit5 & ~(bit4 | bit3 | bit2 | bit1))
+
+This is five cells at each of the sixteen LLR registers, two NOR2, a NAND2, an inverter and an AO21 (80
+cells), on the register's own input nets, with bit 0's register moved onto the AO21's output. The
+replaced logic stays in place.
+
+On the base's routed layout the same derivation on the final netlist names the nets, and
+scripts/map_llr_patch.tcl gives each patch cell the nearest free spare of its kind. A router stage
+(flow/patch_connections.tcl) makes the connections on the base's database and removes the wiring of
+every net whose pins changed. Those nets are routed in a scratch session from the DEF in which every
+other net is held as special wiring (flow/route_held.tcl), and only their entries are spliced into the
+patched DEF (scripts/splice_routes.py). No cell is added, moved, resized or mirrored, fill stays, and
+every other net, clock nets included, keeps its wiring.
+
+The equivalence reference (``files.synth``) is the base's synthesis netlist with the patch's cells
+applied, and ``make patch-equivalence`` proves it equal to the RTL of release 3.1. A fresh synthesis of
+the new RTL rebuilds the merge's scale multipliers, which equivalence cannot then pair register by
+register.
+
+Tests and levels
+----------------
+
 The bench keeps its twelve runs. The numerics case gains cells of a flat 256QAM channel whose LLRs round
 to -33, -32, -31, +31 and +32, in each of the four rounding instances and each of the four pair slots.
 The case generator (model/make_cases.py) prints how many LLRs reach each value in each instance and
 slot, and it stops without writing the case when one is missing. The numerics run must fail on the RTL
 and the synthesized netlist of the base and pass on those of release 3.1. Every case already held LLRs
 of -32, so the expected files of the other cases change too, in those LLRs alone.
+
+``mimo_demod_compact`` at the head is release 3.1: ``make`` rebuilds the base from its own commit
+(4a30009), checks its final DEF against the signed-off base's MD5, and applies the patch. Its sign-off
+keeps the limits and goals of 3.0 and adds a frozen check against the base (its cells, fill, ports, pin
+shapes, pin order, outline and the M8 and M9 grid). ``mimo_demod`` at the head is laid out from the new
+RTL with spare cells by the same plan and signed off, but it is not a release. Its clusters start on
+registers at least 20 um inside the core, because clusters at the east edge took the sites beside the
+``llr_valid`` port register that placement repair needed (see the run record of release 3.1). Release 2.0 and 3.0 are
+rebuilt from their commits by ``make check-release-2.0`` and ``make check-release-3.0``.
 
 
 Verification plan

@@ -216,3 +216,14 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - 108,894 (2.0), 110,791 (3.0)
      - 16,848 (2.0), 16,907 (3.0), sign-off, no fill or taps
      - *Release 3.0: the compact derivative*, Run 18
+   * - 19
+     - 4a30009
+     - make signoff from a clean checkout: release 1.0 rebuilt, ``mimo_demod`` with 2.0's MD5, the base of release 3.1 (the derivative with 666 spare cells, DEF e82d9b26...), whole sign-off of each level (PASS, 29 checks each) and their own checks, 22 of 22 steps; 2 h 11 min
+     - +15.5 (2.0), +13.4 (base), sign-off
+     - 0
+     - +3.5 (2.0), +6.7 (base), sign-off, FF
+     - 0
+     - 0
+     - 108,894 (2.0), 111,709 (base)
+     - 16,848 (2.0), 17,024 (base), sign-off, no fill or taps
+     - *Release 3.1: symmetric LLRs by a metal-only change*, Run 19
