@@ -331,16 +331,17 @@ def main():
         write_cells(arguments.cells, sites)
 
 
-# Five cells a site, by kind, name and connections, and the new net of bit 0
+# Five cells a site, by kind, name and connections, and the new net of bit 0. Cell names differ from
+# the net names, which one namespace holds in a netlist.
 def site_gates(site, nets):
     bit = {index: net.strip().lstrip("\\") for index, (net, _) in nets.items()}
     wire = {name: f"patch_{site}_{name}" for name in ("high_zero", "low_zero", "nonzero", "zero", "clamped")}
     gates = [
-        ("NOR2x1", f"patch_{site}_high", {"A": bit[4], "B": bit[3], "Y": wire["high_zero"]}),
-        ("NOR2x1", f"patch_{site}_low", {"A": bit[2], "B": bit[1], "Y": wire["low_zero"]}),
-        ("NAND2x1", f"patch_{site}_nonzero", {"A": wire["high_zero"], "B": wire["low_zero"], "Y": wire["nonzero"]}),
-        ("INVx1", f"patch_{site}_zero", {"A": wire["nonzero"], "Y": wire["zero"]}),
-        ("AO21x1", f"patch_{site}_clamp", {"A1": bit[5], "A2": wire["zero"], "B": bit[0], "Y": wire["clamped"]}),
+        ("NOR2x1", f"patch_{site}_nor_high", {"A": bit[4], "B": bit[3], "Y": wire["high_zero"]}),
+        ("NOR2x1", f"patch_{site}_nor_low", {"A": bit[2], "B": bit[1], "Y": wire["low_zero"]}),
+        ("NAND2x1", f"patch_{site}_nand", {"A": wire["high_zero"], "B": wire["low_zero"], "Y": wire["nonzero"]}),
+        ("INVx1", f"patch_{site}_inv", {"A": wire["nonzero"], "Y": wire["zero"]}),
+        ("AO21x1", f"patch_{site}_ao", {"A1": bit[5], "A2": wire["zero"], "B": bit[0], "Y": wire["clamped"]}),
     ]
     return gates, wire
 
