@@ -708,7 +708,7 @@ constant-registers:
 	    > $(CONSTANT_DIR)/summary.txt; status=$$?; cat $(CONSTANT_DIR)/summary.txt; exit $$status
 
 # The patch's wiring and the spare cells it uses, over the base's cells, cropped to the LLR registers
-PATCH_PICTURE_AREA ?= 224 90 238 112
+PATCH_PICTURE_AREA ?= 216 88 244 142
 .PHONY: picture-patch
 picture-patch:
 	$(STREAM_PYTHON) scripts/patch_picture.py --base $(BASE_FINAL).gds --patched $(FINAL).gds --def $(FINAL).def \

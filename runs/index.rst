@@ -227,3 +227,14 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - 108,894 (2.0), 111,709 (base)
      - 16,848 (2.0), 17,024 (base), sign-off, no fill or taps
      - *Release 3.1: symmetric LLRs by a metal-only change*, Run 19
+   * - 20
+     - 11818e0, d75cc54
+     - make signoff from a clean checkout at 11818e0: release 1.0, the head's ``mimo_demod`` with spares, the base of 3.1 rebuilt with its MD5 and patched in metal only (DEF c664cc20...), own checks of both levels passed; both whole sign-offs stopped on a full disk, and the derivative's was run again at d75cc54 (reference cell names only): SIGNOFF PASS, 29 checks, recorded
+     - +13.2 (3.1), sign-off; ``mimo_demod`` not signed off
+     - 0
+     - +6.7 (3.1), sign-off, FF
+     - 0
+     - 0
+     - 111,709 (3.1), 109,545 (``mimo_demod``)
+     - 17,024 (3.1), sign-off, no fill or taps
+     - *Release 3.1: symmetric LLRs by a metal-only change*, Run 20

@@ -301,6 +301,73 @@ measurement):
 So the masks of M1 to M7 and V1 to V6 differ from the base's, and those of M8, M9, V7, V8 and every
 layer inside the cells do not.
 
+Run 20: the head
+----------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` from a clean checkout of commit 11818e0 rebuilt release
+1.0, synthesized the new RTL and laid out ``mimo_demod`` with spares, and beside them rebuilt the base
+from 4a30009 (``check-release-3.1-base``: MD5 e82d9b26..., as signed off) and applied the patch (final
+DEF c664cc2024596ae84c32bd56dcbd0841, the same as on the working build). Every own check of both levels
+passed, among them the clock report on the patched layout (port registers within 10.8 ps of the mean at
+SS, the SRAMs 22.9 to 92.0 ps ahead and inside their windows, as on the base, since no clock wire moved).
+
+Both whole sign-offs failed, for two causes. The machine's disk filled up while ``mimo_demod``'s drc
+wrote its windows, which stopped that sign-off and the derivative's next to it (``No space left on
+device``); a CI run, build copies and scratch layouts had filled it, and we cleared 50 GB. The
+derivative's sign-off also showed a fault of ours: its netlist reader refused the reference netlist,
+because the derivation named the patch's NAND2 and inverter like the nets they drive
+(``patch_path0_llr0_nonzero``). Commit d75cc54 names the cells apart; the connections and the layout
+are unchanged. In the same checkout at d75cc54, ``make signoff-step STEP=gds`` rebuilt the reference,
+and ``make signoff-command LEVEL=mimo_demod_compact SIGNOFF_FLAGS=--record`` passed in 40 min::
+
+   PASS  equiv        6 of 6 items passed, 606 s
+   PASS  frozen       7 of 7 items passed, 737 s
+   figures: ... power_mw=27.942 period_ns=0.909 setup_slack_ns=0.013156 hold_slack_ns=0.006744 ...
+   SIGNOFF PASS mimo_demod_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Equiv proved 19,313 of 19,313 registers' next states and 123 of 123 outputs against the reference, with
+no undecided point, and ``make patch-equivalence`` proved the reference equal to the head's RTL
+(``EQUIVALENT``, 7 min 27 s). The frozen check gave ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` 0 and ``nets_rerouted`` 181, the patch's list, with M8 and M9
+unchanged. The rtl check rests 2,529 of 59,158 compare points on random simulation. Release 3.1 against
+its base at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (run 19)
+     - 3.1 (run 20)
+   * - Setup at SS, hold at FF
+     - +13.4 ps, +6.7 ps
+     - +13.2 ps, +6.7 ps
+   * - Power, IR drop
+     - 27.94 mW, 0.61%
+     - 27.94 mW, 0.61%
+   * - Placed cells, cell area, utilization
+     - 111,709, 17,024 um2, 67.5%
+     - 111,709, 17,024 um2, 67.5%
+   * - Wire length
+     - 951,857 um
+     - 952,301 um
+
+The drc run sampled 94 of 468 windows. Of the five 10 um squares of the die that hold the patch's new
+wiring (``make compare-gds-layers DRC_WINDOWS=...``), three have wiring inside a sampled window (220 to
+230 x 120 to 130 um, 230 to 240 x 90 to 100 um and 230 to 240 x 100 to 110 um), and two do not (220 to 230
+x 130 to 140 um and 230 to 240 x 110 to 120 um). The router reported no violation in the whole layout
+after the patch was routed.
+
+The views of 3.1 (``make views LEVEL=mimo_demod_compact``) come from the patched layout: 221 pins as in
+the DEF, model port times within 6.29 ps (SS) and 2.56 ps (FF) of the block's, and the comparison with
+release 3.0's abstract (written by its rebuild) passed on outline and all 221 pins, supply straps
+included. The copies with ``llr_valid`` moved fail both checks. The netlist handed off is the patched
+one.
+
+``mimo_demod`` at the head passed its layout and own checks in run 20 (109,545 cells, SLVT 13.7%, port
+registers within 18.5 ps of the mean), but its whole sign-off has not been run again since the disk
+filled. CI (.ci/run from a clean clone) passed 13 of 13 at commit 99c264f in 27 minutes; an earlier
+attempt at the same commit failed its later steps on the same full disk.
+
 ``mimo_demod`` with spares
 --------------------------
 
@@ -351,5 +418,6 @@ Open items
 ----------
 
 - The 40 flops above, reset synchronizer aside, are an open item for the next base respin.
+- The release run of 3.1 and the whole sign-off of the head's ``mimo_demod`` have not been run.
 - The patch uses the LLR registers' own input nets, so a second change at the merge can use the 68
   spares of those four clusters that the patch left free.

@@ -17,17 +17,17 @@ mimo_demod,timed_endpoints,99697
 mimo_demod,wire_length_um,945336
 mimo_demod_compact,bench_cell_cycles,170.667
 mimo_demod_compact,bench_lanes,3
-mimo_demod_compact,cell_area_um2,16906.6
+mimo_demod_compact,cell_area_um2,17023.9
 mimo_demod_compact,core_area_um2,42169.9
 mimo_demod_compact,die_area_um2,43992.2
 mimo_demod_compact,excepted_endpoints,4
 mimo_demod_compact,exceptions,3
-mimo_demod_compact,hold_slack_ns,0.004739
+mimo_demod_compact,hold_slack_ns,0.006744
 mimo_demod_compact,lane_cycles,512.001
 mimo_demod_compact,max_delays_ns,10.909
 mimo_demod_compact,period_ns,0.909
-mimo_demod_compact,power_mw,26.9163
-mimo_demod_compact,setup_slack_ns,0.008051
-mimo_demod_compact,synth_cells,94820
+mimo_demod_compact,power_mw,27.9424
+mimo_demod_compact,setup_slack_ns,0.013156
+mimo_demod_compact,synth_cells,94900
 mimo_demod_compact,timed_endpoints,99697
-mimo_demod_compact,wire_length_um,922509
+mimo_demod_compact,wire_length_um,952301
