@@ -368,6 +368,17 @@ registers within 18.5 ps of the mean), but its whole sign-off has not been run a
 filled. CI (.ci/run from a clean clone) passed 13 of 13 at commit 99c264f in 27 minutes; an earlier
 attempt at the same commit failed its later steps on the same full disk.
 
+Release run
+-----------
+
+``signoff run signoff/mimo_demod_compact.toml --release`` on the same layout (DEF c664cc20...), with the
+record of run 20 committed and tb/pending empty, passed in 34 min with nothing open::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mimo_demod_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 3.1 is that layout, built by commit d75cc54.
+
 ``mimo_demod`` with spares
 --------------------------
 
@@ -418,6 +429,6 @@ Open items
 ----------
 
 - The 40 flops above, reset synchronizer aside, are an open item for the next base respin.
-- The release run of 3.1 and the whole sign-off of the head's ``mimo_demod`` have not been run.
+- The whole sign-off of the head's ``mimo_demod`` has not been run again.
 - The patch uses the LLR registers' own input nets, so a second change at the merge can use the 68
   spares of those four clusters that the patch left free.

@@ -22,7 +22,9 @@ LEVEL=mimo_demod_compact` from the layout of run 20, 28 x 54 um of the merge reg
 core edges in the west, preprocessing in the middle, the three lane regions stacked north to south and
 the merge region against the east edge. The base of 3.1 has the same floorplan.*
 
-**Status: release 3.1 (`mimo_demod_compact`) signed off; its release run is still to come. Releases
+**Status: release 3.1 (`mimo_demod_compact`) signed off, and its release run (`signoff run
+signoff/mimo_demod_compact.toml --release` on the layout of run 20, record committed) passed with
+nothing open (30 checks, lock and record included). Releases
 2.0 and 3.0 stand as signed off in run 18 and are rebuilt from their commits.** Run 20 is `make signoff
 SIGNOFF_FLAGS=--record THREADS=4` from a clean checkout of commit 11818e0 (20 of 22 steps passed, the
 base rebuilt with its signed-off MD5 and the patch built), whose two whole sign-offs stopped on a full
@@ -182,8 +184,6 @@ simulation, the floorplan check and the spare report.
 
 Open:
 
-- Release 3.1 has not had its release run (`signoff run signoff/mimo_demod_compact.toml --release`);
-  it comes next, on the layout of run 20.
 - The whole sign-off of `mimo_demod` at the head stopped in run 20 when the machine's disk filled up
   (its drc windows could not be written), after its layout and own checks had passed; it has not been
   run again. That level is not a release.
