@@ -76,7 +76,7 @@ $(BUILD)/stamps/cts: $(BUILD)/7_repaired.odb $(LAYOUT_COMMON) flow/clock_tree.tc
 $(BUILD)/stamps/routed: $(BUILD)/8_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/slice_groups.tcl flow/path_classes.tcl \
     flow/port_hold.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_route))
-$(BUILD)/stamps/eco: $(BUILD)/9_route.odb $(LAYOUT_COMMON) flow/eco.tcl flow/port_hold.tcl FORCE
+$(BUILD)/stamps/eco: $(BUILD)/9_route.odb $(LAYOUT_COMMON) flow/eco.tcl flow/port_hold.tcl build/cell_cuts.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_eco))
 $(BUILD)/stamps/final: $(BUILD)/10_eco.odb $(LAYOUT_COMMON) flow/finish.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_finish))
@@ -84,6 +84,12 @@ $(BUILD)/stamps/gds: $(FINAL).def flow/stream_gds.py FORCE
 	$(call stamp,$(STREAM_VERSION))
 $(BUILD)/stamps/equivalence: $(BUILD)/6_placed.v $(SYNTH_NETLIST) $(RTL) $(EQUIVALENCE_FILES) FORCE
 	$(call stamp,$(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION))
+
+# V0 cuts of the kit's cells, which the eco stage's M1 checks read (generated, not committed)
+CELL_GDS := $(foreach flavour,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+build/cell_cuts.tcl: scripts/cell_cuts.py $(CELL_GDS)
+	@mkdir -p $(@D)
+	$(STREAM_PYTHON) scripts/cell_cuts.py $@ $(CELL_GDS)
 
 # Synthesis, shared by the levels
 synth: $(SYNTH_NETLIST)

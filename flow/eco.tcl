@@ -23,6 +23,129 @@ if {$port_budgets_extracted} {
     puts "eco: port budgets count from [get_full_name [lindex [at_mean_arrival clk] end]] on extracted wires"
 }
 
+# Input capture registers behind an early clock gate
+# The input budgets count from the mean clock arrival at SS, so a register that takes an input port's
+# path and is clocked well ahead of the mean loses the difference on that path. On mimo_demod at
+# commit 3b4b343 (run 21) the paths from llr_ready into u_output.read_pointer, whose own clock gate
+# ran 67 ps ahead of the sign-off's reference register at SS, missed setup at sign-off by 7.2 ps,
+# while the paths that these registers launch kept 119 ps or more. Where a register that an input
+# port reaches misses input_capture_margin at SS on extracted wires, the clock gate that clocks it
+# takes a buffer on its clock pin, if every load of the gate is a register clock pin whose launched
+# paths keep input_capture_keep in hand. The buffer stands beside the gate and only it is placed; the
+# gate's old and new clock nets are routed again, and the step measures once more on extracted wires,
+# for up to input_capture_rounds buffers a gate. The hold repair below then sees the later clock.
+proc input_capture_gates {margin keep} {
+    set gates {}
+    set registers {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] in {clk rst_n scan_en}} {
+            continue
+        }
+        foreach cell [get_fanout -from $port -endpoints_only -only_cells] {
+            dict set registers [get_full_name $cell] 1
+        }
+    }
+    foreach name [lsort [dict keys $registers]] {
+        set data [get_pins -quiet $name/D]
+        set clock [get_pins -quiet $name/CLK]
+        if {![llength $data] || ![llength $clock]} {
+            continue
+        }
+        set slack [get_property $data slack_max]
+        if {$slack eq "" || $slack >= $margin} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock] -filter "direction == output"]
+        set gate [expr {[llength $driver] ? [get_cells -of_objects $driver] : ""}]
+        if {$gate eq "" || ![string match ICG* [get_property $gate ref_name]]} {
+            puts [format "eco: input capture %s %.1f ps, not behind a clock gate of its own, left" $name $slack]
+            continue
+        }
+        set usable 1
+        foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+            if {[get_property $load is_clock] != 1 || ![llength $outputs]} {
+                set usable 0
+                break
+            }
+            foreach output $outputs {
+                set launched [get_property $output slack_max]
+                if {$launched ne "" && $launched < $keep} {
+                    puts [format "eco: input capture %s %.1f ps, gate %s left: %s launches with %.1f ps" \
+                        $name $slack [get_full_name $gate] [get_full_name $output] $launched]
+                    set usable 0
+                }
+            }
+        }
+        if {$usable} {
+            puts [format "eco: input capture %s %.1f ps behind gate %s" $name $slack [get_full_name $gate]]
+            dict set gates [get_full_name $gate] 1
+        }
+    }
+    return [dict keys $gates]
+}
+
+# Places the named new cells with every other cell held where it stands
+proc place_new_cells {names} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $names} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+if {$input_capture_margin > 0} {
+    set buffered {}
+    for {set round 0} {$round < $input_capture_rounds} {incr round} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+        set gates [input_capture_gates $input_capture_margin $input_capture_keep]
+        if {![llength $gates]} {
+            break
+        }
+        global_route -start_incremental
+        set names {}
+        set nets {}
+        foreach gate $gates {
+            set inst [[ord::get_db_block] findInst $gate]
+            set clock [$inst findITerm CLK]
+            lappend nets [[$clock getNet] getName]
+            set box [$inst getBBox]
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+            dict incr buffered $gate
+            set name [string map {. _} $gate]_delay[dict get $buffered $gate]
+            set buffer [insert_buffer -buffer_cell $input_capture_buffer -load_pins [get_pins $gate/CLK] \
+                -location $location -buffer_name $name -net_name $name]
+            set name [get_full_name $buffer]
+            lappend names $name
+            lappend nets [get_full_name [get_nets -of_objects [get_pins $name/Y]]]
+            puts "eco: input capture, round $round, buffer $name ($input_capture_buffer) on the clock pin of $gate"
+        }
+        place_new_cells $names
+        foreach name $nets {
+            set net [[ord::get_db_block] findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer M1 -top_routing_layer M7
+    }
+    if {$round == $input_capture_rounds} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+        foreach gate [input_capture_gates $input_capture_margin $input_capture_keep] {
+            puts "eco: input capture behind $gate still under $input_capture_margin ps after $input_capture_rounds buffers"
+        }
+    }
+}
+
 repair_hold_with_port_margin {
     repair_extracted 10 $hold_margin $slew_margin_routed $platform/rcx_patterns.rules M1-M7
 }
@@ -55,6 +178,36 @@ proc master_pins {master} {
     return $pins_of($name)
 }
 
+# The V0 cuts of the cells (scripts/cell_cuts.py, from the kit's cell GDS), which the LEFs leave out
+source [file dirname $results]/cell_cuts.tcl
+
+# M1 pin rectangles of a master that hold a V0 cut, each with its pin and the cut, in the master's
+# own coordinates
+proc master_pin_cuts {master} {
+    global cell_cuts pin_cuts_of
+    set name [$master getName]
+    if {![info exists pin_cuts_of($name)]} {
+        set pin_cuts_of($name) {}
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set cuts {}
+        if {[dict exists $cell_cuts $name]} {
+            foreach cut [dict get $cell_cuts $name] {
+                lappend cuts [lmap value $cut {expr {round($value * $dbu)}}]
+            }
+        }
+        foreach {pin rect} [master_pins $master] {
+            lassign $rect px0 py0 px1 py1
+            foreach cut $cuts {
+                lassign $cut cx0 cy0 cx1 cy1
+                if {$cx0 >= $px0 && $cx1 <= $px1 && $cy0 >= $py0 && $cy1 <= $py1} {
+                    lappend pin_cuts_of($name) $pin $rect $cut
+                }
+            }
+        }
+    }
+    return $pin_cuts_of($name)
+}
+
 # A master's rectangle where the instance stands
 proc placed_rect {inst rect} {
     set x [[$inst getBBox] xMin]
@@ -71,10 +224,11 @@ proc placed_rect {inst rect} {
     }
 }
 
-# Signal nets with an M1 wire right across a pin rectangle of their own, at right angles to it, each
-# with the cell whose pin it crosses
+# Signal nets with an M1 wire right across a pin rectangle of their own, at right angles to it, or
+# against both sides of the pin's cut, each with the cell whose pin it meets
 # A cell's V0 cut must be exactly as wide as the M1 around it (V0.M1.AUX.3). Where the router runs
-# M1 from one M2 track to the next across a pin finger, the cut under it is no longer.
+# M1 from one M2 track to the next across a pin finger, or along the finger on both sides of the cut,
+# the cut under it is no longer.
 proc pin_crossings {} {
     set m1 [[[ord::get_db] getTech] findLayer M1]
     set shape [odb::dbShape]
@@ -137,6 +291,39 @@ proc pin_crossings {} {
                     set upright [expr {$sy1 - $sy0 > $sx1 - $sx0}]
                     if {($across && $upright && $sy0 < $py0 && $sy1 > $py1)
                             || (!$across && !$upright && $sx0 < $px0 && $sx1 > $px1)} {
+                        set crossed $inst
+                    }
+                }
+            }
+        }
+        # M1 that touches a pin's finger beside its cut on both sides, widening the metal around the
+        # cut on both sides (run 21: V0.M1.AUX.3 at an OAI22's A2, with router M1 along the finger
+        # on its left and right). The router leaves a stub on one side only at thousands of pins
+        # (7,462 nets on run 21's layout), and the drc run of run 21 read one marker of the rule.
+        if {$crossed eq ""} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set terminal [[$iterm getMTerm] getName]
+                foreach {pin rect cut} [master_pin_cuts [$inst getMaster]] {
+                    if {$pin ne $terminal} {
+                        continue
+                    }
+                    lassign [placed_rect $inst $rect] px0 py0 px1 py1
+                    lassign [placed_rect $inst $cut] cx0 cy0 cx1 cy1
+                    set across [expr {$px1 - $px0 > $py1 - $py0}]
+                    set low 0
+                    set high 0
+                    foreach run $runs {
+                        lassign $run sx0 sy0 sx1 sy1
+                        if {!$across && $sy0 < $cy1 && $sy1 > $cy0 && $sx0 <= $px1 && $sx1 >= $px0} {
+                            set low [expr {$low || $sx0 < $px0}]
+                            set high [expr {$high || $sx1 > $px1}]
+                        } elseif {$across && $sx0 < $cx1 && $sx1 > $cx0 && $sy0 <= $py1 && $sy1 >= $py0} {
+                            set low [expr {$low || $sy0 < $py0}]
+                            set high [expr {$high || $sy1 > $py1}]
+                        }
+                    }
+                    if {$low && $high} {
                         set crossed $inst
                     }
                 }

@@ -111,6 +111,15 @@ set port_hold_margin 0
 set port_budgets_extracted 0
 # A second hold repair with scan_en held low as in the functional mode (0: none)
 set hold_repair_functional 0
+# Registers that an input port reaches and that miss this setup slack at SS on extracted wires get a
+# buffer ahead of their own clock gate, one a round (flow/eco.tcl; 0: none). The margin is that of the
+# repair on extracted wires, 10 ps; the sign-off read the llr_ready paths 2.9 ps worse than the stage
+# in run 21. The gate's registers must keep 60 ps on the paths that they launch, room for the three
+# buffers at about 15 ps each at SS.
+set input_capture_margin 10
+set input_capture_keep 60
+set input_capture_buffer BUFx4_ASAP7_75t_L
+set input_capture_rounds 3
 
 # Finish
 # Each flavour needs fillers of its own threshold implant beside it.
