@@ -1149,7 +1149,10 @@ the routing pitch.
 
 Signals use M1 to M7, and M8 and M9 carry the SoC's grid. A net whose M1 wire crosses one of its own
 cell pins at right angles is routed again on M2 to M7, because the V0 cut under the crossing would no
-longer be exactly as wide as the M1 around it (V0.M1.AUX.3). The block's grid has M1 and M2 rails, straps on
+longer be exactly as wide as the M1 around it (V0.M1.AUX.3). So is a net whose M1 touches a pin's
+finger on both sides of the finger's cut, as the router left it along an OAI22's input in run 21. The
+LEFs do not give the cuts, so ``scripts/cell_cuts.py`` reads them from the cells' GDS into the build
+folder for the eco stage. The block's grid has M1 and M2 rails, straps on
 M5 to M7, and M8 and M9 straps at the SoC's pitch as its supply pins. The M5 straps cross the M4 supply
 pins of the macros. Static IR drop must stay within 2% of the supply on each rail, with each SRAM taken
 as 1.5 mW (estimate).
@@ -1877,6 +1880,16 @@ The budgets count from the register nearest the mean clock arrival. The constrai
 wires that a session knows when it reads them, and sign-off chooses it on extracted wires. With
 ``port_budgets_extracted`` set, the repair on extracted wires first extracts the routed design and reads
 the constraints again, so the repair and sign-off count from the same register.
+
+Registers that an input port reaches lose setup on that path when their clock arrives ahead of the
+mean. In run 21, ``u_output.read_pointer``, behind its own gate 67 ps ahead of the reference register at
+SS, missed setup from ``llr_ready`` by 7.2 ps at sign-off, while the paths that it launches kept 119 ps.
+The eco stage therefore first extracts the routed design, and where such a register misses 10 ps at SS
+(``input_capture_margin``) and every register behind its clock gate keeps 60 ps on the paths that it
+launches (``input_capture_keep``), it puts a BUFx4 ahead of the gate's clock pin, places it alone, routes
+the gate's two clock nets again and measures once more, for up to three buffers. The hold repair that
+follows sees the later clock. Both levels have these settings; the derivative's released layouts come
+from their own commits and do not run it.
 
 Levels and sign-off
 -------------------

@@ -238,3 +238,25 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - 111,709 (3.1), 109,545 (``mimo_demod``)
      - 17,024 (3.1), sign-off, no fill or taps
      - *Release 3.1: symmetric LLRs by a metal-only change*, Run 20
+   * - 21
+     - 3b4b343
+     - make signoff from a clean checkout: release 1.0, the base of 3.1 with its MD5 and its patch (DEF c664cc20...), ``mimo_demod`` as in run 20 (DEF 6ce63f7f...), own checks of both levels passed; 3.1's sign-off passed, ``mimo_demod``'s failed on setup (``llr_ready`` to ``u_output.read_pointer``) and one V0.M1.AUX.3 marker; 2 h 06 min
+     - -7.2 (``mimo_demod``), +13.2 (3.1), sign-off
+     - -0.022 (``mimo_demod``)
+     - +4.8 (``mimo_demod``), +6.7 (3.1), sign-off, FF
+     - 0
+     - 1 marker (``mimo_demod``)
+     - 109,545 (``mimo_demod``), 111,709 (3.1)
+     - 16,950 (``mimo_demod``), sign-off, no fill or taps
+     - *Release 3.1: symmetric LLRs by a metal-only change*, Run 21
+   * - 22
+     - 8347bbf
+     - make signoff from a clean checkout: as run 21, with the eco stage's clock-gate buffer and M1 test (``mimo_demod`` DEF 9e941160...); SIGNOFF PASS on both levels, recorded; 23 of 23 steps, 2 h 06 min
+     - +5.1 (``mimo_demod``), +13.2 (3.1), sign-off
+     - 0
+     - +4.8 (``mimo_demod``), +6.7 (3.1), sign-off, FF
+     - 0
+     - 0
+     - 109,498 (``mimo_demod``), 111,709 (3.1)
+     - 16,946 (``mimo_demod``), 17,024 (3.1), sign-off, no fill or taps
+     - *Release 3.1: symmetric LLRs by a metal-only change*, Run 22

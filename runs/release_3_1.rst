@@ -364,8 +364,7 @@ included. The copies with ``llr_valid`` moved fail both checks. The netlist hand
 one.
 
 ``mimo_demod`` at the head passed its layout and own checks in run 20 (109,545 cells, SLVT 13.7%, port
-registers within 18.5 ps of the mean), but its whole sign-off has not been run again since the disk
-filled. CI (.ci/run from a clean clone) passed 13 of 13 at commit 99c264f in 27 minutes; an earlier
+registers within 18.5 ps of the mean); its whole sign-off is in runs 21 and 22 below. CI (.ci/run from a clean clone) passed 13 of 13 at commit 99c264f in 27 minutes; an earlier
 attempt at the same commit failed its later steps on the same full disk.
 
 Release run
@@ -390,6 +389,94 @@ same layout without spares, and the base RTL with spares, each met the same step
 clusters 20 um inside the core (``spare_edge_margin``), where the port registers and their buffers stand;
 placement repair then ended at +43.6 ps. The derivative's base keeps its clusters as laid out (margin
 0). Its 41 clusters hold 574 spares.
+
+Run 21: the head's ``mimo_demod`` misses its sign-off
+-----------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` from a clean checkout of commit 3b4b343, with an empty
+build folder, took 2 h 06 min; the largest process peaked at 20.8 GB. It rebuilt release 1.0 (MD5
+d91a78b9...), the base of 3.1 (MD5 e82d9b26...) and its patch (DEF c664cc20..., as in run 20), and laid
+out ``mimo_demod`` again to run 20's DEF (6ce63f7f...). Every own check of both levels passed. The
+derivative's whole sign-off passed (29 checks, setup +13.2 ps, hold +6.7 ps, as in run 20), and
+``mimo_demod``'s failed on two checks (22 passed, 1 failed)::
+
+   FAIL  slack        35 of 36 items passed
+   FAIL  drc          3 of 4 items passed
+   SIGNOFF FAIL mimo_demod (not signed off): 27 passed; failed: drc, slack; ...
+
+- ``setup/func/SS``: -7.2 ps from ``llr_ready`` to ``u_output.read_pointer[3]``, four endpoints, 21.7 ps
+  in all; TT +50.4 ps, FF +83.8 ps. The input budget counts from the reference register, clocked at
+  367.2 ps at SS, and ``read_pointer``, behind its own gate ``u_output.u_gate_read``, was clocked at
+  299.5 ps, so the path lost 67.7 ps to its own capture clock. Its logic (input buffer, OA21, three
+  inverters, AO332) took 145.7 ps. The flow's last stage read the same path at -4.3 ps. The paths that
+  ``read_pointer`` launches, to the FIFO's tag gates, kept 119.7 ps and more on the flow's extraction.
+- ``rule/V0.M1.AUX.3``: one marker at (244.43, 103.28) um, in one of the 107 windows that the drc run
+  sampled. The router had run M1 along the A2 finger of ``u_merge._16383_`` (OAI22x1) on both sides,
+  over the finger's V0 cut (net ``net777``). The eco stage's test found M1 only where it crosses a pin
+  at right angles, and so missed it.
+
+Both are fixed in the eco stage (commit 8347bbf). Where a register that an input port reaches misses
+10 ps at SS on extracted wires, behind a clock gate whose registers keep 60 ps on their own launched
+paths, the gate gets a BUFx4 ahead of its clock pin, placed alone and routed. And a net whose M1
+touches one of its pin fingers on both sides of the finger's cut is routed again on M2 to M7, as a
+crossing is; the cuts come from the cells' GDS (``scripts/cell_cuts.py``). On run 21's routed database
+the stage put one buffer ahead of ``u_output.u_gate_read`` and ended at +10.5 ps setup and +5.4 ps hold
+(against -4.3 and +5.4 ps). On run 21's eco database the new test flagged ``net777`` alone. 7,462 nets
+have M1 against a finger on one side only, which had no marker in the drc run's windows.
+
+The same test on release 3.1's patched layout flags one net: the patch's routing crosses the A2 pad of
+the unused spare ``spare_llr_4_AOI21x1_1`` with M1 of its tie net ``spare_llr_4_low`` at about (235.2,
+107.05) um, 33 nm beside the pad's cut. The base has none, since the eco stage routed such nets again
+and the patch stage does not run that test. The spot lay in none of the 94 windows of run 21's drc run
+on 3.1, and whether the deck marks a crossing that far from the cut was not checked. It stays an open
+item of 3.1.
+
+Run 22: the head signed off
+---------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` from a clean checkout of commit 8347bbf, with an empty
+build folder, rebuilt release 1.0 (MD5 d91a78b9...), the base of 3.1 with its signed-off MD5
+(e82d9b26...) and the patch (DEF c664cc20..., as in runs 20 and 21), and laid out ``mimo_demod`` with the
+new eco stage (final DEF 9e941160b510fdcf1d1ba600dec8f13f). The stage buffered ``u_output.u_gate_read``
+once, as on run 21's database, flagged 99 nets in its first M1 round and none in its second, and ended at
++10.5 ps setup and +5.4 ps hold. Both whole sign-offs passed, and so did every own check of both
+levels: 23 of 23 steps in 2 h 06 min, the largest process at 17.5 GB::
+
+   SIGNOFF PASS mimo_demod: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mimo_demod_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   23 passed, 0 failed
+
+The derivative's figures are those of runs 20 and 21 (setup +13.2 ps, hold +6.7 ps, 27.94 mW);
+runs/signoff.csv holds both levels' figures of this run.
+
+.. list-table:: The head's ``mimo_demod`` at sign-off (run 22, commit 8347bbf)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS
+     - +5.1 ps, ``llr_ready`` to ``u_output.out_tag[24]``; the ``read_pointer`` paths now pass
+   * - Hold at FF
+     - +4.8 ps
+   * - Power on the workload, IR drop
+     - 27.93 mW (TT, SRAMs at their typical estimate), 0.48% VDD and 0.45% VSS
+   * - Cells
+     - 94,487 synthesized, 109,498 placed, cell area 16,946 um2, utilization 56.4%
+   * - SLVT share
+     - 13.69% (own check)
+   * - Port registers against the mean clock arrival
+     - within 23.6 ps at SS (``u_output.out_valid``, -23.6 ps), all modes and corners within 30 ps
+   * - SRAM clock advance
+     - 59.3 to 97.1 ps at SS, all inside their windows
+   * - Equivalence with the synthesis netlist
+     - 19,313 of 19,313 registers' next states and 123 of 123 outputs
+   * - drc
+     - no marker of a rule that stock blocks do not break, in the 107 windows sampled
+   * - Coverage, mutants
+     - 100.0% lines, 97.6% branches; 27 of 30 and 19 of 20 caught
+
+``mimo_demod`` at the head is not a release. Its setup margin at sign-off (+5.1 ps) is the thinnest of
+the signed-off layouts, and sits on an input port path whose budget counts from the reference register.
 
 Registers that hold one value
 -----------------------------
@@ -429,6 +516,8 @@ Open items
 ----------
 
 - The 40 flops above, reset synchronizer aside, are an open item for the next base respin.
-- The whole sign-off of the head's ``mimo_demod`` has not been run again.
+- Release 3.1's patched layout keeps one M1 crossing of a spare's pin on its tie net (run 21 above),
+  outside the drc windows, not checked by the deck.
+- The head's ``mimo_demod`` signs off with +5.1 ps of setup (run 22), on an input port path.
 - The patch uses the LLR registers' own input nets, so a second change at the merge can use the 68
   spares of those four clusters that the patch left free.

@@ -24,44 +24,44 @@ the merge region against the east edge. The base of 3.1 has the same floorplan.*
 
 **Status: release 3.1 (`mimo_demod_compact`) signed off, and its release run (`signoff run
 signoff/mimo_demod_compact.toml --release` on the layout of run 20, record committed) passed with
-nothing open (30 checks, lock and record included). Releases
-2.0 and 3.0 stand as signed off in run 18 and are rebuilt from their commits.** Run 20 is `make signoff
-SIGNOFF_FLAGS=--record THREADS=4` from a clean checkout of commit 11818e0 (20 of 22 steps passed, the
-base rebuilt with its signed-off MD5 and the patch built), whose two whole sign-offs stopped on a full
-disk; the derivative's sign-off was then run again in the same checkout at commit d75cc54, which
-changes only the cell names of the patch's reference netlist (its layout, DEF MD5
-c664cc2024596ae84c32bd56dcbd0841, is unchanged), and gave SIGNOFF PASS with 29 checks, equiv deciding
-every point, `cells_moved` 0 and `nets_rerouted` 181, the patch's list. The base of 3.1 was signed off
-on both levels from a clean checkout of commit 4a30009 (run 19). `mimo_demod` at the head (not a
-release) passed its layout and every own check in run 20, but its whole sign-off has not been run
-again since the disk filled. The run record *Release 3.1: symmetric LLRs by a metal-only change* in
-runs/ gives the figures; runs/signoff.csv holds the derivative's figures of run 20. tb/pending is
-empty.
+nothing open (30 checks, lock and record included). Releases 2.0 and 3.0 stand as signed off in run 18
+and are rebuilt from their commits. `mimo_demod` at the head (not a release) is signed off too (run
+22).** Run 22 is `make signoff SIGNOFF_FLAGS=--record THREADS=4` from a clean checkout of commit
+8347bbf: it rebuilt release 1.0 and the base of 3.1 with their signed-off MD5s, applied the patch (the
+same DEF as run 20, c664cc2024596ae84c32bd56dcbd0841), laid out `mimo_demod` from the head's RTL with
+spares, and ended with SIGNOFF PASS on both levels and every own check passing (23 of 23 steps, 2 h 06 min, the largest process at 17.5 GB). Run 21,
+the same command at commit 3b4b343, failed `mimo_demod`'s sign-off on setup (-7.2 ps from `llr_ready`)
+and on one drc marker; commit 8347bbf changes the eco stage for both (see the run record). The
+derivative's sign-off in run 20 (commit d75cc54) gave SIGNOFF PASS with equiv deciding every point,
+`cells_moved` 0 and `nets_rerouted` 181, the patch's list; runs 21 and 22 repeated it on the same
+layout. The base of 3.1 was signed off on both levels from a clean checkout of commit 4a30009 (run
+19). The run record *Release 3.1: symmetric LLRs by a metal-only change* in runs/ gives the figures;
+runs/signoff.csv holds both levels' figures of run 22. tb/pending is empty.
 
-| Target | Specification | 3.1, `mimo_demod_compact` (run 20) | head `mimo_demod`, not a release (run 20) | 3.0 (run 18) | 2.0 (run 18) |
+| Target | Specification | 3.1, `mimo_demod_compact` (run 20) | head `mimo_demod`, not a release (run 22) | 3.0 (run 18) | 2.0 (run 18) |
 |---|---|---|---|---|---|
 | Function, bit-exact with the reference model | every bench run | 15 of 15 runs on the RTL, 24 of 24 on both netlists | 15 of 15 on the RTL (head) | 15 of 15, 24 of 24 | 15 of 15, 24 of 24 | sign-off bench, gatesim |
 | LLRs at `llr_data` | 3.1: -31 to +31 | -31 to +31 | -31 to +31 | -32 to +31 | -32 to +31 | numerics run, model test |
 | Cycles per 256QAM cell | at most 172.4 | 170.67 | 170.67 | 170.67 | 170.67 | bench `FIGURE cell_cycles` |
-| Cells | at most 100,000 synthesized | 94,900 in the reference, 111,709 placed (666 spares) | 109,545 placed (574 spares) | 94,820, 110,791 placed | 94,820, 108,894 placed | sign-off size, placement; own check |
-| Clock at SS | 1,100 MHz (909 ps) | 909 ps | not signed off | 909 ps | 909 ps | sign-off goals |
-| Setup at SS | 0 ps or better | +13.2 ps | not signed off | +8.1 ps | +15.5 ps | sign-off slack |
-| Hold at FF | 0 ps or better | +6.7 ps | not signed off | +4.7 ps | +3.5 ps | sign-off slack |
-| Port registers against the mean clock arrival | within 30 ps | +10.8 ps | -18.5 ps | -25.1 ps | +8.6 ps | own clock report |
-| SRAM clock advance | inside each SRAM's window | 22.9 to 92.0 ps at SS, all inside | all inside | 6.3 to 92.2 ps at SS, all inside | 39.0 to 113.3 ps at SS, all inside | own clock report |
+| Cells | at most 100,000 synthesized | 94,900 in the reference, 111,709 placed (666 spares) | 94,487, 109,498 placed (574 spares) | 94,820, 110,791 placed | 94,820, 108,894 placed | sign-off size, placement; own check |
+| Clock at SS | 1,100 MHz (909 ps) | 909 ps | 909 ps | 909 ps | 909 ps | sign-off goals |
+| Setup at SS | 0 ps or better | +13.2 ps | +5.1 ps | +8.1 ps | +15.5 ps | sign-off slack |
+| Hold at FF | 0 ps or better | +6.7 ps | +4.8 ps | +4.7 ps | +3.5 ps | sign-off slack |
+| Port registers against the mean clock arrival | within 30 ps | +10.8 ps | -23.6 ps | -25.1 ps | +8.6 ps | own clock report |
+| SRAM clock advance | inside each SRAM's window | 22.9 to 92.0 ps at SS, all inside | 59.3 to 97.1 ps at SS, all inside | 6.3 to 92.2 ps at SS, all inside | 39.0 to 113.3 ps at SS, all inside | own clock report |
 | Outline | 2.0: fixed at RTL freeze; 3.x: die at most 44,000 um2 | 250.668 x 175.500 um, 43,992.2 um2 | 278.586 x 187.920 um | 250.668 x 175.500 um | 278.586 x 187.920 um, 52,351.9 um2 | sign-off goals, frozen |
-| Utilization (routed) | 2.0: 53%; 3.x: 63.4% at the floorplan | 67.5% | not signed off | 67.2% | 56.2% | sign-off placement |
-| Power on the workload | at most 32 mW (estimate) | 27.9 mW | not signed off | 26.9 mW | 27.9 mW | sign-off power (SRAMs typical only) |
-| Static IR drop | at most 2% per rail | 0.61% | not signed off | 0.57% | 0.51% | sign-off ir |
-| Line and branch coverage | 90% | 100.0% and 97.6% | the same RTL | 100.0% and 97.6% | 100.0% and 97.6% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 95.0% | the same RTL | 90.0% and 95.0% | 90.0% and 95.0% | sign-off mutants |
+| Utilization (routed) | 2.0: 53%; 3.x: 63.4% at the floorplan | 67.5% | 56.4% | 67.2% | 56.2% | sign-off placement |
+| Power on the workload | at most 32 mW (estimate) | 27.9 mW | 27.9 mW | 26.9 mW | 27.9 mW | sign-off power (SRAMs typical only) |
+| Static IR drop | at most 2% per rail | 0.61% | 0.48% | 0.57% | 0.51% | sign-off ir |
+| Line and branch coverage | 90% | 100.0% and 97.6% | 100.0% and 97.6% | 100.0% and 97.6% | 100.0% and 97.6% | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | 90.0% and 95.0% | sign-off mutants |
 | SLVT share | at most 28% | 15.8% | 13.7% | 17.0% | 14.2% | own check |
 | Metal-only change | 3.1: cells, fill, pins, outline, M8 and M9 of the base | 0 cells added, removed, resized or moved; 181 nets routed again | not a change | not a change | not a change | sign-off frozen |
 | Scan | eight chains, shift at 100 MHz | 8 chains, 19,305 flops | 8 chains, 19,305 flops | 8 chains | 8 chains | own scan shift simulation |
-| Routing, DRC, LVS | no violation on M1 to M7, no marker, no open or short | passed | not signed off | passed | passed | sign-off routing, drc, lvs |
+| Routing, DRC, LVS | no violation on M1 to M7, no marker, no open or short | passed | passed | passed | passed | sign-off routing, drc, lvs |
 
 Figures of 3.1 come from its whole sign-off in run 20 (commit d75cc54), those of the head's
-`mimo_demod` from run 20's layout and own checks (commit 11818e0), and those of 3.0 and 2.0 from run 18
+`mimo_demod` from its whole sign-off and own checks in run 22 (commit 8347bbf), and those of 3.0 and 2.0 from run 18
 on commit 17929c5, unless a row names another source. Releases 1.0 (run 10) and 1.1 (run 13) are in the run records and
 the table of earlier releases below.
 
@@ -91,10 +91,13 @@ to V6 differ from the base's; M8, M9, V7, V8 and the cells' layers do not. The r
 symmetric LLRs by a metal-only change* gives the derivation, the spares, the base's sign-off, the
 patched paths' timing and the mask comparison.
 
-`mimo_demod` at the head is laid out from the new RTL with spares by the same plan and signed off, but
-it is not a release; release 2.0 keeps [-32, +31] and is rebuilt from its commit. Its clusters stay 20
-um inside the core, since clusters at the east edge took the sites that placement repair needed at the
-`llr_valid` port register.
+`mimo_demod` at the head is laid out from the new RTL with spares by the same plan and signed off (run
+22), but it is not a release; release 2.0 keeps [-32, +31] and is rebuilt from its commit. Its clusters
+stay 20 um inside the core, since clusters at the east edge took the sites that placement repair needed
+at the `llr_valid` port register. Its eco stage puts a buffer ahead of the clock gate of
+`u_output.read_pointer`, whose registers take `llr_ready`'s path and were clocked 67 ps ahead of the
+reference register at SS (run 21: -7.2 ps at sign-off), and routes again a net whose M1 lies against
+both sides of a pin's V0 cut (run 21: one V0.M1.AUX.3 marker).
 
 ## Release 3.0, the compact derivative
 
@@ -177,16 +180,21 @@ Closed: the specification, the interface and the review table (in doc/), the ref
 cases, the RTL of every unit at full size, the self-checking bench, coverage and the mutant score at
 the head, releases 2.0 and 3.0 as signed off in run 18 and rebuilt from their commits, the base of 3.1
 signed off from a clean checkout in run 19, and release 3.1's patch: derived first, mapped onto spares
-alone, routed with every other net held, proven equal to the RTL, and signed off (run 20). The own checks of
-both levels passed in run 20: the SLVT share, the slice regions, the clock report on the patched
-layout and its failing ICGx1 case, the scan shift simulation through all eight chains, the four-state
-simulation, the floorplan check and the spare report.
+alone, routed with every other net held, proven equal to the RTL, and signed off (run 20), and the
+head's `mimo_demod` with spares, signed off in run 22. The own checks of both levels passed in run 22:
+the SLVT share, the slice regions, the clock report on both layouts (the patched one included) and its
+failing ICGx1 case, the scan shift simulation through all eight chains, the four-state simulation, the
+floorplan check and the spare report.
 
 Open:
 
-- The whole sign-off of `mimo_demod` at the head stopped in run 20 when the machine's disk filled up
-  (its drc windows could not be written), after its layout and own checks had passed; it has not been
-  run again. That level is not a release.
+- Release 3.1's patched layout has one M1 wire across a pin of its own net that the eco stage's test
+  would have routed again: the tie net `spare_llr_4_low` crosses the A2 pad of the unused spare
+  `spare_llr_4_AOI21x1_1` at about (235.2, 107.05) um, 33 nm beside the pad's V0 cut. The patch stage
+  does not run that test, and the spot lay outside the drc windows of runs 20 to 22. Whether the deck
+  marks it was not checked. It stays as built until the next change of 3.1.
+- `mimo_demod` at the head keeps +5.1 ps of setup at sign-off (`llr_ready` to `u_output.out_tag[24]`),
+  the thinnest margin of the signed-off layouts. That level is not a release.
 - The run record lists 42 registers that no bench run moves, 40 of them besides the reset
   synchronizer; about half are constant by construction (bits of squares, the Gram diagonal's sign).
   They stay until the next base respin.
@@ -194,8 +202,10 @@ Open:
 Not covered, and written down here rather than as failures:
 
 - The drc check runs the deck on a sample of the die's windows, as it does at this size (94 of 468
-  windows on the derivative). Of the five 10 um squares that hold the patch's new wiring, three have
-  wiring inside a window that run 20's drc run sampled. The other windows were not checked.
+  windows on the derivative, 107 on `mimo_demod`). Of the five 10 um squares that hold the patch's new
+  wiring, three have wiring inside a window that run 20's drc run sampled. The other windows were not
+  checked. Run 21's sample found a V0.M1.AUX.3 marker on `mimo_demod` that the eco stage's M1 test did
+  not cover; the test now covers that shape, and found no other on run 21's layout.
 - The rtl check rests part of its compare points on random simulation (about 2,530 of 59,158 on each
   level in runs 18 to 20).
 - The layout's own constraint mode gives `scan_en` ten cycles of the functional clock (9.09 ns). The
