@@ -449,6 +449,9 @@ levels: 23 of 23 steps in 2 h 06 min, the largest process at 17.5 GB::
 The derivative's figures are those of runs 20 and 21 (setup +13.2 ps, hold +6.7 ps, 27.94 mW);
 runs/signoff.csv holds both levels' figures of this run.
 
+CI (.ci/run from a clean clone with an empty HOME) passed 13 of 13 steps at commit 97c8caa, which
+records this run, in 26 minutes.
+
 .. list-table:: The head's ``mimo_demod`` at sign-off (run 22, commit 8347bbf)
    :header-rows: 1
 
