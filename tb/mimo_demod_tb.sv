@@ -8,6 +8,7 @@ module mimo_demod_tb;
   localparam int ExpectDepth = 16384;
   localparam int SegmentDepth = 64;
   localparam int ResetCycles = 4;
+  localparam int ResetQuietEdge = 3;
   localparam int ReleaseQuietCycles = 3;
   localparam int LatencyBase = 96;
   localparam int SteadySkip = 2;
@@ -588,7 +589,8 @@ module mimo_demod_tb;
       end
     end else
       high_run++;
-    quiet = rst_n === 1'b0 ? low_run >= ResetCycles : armed && high_run <= ReleaseQuietCycles;
+    // rst_n falls at a falling edge, so the first rising edge samples it low
+    quiet = rst_n === 1'b0 ? low_run >= ResetQuietEdge : armed && high_run <= ReleaseQuietCycles;
 
     if (armed) begin
       if ($isunknown(fft_ready) || $isunknown(llr_valid))
