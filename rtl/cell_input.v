@@ -8,6 +8,7 @@
 module cell_input (
   input  wire         clk,
   input  wire         reset,
+  input  wire         port_reset,
   input  wire         scan_en,
 
   input  wire         fft_valid,
@@ -95,10 +96,11 @@ module cell_input (
     .gated_clk(slot1_clk)
   );
 
-  // Kept open while fft_ready is low, so that it rises in the cycle after reset.
+  // Kept open while fft_ready is low, so that it rises in the cycle after reset, and while
+  // port_reset is high, so that it falls at the edge at which reset rises.
   clock_gate u_gate_buffer (
     .clk(clk),
-    .enable(push | pop | ~fft_ready | reset),
+    .enable(push | pop | ~fft_ready | reset | port_reset),
     .test_enable(scan_en),
     .gated_clk(buffer_clk)
   );
@@ -125,7 +127,7 @@ module cell_input (
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ pop;
       fill <= fill_next;
-      fft_ready <= ~fill_next[1];
+      fft_ready <= ~fill_next[1] & ~port_reset;
     end
   end
 

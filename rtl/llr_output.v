@@ -7,6 +7,7 @@ module llr_output #(
 ) (
     input  wire        clk,
     input  wire        reset,
+    input  wire        port_reset,
     input  wire        scan_en,
     input  wire        cell_start,
     input  wire [24:0] cell_tag,
@@ -133,8 +134,9 @@ module llr_output #(
     // next states for llr_ready high and low, reset folded in, so llr_ready only selects
     wire [INDEX_BITS:0] read_if_ready = reset ? {(INDEX_BITS + 1){1'b0}} : (available ? step(read_pointer) : read_pointer);
     wire [INDEX_BITS:0] read_if_held  = reset ? {(INDEX_BITS + 1){1'b0}} : ((available & ~out_valid) ? step(read_pointer) : read_pointer);
-    wire                valid_if_ready = ~reset & available;
-    wire                valid_if_held  = ~reset & (available | out_valid);
+    // out_valid also clears at the edge at which reset rises
+    wire                valid_if_ready = ~reset & ~port_reset & available;
+    wire                valid_if_held  = ~reset & ~port_reset & (available | out_valid);
     wire [120:0]        word_if_ready  = reset ? 121'd0 : {head_tag, head_data};
     wire [120:0]        word_if_held   = reset ? 121'd0 : (out_valid ? {out_tag, out_data} : {head_tag, head_data});
 

@@ -23,6 +23,7 @@ module mimo_demod (
   localparam LANES = `MIMO_LANES;
 
   wire reset;
+  wire port_reset;
 
   // configuration bus
   wire [1:0]   cfg_dx_code;
@@ -174,12 +175,14 @@ module mimo_demod (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .reset(reset)
+    .reset(reset),
+    .port_reset(port_reset)
   );
 
   cell_input u_input (
     .clk(clk),
     .reset(reset),
+    .port_reset(port_reset),
     .scan_en(scan_en),
     .fft_valid(fft_valid),
     .fft_ready(fft_ready),
@@ -517,6 +520,7 @@ module mimo_demod (
   llr_output u_output (
     .clk(clk),
     .reset(reset),
+    .port_reset(port_reset),
     .scan_en(scan_en),
     .cell_start(queue_pop),
     .cell_tag(queue_tag),

@@ -3,7 +3,8 @@ module reset_sync (
   input  wire clk,
   input  wire rst_n,
   input  wire scan_en,
-  output reg  reset
+  output reg  reset,
+  output wire port_reset
 );
 
   wire sync_clk;
@@ -23,5 +24,9 @@ module reset_sync (
     sample <= rst_n;
     reset <= ~sample;
   end
+
+  // The port handshake flops clear from the first stage, at the edge at which reset rises, so
+  // that no transfer completes at an edge that clears the logic behind the port.
+  assign port_reset = ~sample;
 
 endmodule
