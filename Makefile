@@ -19,18 +19,9 @@ RTL_INCLUDE ?= rtl
 SDC := constraints/$(DESIGN).sdc
 SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
-# The layout that the own checks and the views read, without its extension. The derivative's is
-# release 3.1, its base with the metal-only patch.
-FINAL_mimo_demod := $(BUILD)/11_final
-FINAL_mimo_demod_compact := $(BUILD)/15_final
-FINAL ?= $(FINAL_$(LEVEL))
-
-# Release 3.1's base, rebuilt from its own commit under the releases
+# The layout that the own checks and the views read, without its extension
+FINAL ?= $(BUILD)/11_final
 RELEASE_ROOT ?= build/releases
-BASE_ROOT := $(RELEASE_ROOT)/3.1-base
-BASE_BUILD := $(BASE_ROOT)/build/mimo_demod_compact
-BASE_FINAL := $(BASE_BUILD)/11_final
-BASE_SYNTH := $(BASE_ROOT)/build/mimo_demod/synth/synth.v
 
 include tools/tools.mk
 
@@ -173,27 +164,6 @@ rtl-checks:
 model-tests:
 	python3 -m pytest -q tests/test_model.py
 
-# The symmetric-LLR patch derived on a netlist: the nets that carry the rounded LLRs, or the LLR
-# registers' inputs where the netlist keeps none, the cells by kind, and the netlist with the patch
-# applied. PATCH_FORM=register takes the register form on any netlist. The derivative's default is
-# the synthesis netlist of release 3.1's base, from its own commit.
-# $(call derive_patch,NETLIST,DIR,FORM)
-define derive_patch
-@mkdir -p $(2)
-python3 scripts/derive_llr_patch.py $(1) $(SLOW_LIBS) --form $(3) --sites $(2)/sites.txt --cells $(2)/cells.txt \
-    --patched $(2)/patched.v > $(2)/derivation.log 2>&1 || { tail -20 $(2)/derivation.log; false; }
-grep -h "^derive: form\|^derive: cells\|no net carries" $(2)/derivation.log
-endef
-
-PATCH_NETLIST_mimo_demod := $(SYNTH_NETLIST)
-PATCH_NETLIST_mimo_demod_compact = $(BASE_SYNTH)
-PATCH_NETLIST ?= $(PATCH_NETLIST_$(LEVEL))
-PATCH_DIR ?= $(BUILD)/patch/derivation
-PATCH_FORM ?= any
-.PHONY: patch-derivation
-patch-derivation: $(PATCH_NETLIST)
-	$(call derive_patch,$(PATCH_NETLIST),$(PATCH_DIR),$(PATCH_FORM))
-
 # The bench's numerics run on the RTL, which holds the LLRs at the ends of their range
 .PHONY: numerics
 numerics:
@@ -210,16 +180,11 @@ $(BUILD)/equivalence/passed: $(BUILD)/stamps/equivalence
 equivalence-of:
 	$(call equivalence,$(NETLIST))
 
-# The placed design of a level. The derivative's is that of release 3.1's base.
-PLACED_BUILD_mimo_demod = $(BUILD)
-PLACED_BUILD_mimo_demod_compact = $(BASE_BUILD)
-PLACED_BUILD = $(PLACED_BUILD_$(LEVEL))
+early: $(BUILD)/6_placed.def
+	$(call early_signoff,$(BUILD)/6_placed.def)
 
-early: $(PLACED_BUILD)/6_placed.def
-	$(call early_signoff,$(PLACED_BUILD)/6_placed.def)
-
-check-floorplan: $(PLACED_BUILD)/6_placed.def
-	$(call floorplan_check,$(PLACED_BUILD)/2_scan_swap.def,$(PLACED_BUILD)/6_placed.def,$(PLACED_BUILD)/5_global_place.def)
+check-floorplan: $(BUILD)/6_placed.def
+	$(call floorplan_check,$(BUILD)/2_scan_swap.def,$(BUILD)/6_placed.def,$(BUILD)/5_global_place.def)
 
 # The floorplan check on a copy of the derivative whose die is 58 rows taller, which leaves a channel
 # between the SRAM rows. It must fail on the row gap, so the status is inverted and the FAIL line is
@@ -268,13 +233,13 @@ cell-kinds: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) -exit -no_init scripts/cell_kinds.tcl
 
 # Simulation of the stitched netlist, the placed one until a routed one is given
-SIM_NETLIST ?= $(PLACED_BUILD)/6_placed.v
+SIM_NETLIST ?= $(BUILD)/6_placed.v
 SRAM_MODEL := tb/models/fakeram_256x128.v
 
 # Chain lengths and polarities as the stitch reported them, and every flop of the netlist, which the
 # chains must hold. A log without polarity lines leaves each chain to the parity of its length, unless
 # SCAN_OPTIONS has +require_polarity.
-SCAN_LOG ?= $(PLACED_BUILD)/logs/scan_stitch.log
+SCAN_LOG ?= $(BUILD)/logs/scan_stitch.log
 SCAN_LENGTHS = $(shell sed -n 's/^scan stitch: chain \([0-9]*\), \([0-9]*\) flops$$/+length\1=\2/p' $(SCAN_LOG))
 SCAN_POLARITIES = $(shell sed -n 's/^scan stitch: chain \([0-9]*\), polarity \([0-9]*\)$$/+polarity\1=\2/p' $(SCAN_LOG))
 SCAN_FLOPS = $(shell grep -cE '^ S?DF[FHL]' $(SIM_NETLIST))
@@ -447,7 +412,7 @@ sequencer-last:
 # Earlier releases, each rebuilt from its own commit by that commit's make, in a copy of the commit
 # under the build folder. RELEASE_FINAL_x is the final layout that the rebuild leaves, and its DEF
 # must come back with the released MD5.
-RELEASES := 1.0 1.1 2.0 3.0 3.1-base
+RELEASES := 1.0 1.1 2.0 3.0 3.1-base 3.1
 RELEASE_COMMIT_1.0 := 2356f35248f85ed88a1adf8259512253d3a6acb5
 RELEASE_TARGET_1.0 := gds
 RELEASE_FINAL_1.0 := build/mimo_demod/11_final
@@ -468,6 +433,10 @@ RELEASE_COMMIT_3.1-base := 4a30009233c5fbfac725f3b6a4518ec974b3a07b
 RELEASE_TARGET_3.1-base := gds LEVEL=mimo_demod_compact
 RELEASE_FINAL_3.1-base := build/mimo_demod_compact/11_final
 RELEASE_MD5_3.1-base := e82d9b2691732f650ee1399a4a080dd0
+RELEASE_COMMIT_3.1 := 3b4b343acaf66525880eb8ba44349dd677339cea
+RELEASE_TARGET_3.1 := gds LEVEL=mimo_demod_compact
+RELEASE_FINAL_3.1 := build/mimo_demod_compact/15_final
+RELEASE_MD5_3.1 := c664cc2024596ae84c32bd56dcbd0841
 .PHONY: $(addprefix release-,$(RELEASES)) $(addprefix check-release-,$(RELEASES))
 
 # The copy is taken once; the commit's own make then reruns only the steps whose inputs changed.
@@ -489,10 +458,9 @@ $(addprefix check-release-,$(RELEASES)): check-release-%: release-%
 	[ "$$md5" = "$(RELEASE_MD5_$*)" ] || { echo "release $*: the released DEF has MD5 $(RELEASE_MD5_$*)"; false; }
 
 # CI: every step runs, those after a failed layout of their level are counted as failed, and the last
-# line sums up. The derivative's placement is that of release 3.1's base, placed from its own commit,
-# and its patch is derived on the base's synthesis netlist.
+# line sums up. The derivative is placed from the synthesis of mimo_demod, so its steps come last.
 CI_STEPS := $(addprefix mimo_demod:,model-tests numerics rtl-checks placed equivalence early check-floorplan scan-shift \
-    four-state) $(addprefix mimo_demod_compact:,patch-derivation check-floorplan check-floorplan-broken early)
+    four-state) $(addprefix mimo_demod_compact:,placed check-floorplan check-floorplan-broken early)
 ci:
 	@passed=0; failed=0; unplaced=; \
 	for item in $(CI_STEPS); do \
@@ -512,9 +480,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of both levels: release 1.0 rebuilt from its commit as the frozen start of mimo_demod, the
-# head's synthesis and mimo_demod to GDS, beside them the base of release 3.1 rebuilt from its commit
-# and checked against its MD5, and its patch to GDS, then the sign-off command and the own checks of
+# Sign-off of both levels: release 1.0 rebuilt from its commit as the frozen start of mimo_demod,
+# synthesis once, both layouts to GDS side by side, then the sign-off command and the own checks of
 # each level. Every step runs, a step whose layout failed
 # counts as failed, and the last line sums up. SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/signoff.csv. signoff-level signs off LEVEL alone, after its frozen start.
@@ -523,7 +490,7 @@ SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_OWN_CHECKS := check-vt-share check-slices report-clocks report-clocks-broken scan-shift four-state check-floorplan \
     $(if $(filter 1,$(SPARES)),report-spares)
 SIGNOFF_START_mimo_demod := mimo_demod/check-release-1.0
-SIGNOFF_START_mimo_demod_compact := mimo_demod_compact/gds
+SIGNOFF_START_mimo_demod_compact := mimo_demod/gds
 .PHONY: signoff-level signoff-command signoff-own-checks signoff-begin signoff-step signoff-summary
 
 # Eight jobs leave room for the own checks' lane beside a sign-off.
@@ -539,11 +506,11 @@ full-signoff: $(FINAL).gds
 signoff: signoff-begin
 	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=check-release-1.0 & \
 	{ $(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=synth; \
-	  $(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=gds STEP_NEEDS=mimo_demod/synth \
-	      STEP_OPTIONS="-o $(SYNTH_NETLIST)"; } & \
-	{ $(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod_compact STEP=check-release-3.1-base; \
-	  $(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod_compact STEP=gds \
-	      STEP_NEEDS=mimo_demod_compact/check-release-3.1-base; } & \
+	  for level in $(LEVELS); do \
+	      $(MAKE) --no-print-directory signoff-step LEVEL=$$level STEP=gds STEP_NEEDS=mimo_demod/synth \
+	          STEP_OPTIONS="-o $(SYNTH_NETLIST)" & \
+	  done; \
+	  wait; } & \
 	wait
 	@for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-command LEVEL=$$level; done & \
 	for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-own-checks LEVEL=$$level; done & \
@@ -554,20 +521,18 @@ signoff-level: signoff-begin
 ifeq ($(LEVEL),mimo_demod)
 	@$(MAKE) --no-print-directory signoff-step STEP=check-release-1.0
 endif
-ifeq ($(LEVEL),mimo_demod)
-	@$(MAKE) --no-print-directory signoff-step STEP=synth
-	@$(MAKE) --no-print-directory signoff-step STEP=gds STEP_NEEDS=mimo_demod/synth
-else
-	@$(MAKE) --no-print-directory signoff-step STEP=check-release-3.1-base
-	@$(MAKE) --no-print-directory signoff-step STEP=gds STEP_NEEDS=mimo_demod_compact/check-release-3.1-base
+	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=synth
+ifeq ($(LEVEL),mimo_demod_compact)
+	@$(MAKE) --no-print-directory signoff-step LEVEL=mimo_demod STEP=gds STEP_NEEDS=mimo_demod/synth
 endif
+	@$(MAKE) --no-print-directory signoff-step STEP=gds STEP_NEEDS=mimo_demod/synth
 	@$(MAKE) --no-print-directory signoff-command
 	@$(MAKE) --no-print-directory signoff-own-checks
 	@$(MAKE) --no-print-directory signoff-summary
 
 # The steps on a built layout take its files as they are (-o), so none of them starts a layout stage
 # beside another make on the same folder.
-SIGNOFF_AS_BUILT = -o $(PLACED_BUILD)/6_placed.def -o $(FINAL).def -o $(FINAL).v -o $(FINAL).gds
+SIGNOFF_AS_BUILT = -o $(BUILD)/6_placed.def -o $(FINAL).def -o $(FINAL).v -o $(FINAL).gds
 signoff-command:
 	@$(MAKE) --no-print-directory signoff-step STEP=full-signoff STEP_NEEDS="$(LEVEL)/gds $(SIGNOFF_START_$(LEVEL))" \
 	    STEP_OPTIONS="$(SIGNOFF_AS_BUILT)"
@@ -635,55 +600,6 @@ congestion-map: $(BUILD)/8_cts.def
 	    > $(BUILD)/logs/congestion_map.log 2>&1 || { tail -20 $(BUILD)/logs/congestion_map.log; false; }
 	grep -h "^congestion:" $(BUILD)/logs/congestion_map.log
 
-# Release 3.1: the base rebuilt from its commit in its own copy, its final DEF checked against the
-# signed-off base's MD5 (check-release-3.1-base), then the metal-only patch. The base's synthesis alone
-# is built for CI.
-$(BASE_FINAL).odb $(BASE_FINAL).def $(BASE_FINAL).v &: check-release-3.1-base
-	@true
-
-$(BASE_SYNTH): | release-copy-3.1-base
-	$(MAKE) --no-print-directory -C $(BASE_ROOT) synth THREADS=$(THREADS)
-
-$(BASE_BUILD)/6_placed.def: | release-copy-3.1-base
-	$(MAKE) --no-print-directory -C $(BASE_ROOT) placed LEVEL=mimo_demod_compact THREADS=$(THREADS)
-
-# The patch on the base: derived in the register form on its synthesis netlist, which with the patch's
-# cells is the reference of equivalence, and on its final netlist, whose cells then take the nearest
-# free spares of their kinds (scripts/map_llr_patch.tcl).
-PATCH_REFERENCE := $(BUILD)/patch/reference.v
-PATCH_FILE := $(BUILD)/patch/connections.txt
-$(BUILD)/stamps/patch_map: $(BASE_SYNTH) $(BASE_FINAL).v $(BASE_FINAL).def scripts/derive_llr_patch.py \
-    scripts/map_llr_patch.tcl flow/settings.tcl $(LEVEL_SETTINGS) FORCE
-	$(call stamp,)
-$(PATCH_REFERENCE) $(PATCH_FILE) &: $(BUILD)/stamps/patch_map
-	$(call derive_patch,$(BASE_SYNTH),$(BUILD)/patch/synthesis,register)
-	cp $(BUILD)/patch/synthesis/patched.v $(PATCH_REFERENCE)
-	$(call derive_patch,$(BASE_FINAL).v,$(BUILD)/patch/layout,register)
-	CHECK_DEF=$(BASE_FINAL).def PATCH_CELLS=$(BUILD)/patch/layout/cells.txt PATCH_FILE=$(PATCH_FILE) \
-	    LEVEL_SETTINGS=$(LEVEL_SETTINGS) $(OPENROAD) -exit -no_init scripts/map_llr_patch.tcl > $(BUILD)/patch/map.log 2>&1 \
-	    || { tail -20 $(BUILD)/patch/map.log; false; }
-	grep -h "^patch map: [0-9]" $(BUILD)/patch/map.log
-
-# The reference against the head's RTL, with the hints of the base's synthesis
-.PHONY: patch-equivalence
-patch-equivalence: EQUIVALENCE_STAGES := $(BASE_ROOT)/build/mimo_demod/synth/stages
-patch-equivalence: $(PATCH_REFERENCE)
-	$(call equivalence,$(PATCH_REFERENCE))
-
-# Timing of the LLR registers' inputs on the base and on the patched layout, at SS and FF
-.PHONY: patch-paths
-patch-paths:
-	@mkdir -p $(BUILD)/patch/paths
-	@for layout in base:$(BASE_FINAL).def patched:$(FINAL).def; do \
-	    for corner in slow fast; do \
-	        log=$(BUILD)/patch/paths/$${layout%%:*}_$$corner.log; \
-	        CHECK_DEF=$${layout#*:} CHECK_CORNER=$$corner SDC=$(SDC) LEVEL_SETTINGS=$(LEVEL_SETTINGS) \
-	            $(OPENROAD) -exit -no_init -threads $(THREADS) scripts/report_patch_paths.tcl > $$log 2>&1 \
-	            || { tail -20 $$log; exit 1; }; \
-	        echo "$${layout%%:*}:"; grep -h "^patch paths:" $$log; \
-	    done; \
-	done
-
 # Registers that hold one value in operation, over every run of the main bench on a netlist. Each flop
 # output is watched from 20 cycles after each reset release, and a flop that no run moves counts as
 # constant. The netlist is read as it stands and never rebuilt here.
@@ -712,60 +628,6 @@ constant-registers:
 	python3 scripts/constant_registers.py summary --registers $(CONSTANT_DIR)/registers.tsv --design design.json \
 	    --list $(CONSTANT_DIR)/constant_registers.tsv $(foreach run,$(CONSTANT_RUNS),$(CONSTANT_DIR)/run$(run).txt) \
 	    > $(CONSTANT_DIR)/summary.txt; status=$$?; cat $(CONSTANT_DIR)/summary.txt; exit $$status
-
-# The patch's wiring and the spare cells it uses, over the base's cells, cropped to the LLR registers
-PATCH_PICTURE_AREA ?= 216 88 244 142
-.PHONY: picture-patch
-picture-patch:
-	$(STREAM_PYTHON) scripts/patch_picture.py --base $(BASE_FINAL).gds --patched $(FINAL).gds --def $(FINAL).def \
-	    --patch-file $(PATCH_FILE) --png $(IMAGES)patch.png --area $(PATCH_PICTURE_AREA) --width 560
-
-# Shapes of the patched layout's GDS against the base's, layer by layer, a measurement for the record
-.PHONY: compare-gds-layers
-compare-gds-layers:
-	$(STREAM_PYTHON) scripts/compare_gds_layers.py $(BASE_FINAL).gds $(FINAL).gds \
-	    $(if $(DRC_WINDOWS),--drc-windows $(DRC_WINDOWS))
-
-# The router moves neighbours and clock trunks on a routed database, so the touched nets are routed in a
-# scratch session from the patched DEF in which every other net is held as special wiring, and only
-# their entries are spliced into the patched DEF. Once the router's end checks pass on it, the spliced
-# DEF is the final DEF.
-PATCH_NETS := $(BUILD)/12_patch_nets.txt
-PATCH_FINAL := $(BUILD)/15_final
-LAYOUT_FROM_DEF := tools/layout_stage.tcl tools/router_hooks.tcl flow/settings.tcl $(LEVEL_SETTINGS) flow/route_held.tcl
-.PHONY: patch-connections route-held patch-splice patch-final
-
-$(BUILD)/stamps/patch_connections: $(BASE_FINAL).odb $(PATCH_FILE) $(LAYOUT_COMMON) flow/patch_connections.tcl FORCE
-	$(call stamp,$(LAYOUT_VERSION))
-$(BUILD)/stamps/route_held: $(BUILD)/12_patch.def $(PATCH_NETS) $(LAYOUT_FROM_DEF) FORCE
-	$(call stamp,$(LAYOUT_VERSION))
-$(BUILD)/stamps/patch_splice: $(BUILD)/12_patch.def $(BUILD)/13_held_route.def $(PATCH_NETS) scripts/splice_routes.py FORCE
-	$(call stamp,)
-$(BUILD)/stamps/patch_final: $(BUILD)/14_spliced.def $(LAYOUT_FROM_DEF) FORCE
-	$(call stamp,$(LAYOUT_VERSION))
-
-PATCH_OUTPUTS := $(BUILD)/12_patch.odb $(BUILD)/12_patch.def $(BUILD)/12_patch.v $(PATCH_NETS)
-patch-connections: $(BUILD)/12_patch.odb
-$(PATCH_OUTPUTS): private export PATCH_FILE := $(PATCH_FILE)
-$(PATCH_OUTPUTS): private export PATCH_NETS := $(PATCH_NETS)
-$(PATCH_OUTPUTS) &: $(BUILD)/stamps/patch_connections
-	@[ -f "$(PATCH_FILE)" ] || { echo "patch-connections: PATCH_FILE names no file: '$(PATCH_FILE)'"; false; }
-	$(call layout,patch_connections,$(BASE_FINAL).odb,placement)
-
-route-held: $(BUILD)/13_held_route.def
-$(BUILD)/13_held_route.def: private export PATCH_NETS := $(PATCH_NETS)
-$(BUILD)/13_held_route.def: $(BUILD)/stamps/route_held
-	$(call layout_from_def,route_held,$(BUILD)/12_patch.def,route_held)
-
-patch-splice: $(BUILD)/14_spliced.def
-$(BUILD)/14_spliced.def: $(BUILD)/stamps/patch_splice
-	python3 scripts/splice_routes.py --nets $(PATCH_NETS) $(BUILD)/12_patch.def $(BUILD)/13_held_route.def $@
-
-patch-final: $(PATCH_FINAL).odb
-$(PATCH_FINAL).odb $(PATCH_FINAL).v $(PATCH_FINAL).def: private export PATCH_FINAL := $(PATCH_FINAL)
-$(PATCH_FINAL).odb $(PATCH_FINAL).v $(PATCH_FINAL).def &: $(BUILD)/stamps/patch_final
-	$(call layout_from_def,route_held,$(BUILD)/14_spliced.def,patch_final,placement routed route_violations)
-	cp $(BUILD)/14_spliced.def $(PATCH_FINAL).def
 
 clean:
 	rm -rf $(BUILD)

@@ -1,28 +1,20 @@
-# mimo_demod_compact, release 3.1: the compact derivative with symmetric LLRs, a metal-only patch on a
-# spare-cell base
+# mimo_demod_compact, the compact derivative of the 1,100 MHz grade with symmetric LLRs
 include = "signoff/mimo_demod_compact.limits.toml"
 design = "design.json"
 
 [vars]
 layout = "build/mimo_demod_compact"
-base = "build/releases/3.1-base/build/mimo_demod_compact"
 
-# The base's synthesis netlist with the patch's cells, which the project's equivalence run proves equal
-# to the head's RTL. A fresh synthesis rebuilds the merge's scale multipliers, which equivalence
-# cannot then pair register by register.
 [files]
-synth = "$layout/patch/reference.v"
-def = "$layout/15_final.def"
-gds = "$layout/15_final.gds"
+synth = "build/mimo_demod/synth/synth.v"
+def = "$layout/11_final.def"
+gds = "$layout/11_final.gds"
 
-# The patch changes connections alone: the base's cells and fill in their places (base_layers), its
-# ports, pin shapes, pin order and outline, and the SoC's grid on M8 and M9 as they were. Only the
-# patch's nets are routed again, on M1 to M7.
+# The same ports in the same order on each edge as mimo_demod built at the same head, in a smaller die
 [frozen]
-start = "$base/11_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
-reason = "release 3.1 is a metal-only change on the signed-off base: cells, fill, ports, pins and outline stay, and M8 and M9 hold the SoC's grid"
+start = "build/mimo_demod/11_final.def"
+keep = ["ports", "pin_order"]
+reason = "the derivative takes release 2.0's ports and the order of its pins on each edge into a smaller outline"
 
 # 1,100 MHz, as release 2.0
 [[goal]]

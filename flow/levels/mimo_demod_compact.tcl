@@ -30,12 +30,10 @@ set slice_density 0.55
 set port_hold_margin 6
 
 # Spare cells
-# The patch of release 3.1 (symmetric LLRs) as derived on the synthesis netlist by
-# scripts/derive_llr_patch.py: the netlist keeps a rounded value for three of the four rounding
-# instances only, so the patch takes the per-register form, two NOR2, a NAND2, an inverter and an
-# AO21 at each of the 16 LLR registers (80 cells). The margin of 50% leaves room for a second change
-# of the same size at the merge, and lets each register take its cells from the cluster beside it
-# rather than from one farther along the merge.
+# The clusters at the LLR registers hold, on top of the mix, the cells that the metal-only patch of
+# release 3.1 took there (two NOR2, a NAND2, an inverter and an AO21 at each of the 16 LLR registers,
+# 80 cells) with a margin of 50%, as on the base of that release. The RTL now holds that change, so
+# these cells stay free for a later change of the same size at the merge.
 set spare_patch_cells {NOR2 32 NAND2 16 INV 16 AO21 16}
 set spare_patch_margin 0.5
 # The base of release 3.1 was laid out with clusters up to the core's edge, and met timing so
