@@ -57,18 +57,6 @@ LAYOUT_ALLOW := STA-1140:fakeram_256x128,STA-1122:asap7sc7p5t_SIMPLE_RVT_FF_nldm
 LAYOUT_OPTIONS_placement_repair := -effort high
 LAYOUT_OPTIONS_clock_tree := -effort high
 
-# A layout stage that starts from a DEF rather than a database: $(call layout_from_def,SCRIPT,DEF,LOG[,CHECKS]),
-# with the log named apart since one script serves two steps. Such a session reads no Liberty or
-# constraints, so the global router's notes that it routes without timing (GRT-0300, GRT-0301) may pass.
-LAYOUT_ALLOW_FROM_DEF := $(LAYOUT_ALLOW),GRT-0300,GRT-0301
-define layout_from_def
-@mkdir -p $(BUILD)/logs
-RESULTS=$(BUILD) THREADS=$(THREADS) LEVEL_SETTINGS=$(LEVEL_SETTINGS) DEF=$(2) STAGE=flow/$(1).tcl END_CHECKS='$(4)' \
-    $(LAYPNR) --no-guess --allow $(LAYOUT_ALLOW_FROM_DEF) -exit tools/layout_stage.tcl \
-    > $(BUILD)/logs/$(3).log 2>&1 || { tail -30 $(BUILD)/logs/$(3).log; false; }
-@grep -h "^route:\|^finish:\|The run ends" $(BUILD)/logs/$(3).log
-endef
-
 # Equivalence of the last netlist of the layout with the RTL: $(call equivalence,NETLIST). The
 # synthesis stages are the hints, those of the build whose netlist the layout started from.
 EQUIVALENCE_STAGES ?= $(SYNTH_BUILD)/synth/stages
