@@ -437,6 +437,9 @@ RELEASE_COMMIT_3.1 := 3b4b343acaf66525880eb8ba44349dd677339cea
 RELEASE_TARGET_3.1 := gds LEVEL=mimo_demod_compact
 RELEASE_FINAL_3.1 := build/mimo_demod_compact/15_final
 RELEASE_MD5_3.1 := c664cc2024596ae84c32bd56dcbd0841
+# The make of release 3.1 rebuilds its base from a copy of the base's commit, which a copy holds no
+# repository to take, so its copy gets the base's copy under its own releases folder.
+RELEASE_INNER_3.1 := 3.1-base
 .PHONY: $(addprefix release-,$(RELEASES)) $(addprefix check-release-,$(RELEASES))
 
 # The copy is taken once; the commit's own make then reruns only the steps whose inputs changed.
@@ -446,6 +449,8 @@ $(addprefix release-copy-,$(RELEASES)): release-copy-%:
 	@if [ ! -f $(RELEASE_ROOT)/$*/Makefile ]; then \
 	    rm -rf $(RELEASE_ROOT)/$*.partial && mkdir -p $(RELEASE_ROOT)/$*.partial && \
 	    git archive $(RELEASE_COMMIT_$*) | tar -x -C $(RELEASE_ROOT)/$*.partial && \
+	    $(foreach inner,$(RELEASE_INNER_$*),mkdir -p $(RELEASE_ROOT)/$*.partial/build/releases/$(inner) && \
+	        git archive $(RELEASE_COMMIT_$(inner)) | tar -x -C $(RELEASE_ROOT)/$*.partial/build/releases/$(inner) &&) \
 	    mv $(RELEASE_ROOT)/$*.partial $(RELEASE_ROOT)/$*; \
 	fi
 
