@@ -605,6 +605,31 @@ congestion-map: $(BUILD)/8_cts.def
 	    > $(BUILD)/logs/congestion_map.log 2>&1 || { tail -20 $(BUILD)/logs/congestion_map.log; false; }
 	grep -h "^congestion:" $(BUILD)/logs/congestion_map.log
 
+# Output rate of streams of small constellations, where interpolation and the result FIFO can set it
+# rather than the lanes: a measurement for the documents, outside CI. Each stream runs through the
+# bench, which checks every cell, with a probe that counts the cycles between output transfers.
+RATE_DIR := $(BUILD)/rate
+RATE_LANES := 3 4 6
+RATE_ORDERS := word-1 rising_1_3-1 rising_4-1 rising_16-1 rising_20_100-1 random-1 random-2 random-3
+RATE_STREAMS := $(foreach pair,qpsk_qpsk qpsk_16qam 16qam_qpsk 16qam_16qam,$(addprefix $(pair)-,$(RATE_ORDERS)))
+.PHONY: rate-figures rate-run
+
+rate-figures:
+	rm -rf $(RATE_DIR) && mkdir -p $(RATE_DIR)
+	python3 scripts/rate_cases.py $(RATE_DIR)/cases $(RATE_STREAMS) > $(RATE_DIR)/cases.log
+	for lanes in $(RATE_LANES); do for stream in $(RATE_STREAMS); do echo $$lanes $$stream; done; done \
+	    | xargs -P $(THREADS) -n 2 sh -c '$(MAKE) --no-print-directory rate-run RATE_RUN_LANES=$$0 RATE_STREAM=$$1 THREADS=1' \
+	    > $(RATE_DIR)/runs.log 2>&1 || { tail -20 $(RATE_DIR)/runs.log; false; }
+	sort -k3,3n -k4 $(RATE_DIR)/*.rate
+
+rate-run:
+	$(call simulate_rtl,$(RATE_DIR)/lanes$(RATE_RUN_LANES)/$(RATE_STREAM).log,mimo_demod_tb,\
+	    -DMIMO_LANES=$(RATE_RUN_LANES) $(SRAM_MODEL) $(RTL) tb/mimo_demod_tb.sv tests/rate/rate_probe.sv,\
+	    +cases=$(RATE_DIR)/cases +test=$(RATE_STREAM))
+	@sed -n 's/^RATE \([0-9.]*\) cycles per cell.*/rate: lanes $(RATE_RUN_LANES) $(RATE_STREAM) \1/p' \
+	    $(RATE_DIR)/lanes$(RATE_RUN_LANES)/$(RATE_STREAM).log > $(RATE_DIR)/lanes$(RATE_RUN_LANES)-$(RATE_STREAM).rate
+	@grep -q . $(RATE_DIR)/lanes$(RATE_RUN_LANES)-$(RATE_STREAM).rate
+
 # Registers that hold one value in operation, over every run of the main bench on a netlist. Each flop
 # output is watched from 20 cycles after each reset release, and a flop that no run moves counts as
 # constant. The netlist is read as it stands and never rebuilt here.

@@ -393,13 +393,12 @@ Reset
 =====
 
 ``rst_n`` is active low and asynchronous at the pin, and it must keep the reset rule of
-*Chrysolite-MIMO interface*, section *Reset*. It must be low for at least 4 rising edges of ``clk``,
+*Chrysolite-MIMO interface*, section *Reset*, which also gives the edges at which ``fft_ready`` and
+``llr_valid`` fall and ``fft_ready`` rises again. It must be low for at least 4 rising edges of ``clk``,
 with the clock running, because every register behind the two-stage synchronizer resets synchronously.
-Within that rule it may fall and rise at any time relative to ``clk``. ``fft_ready`` and ``llr_valid``
-are low from the third rising edge after ``rst_n`` falls at the latest, and ``fft_ready`` rises at the
-third rising edge after ``rst_n`` rises at the earliest, so the first transfer can take place at the
-fourth. No port accepts a transfer while the logic behind it is in reset. Inside the block, the pin's
-path has a bound of one period and no hold check, so the SoC gives ``rst_n`` no input budget.
+Within that rule it may fall and rise at any time relative to ``clk``. No port accepts a transfer while
+the logic behind it is in reset. Inside the block, the pin's path has a bound of one period and no hold
+check, so the SoC gives ``rst_n`` no input budget.
 
 A reset loses every cell in flight, and the SRAM contents stay. Data cells leave erased until 2 Dy
 complete pilot symbols have been stored. *Chrysolite-MIMO interface*, section *Reset*, gives the full

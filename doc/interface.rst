@@ -226,11 +226,35 @@ LLR output
    ``fft_ready`` low. No cell is lost or repeated.
 
 Latency and rate
-   A data cell sent into an empty block, with ``llr_ready`` high, leaves at most
-   ``96 + ceil((M1 + M2) / LANES)`` cycles after its input transfer, with ``M1`` and ``M2`` the points
-   per stream. With input offered every cycle and ``llr_ready`` high, data cells leave at an average of
-   ``(M1 + M2) / LANES`` cycles each, and never faster than one every two cycles. At 256QAM with four
-   lanes that is 128 cycles a cell.
+   A data cell sent into an empty block (every earlier output cell transferred), with ``llr_ready``
+   high, leaves at most ``96 + ceil((M1 + M2) / LANES)`` cycles after its input transfer, with ``M1``
+   and ``M2`` the points per stream. With input offered every cycle and ``llr_ready`` high, data cells
+   leave at an average of ``(M1 + M2) / LANES`` cycles each where that is six cycles or more, for
+   example 128 cycles a cell at 256QAM with four lanes. Below six cycles, interpolation and the result
+   FIFO can set the rate instead, and the carrier order of the data cells, which the order rules leave
+   free, decides it. The average is then the larger of ``(M1 + M2) / LANES`` and the figure below.
+
+   .. list-table:: Cycles per data cell where ``(M1 + M2) / LANES`` is below six
+      :header-rows: 1
+      :widths: 60 40
+
+      * - Carriers of consecutive data cells
+        - Cycles per cell
+      * - In increasing order, at most one pilot column apart
+        - up to 3.0
+      * - In increasing order, at most four pilot columns apart
+        - up to 3.5
+      * - Farther apart, or in any other order
+        - up to 5.5
+
+   A data cell whose columns are outside the interpolator's two-column window waits for an SRAM read,
+   which holds the rate near 5.4 cycles a cell where every cell needs one. Each of the result FIFO's
+   eight entries is held from the cell's entry into the lanes until its output transfer, about 17
+   cycles, which keeps the average at 2.12 cycles a cell or more. The figures were measured on the RTL
+   with 400 data cells of one symbol at three, four and six lanes (``make rate-figures``, run record
+   *The reset-edge repair*, section *Rate at small constellations*). While ``llr_ready`` stays high,
+   cells never leave faster than one every two cycles. After ``llr_ready`` has been low, cells held in
+   the result FIFO can leave in consecutive cycles.
 
 
 Order of cells
@@ -253,8 +277,9 @@ pilots of symbol 11 are complete, may interleave with the pilots of symbol 12, a
 first pilot of symbol 13.
 
 When the rules hold, every output cell equals the reference model's for the same input stream, its
-erasure flag included. When they are broken, the LLRs of the cells concerned may differ from the model's,
-but every data cell still gives one output cell, in order, and the block does not hang.
+erasure flag included. When they are broken, the LLRs and erasure flags of the cells concerned may differ
+from the model's, but every data cell still gives one output cell, with its ``first``, ``symbol`` and
+``carrier``, in order, and the block does not hang.
 
 
 Configuration registers
@@ -363,8 +388,8 @@ Requests that meet
        returns the contents that the stream order gives.
    * - Configuration cell and cells in flight
      - The configuration cell waits until every earlier data cell has left on the output and the pilot
-       path is drained, held pilots excepted. Later cells wait behind it. While ``llr_ready`` stays low
-       it waits, and so does the input.
+       path is drained, held pilots excepted. Later cells wait behind it, and the input takes at most
+       one of them. While ``llr_ready`` stays low it waits, and so does the input.
    * - Held pilot and a pilot-path write
      - The held pilots are discarded and their columns are not written. The next pilot of that symbol
        starts a new run with the first-pilot form, and the symbol does not count for priming.
@@ -387,9 +412,10 @@ Requests that meet
    * - ``HOP_LENGTH`` write below the current hop index
      - The next data cell uses the current index, and the index then returns to 0.
    * - Reset and traffic
-     - Every cell in flight is lost, together with a cell transferred at the edge where the reset first
-       acts. An output cell on the port may be taken at that edge or lost. After the reset no output
-       comes from a cell sent before it. The SRAM contents stay, and priming keeps them unused.
+     - Every cell in flight is lost, the cells taken at the input up to the edge at which the internal
+       reset rises included. An output cell on the port can be taken up to that edge and is lost if it
+       is not. After the reset no output comes from a cell sent before it. The SRAM contents stay, and
+       priming keeps them unused.
 
 No other requests meet, because the input passes at most one cell a cycle, in stream order, and the
 block has no other resource that two requests can reach in one cycle.
@@ -398,12 +424,30 @@ block has no other resource that two requests can reach in one cycle.
 Reset
 =====
 
-``rst_n`` must be low for at least 4 rising edges of ``clk``, with the clock running. It is sampled by a
-two-stage synchronizer, and it may fall and rise at any time relative to ``clk``. From the third rising
-edge after ``rst_n`` falls at the latest, ``fft_ready`` and ``llr_valid`` are low, and they stay low
-until the reset ends. ``fft_ready`` rises at the third rising edge after ``rst_n`` rises at the
-earliest, so the first transfer can take place at the fourth. No port accepts a transfer while the logic behind it is in
-reset.
+``rst_n`` must be low for at least 4 rising edges of ``clk``, with the clock running. It may fall and
+rise at any time relative to ``clk``, so the first rising edge after a change can miss it, and a
+two-stage synchronizer samples it.
+
+.. list-table:: Reset edges
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - First edge samples the change
+     - First edge misses it
+   * - Internal reset rises, ``fft_ready`` and ``llr_valid`` fall
+     - 2nd edge after ``rst_n`` falls
+     - 3rd edge
+   * - ``fft_ready`` and ``llr_valid`` low as the edge samples them, until the reset ends
+     - from the 3rd edge after ``rst_n`` falls
+     - from the 4th edge
+   * - ``fft_ready`` rises
+     - 3rd edge after ``rst_n`` rises
+     - 4th edge
+
+The first transfer can take place at the edge after ``fft_ready`` rises. At every edge at which the
+internal reset is high, ``fft_ready`` and ``llr_valid`` are already low, so no port accepts a transfer
+while the logic behind it is in reset.
 
 After reset the configuration registers hold their reset values, the priming counter and the hop index
 are 0, and no pilots are held. The first 2 Dy complete pilot symbols prime the memory, and data cells
@@ -415,7 +459,8 @@ Scan
 
 ``scan_en`` is 0 in operation and 1 in scan shift at 100 MHz. The eight chains run from ``scan_in[i]``
 to ``scan_out[i]``. They are stitched in the layout, so in the RTL ``scan_out`` is tied low. The chains
-invert from stage to stage, because the scan flop has only a QN output.
+invert from stage to stage, because the scan flop has only a QN output. After scan shift, a reset must
+come before operation.
 
 The tester changes ``scan_en`` only while ``clk`` is high, within the limits below. Each change then
 reaches the SE pin of every flop and the test enable of every clock gate before the first rising edge

@@ -517,8 +517,11 @@ Two Newton steps refine the estimate ``e ~ 2^23 / sqrt(m)``, and its square give
    q  = usat16(rhu(e2 * e2, 16))                     1 / x ~ q * 2^(-30-2p)
 
 A zero value gives ``q = 0``, ``p = 0`` and ``m = 0``. For ``x = 100,000`` the result is ``q = 42,949``,
-and ``42,949 * 2^-32`` is 1.0000e-5. The model test of the reciprocal holds the relative error below
-1e-4 for values up to 50 bits.
+and ``42,949 * 2^-32`` is 1.0000e-5. The relative error stays below 1.1e-4 for every value up to 50
+bits. It is largest at ``m = 64,302`` (``q = 16,700``), 9.46e-5 where ``x`` is exactly ``m * 4^p`` and up
+to 1.024e-4 where ``x`` lies just under the rounding step above it, for example 1.0238e-4 at
+``x = 67,426,058,239``. The model test holds the bound on every mantissa at that worst offset and on
+random values.
 
 Lane parameters
 ---------------
@@ -617,10 +620,12 @@ inside a cell. The minimum update is a one-cycle loop, an 18-bit compare and sel
 and metric adders have pipeline stages of their own.
 
 A cell with ``M1`` and ``M2`` points per stream takes ``(M1 + M2) / LANES`` cycles on average in the
-lanes, and never less than the preprocessing interval of two cycles. A 6 MHz channel needs 5.8 million
-cells per second, which is 172.4 cycles per cell at 1 GHz. The table gives the rates at 1 GHz. At the
-1,100 MHz of release 2.0 the three lanes carry 6.45 million cells per second, 11% above the channel's
-need, and the cycle count that verification holds stays at most 172.4.
+lanes, and never less than the preprocessing interval of two cycles. Where that is below about six
+cycles, interpolation and the result FIFO can set the rate instead, up to 5.5 cycles a cell where
+every data cell needs an SRAM read (*Chrysolite-MIMO interface*, section *Latency and rate*). A 6 MHz
+channel needs 5.8 million cells per second, which is 172.4 cycles per cell at 1 GHz. The table gives
+the rates at 1 GHz. At the 1,100 MHz of release 2.0 the three lanes carry 6.45 million cells per
+second, 11% above the channel's need, and the cycle count that verification holds stays at most 172.4.
 
 .. list-table:: Cycles per 256QAM cell
    :header-rows: 1
@@ -648,10 +653,12 @@ need, and the cycle count that verification holds stays at most 172.4.
      - 50.5%
 
 Three lanes leave only 1%, so the packing must be free of bubbles, and it is: a group closes over two
-cycles where the lanes straddle it, with no idle lane between orderings or cells. Four lanes never take a cell more
-often than every two cycles (QPSK on both streams, 8 candidates), so at three and four lanes the lanes
-alone set the rate. At five or six lanes a QPSK cell would be held at two cycles by preprocessing, and
-the interval must be revisited if the first synthesis favours them.
+cycles where the lanes straddle it, with no idle lane between orderings or cells. Four lanes never take a
+cell more often than every two cycles (QPSK on both streams, 8 candidates), and at five or six lanes a
+QPSK cell would be held at two cycles by preprocessing. At every lane count the lanes alone set the
+rate of 256QAM and of every pair whose ``(M1 + M2) / LANES`` is six cycles or more. Below that the
+carrier order decides, through the SRAM reads of interpolation and the result FIFO, and all of those
+rates lie far above the channel's 5.8 million cells per second.
 
 
 Configuration order
@@ -673,10 +680,13 @@ Reset
 =====
 
 ``rst_n`` is asynchronous at the pin. ``reset_sync`` samples it in two stages and gives the synchronous
-reset of every other register, because the ASAP7 scan flops have no asynchronous reset. The internal
-reset rises at the first edge that samples ``rst_n`` low and falls at the second edge that samples it
-high.
-Every clock gate's enable includes the reset, so registers behind closed gates are cleared too.
+reset of every other register, because the ASAP7 scan flops have no asynchronous reset. The first edge
+that samples ``rst_n`` low clears the first stage, and the internal reset rises at the next edge. The
+two port handshake flops, ``fft_ready`` and ``u_output.out_valid``, are cleared from the first stage
+(``port_reset``) at that same edge, so they are already low at every edge at which the internal reset is
+high, and no transfer completes at an edge that clears the logic behind its port. The internal reset
+falls at the second edge that samples ``rst_n`` high. Every clock gate's enable includes the reset, so
+registers behind closed gates are cleared too.
 
 Reset clears all control and data registers: the skid buffer, the held pilots, the write buffer, every
 pipeline valid bit, the cell queue, the sequencer, the lane minima, the merge carries, the result FIFO
@@ -684,12 +694,14 @@ and the output register. It loads the configuration registers with their reset v
 priming counter and the hop index to 0, and so restarts priming. The SRAM contents are not cleared,
 and priming keeps them from being used.
 
-``rst_n`` must be low for at least 4 rising edges of ``clk``, with the clock running. The first edge
-after ``rst_n`` falls can miss it, since it is asynchronous, the second raises the internal reset, and
-the third clears every register, those behind gates included. The fourth is margin, and the bench
-applies exactly four. ``fft_ready`` and ``llr_valid`` are low from the third edge after ``rst_n`` falls
-at the latest, and ``fft_ready`` rises at the earliest one cycle after the internal reset falls, that is
-at the third edge after ``rst_n`` rises.
+``rst_n`` must be low for at least 4 rising edges of ``clk``, with the clock running. Where the first
+edge after ``rst_n`` falls samples it low, the second raises the internal reset and clears ``fft_ready``
+and ``llr_valid``, and the third clears every other register, those behind gates included. The first
+edge can miss the fall, since ``rst_n`` is asynchronous, and every step then comes one edge later:
+the internal reset rises at the third edge, and ``fft_ready`` and ``llr_valid`` are low from the fourth.
+The bench applies exactly four edges, with ``rst_n`` falling at a falling edge of ``clk``.
+``fft_ready`` rises one edge after the internal reset falls, at the third edge after ``rst_n`` rises, or
+at the fourth where the first edge misses the rise.
 
 
 Clocking and test
@@ -2114,7 +2126,8 @@ and against floating point:
        skipped), hard decisions from the LLR signs match the transmitted bits in all but 0.5%
      - S5
    * - ``test_reciprocal_accuracy``
-     - Relative error of the reciprocal below 1e-4 for values up to 50 bits, and zero for zero
+     - Relative error of the reciprocal below 1.1e-4 for every 16-bit mantissa just under its rounding
+       step, for 2,000 random values up to 50 bits and for 67,426,058,239, and zero for zero
      - none
    * - ``test_three_tap_separation_is_centred``
      - With a linear phase across the band the three-tap estimate has no offset and no false ``h_r1``,

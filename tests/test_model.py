@@ -90,12 +90,22 @@ def test_decisions_follow_transmitted_bits():
     assert errors <= total // 200
 
 
+RECIPROCAL_ERROR = 1.1e-4
+
+
+def reciprocal_error(value):
+    inverse, power, _ = model.reciprocal(value)
+    return abs(inverse * 2.0 ** (-30 - 2 * power) * value - 1)
+
+
 def test_reciprocal_accuracy():
+    # each mantissa at p = 3, one below the step at which it rounds up, where its error peaks
+    for mantissa in range(1 << 14, 1 << 16):
+        assert reciprocal_error(mantissa * 64 + 31) < RECIPROCAL_ERROR
     rng = random.Random(3)
     for _ in range(2000):
-        value = rng.randrange(1, 1 << rng.randrange(1, 51))
-        inverse, power, _ = model.reciprocal(value)
-        assert abs(inverse * 2.0 ** (-30 - 2 * power) * value - 1) < 1e-4
+        assert reciprocal_error(rng.randrange(1, 1 << rng.randrange(1, 51))) < RECIPROCAL_ERROR
+    assert reciprocal_error(67426058239) < RECIPROCAL_ERROR
     assert model.reciprocal(0) == (0, 0, 0)
 
 
