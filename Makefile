@@ -65,9 +65,10 @@ $(BUILD)/stamps/repaired: $(BUILD)/6_placed.odb $(LAYOUT_COMMON) flow/placement_
 $(BUILD)/stamps/cts: $(BUILD)/7_repaired.odb $(LAYOUT_COMMON) flow/clock_tree.tcl flow/slice_groups.tcl flow/port_hold.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_clock_tree))
 $(BUILD)/stamps/routed: $(BUILD)/8_cts.odb $(LAYOUT_COMMON) flow/route.tcl flow/slice_groups.tcl flow/path_classes.tcl \
-    flow/port_hold.tcl FORCE
+    flow/port_hold.tcl flow/route_knots.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_route))
-$(BUILD)/stamps/eco: $(BUILD)/9_route.odb $(LAYOUT_COMMON) flow/eco.tcl flow/port_hold.tcl build/cell_cuts.tcl FORCE
+$(BUILD)/stamps/eco: $(BUILD)/9_route.odb $(LAYOUT_COMMON) flow/eco.tcl flow/port_hold.tcl flow/route_knots.tcl \
+    build/cell_cuts.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_eco))
 $(BUILD)/stamps/final: $(BUILD)/10_eco.odb $(LAYOUT_COMMON) flow/finish.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_finish))

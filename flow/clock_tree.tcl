@@ -126,15 +126,6 @@ for {set round 0} {$round < 5} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
-# The clock arrival at a pin, midway between its early and late edge, at one corner
-proc clock_arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2.0}]
-    }
-    return ""
-}
-
 # The mean clock arrival of the registers that launch into an SRAM, at one corner
 proc launch_arrival {inst corner} {
     set sum 0.0

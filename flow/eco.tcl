@@ -4,6 +4,7 @@ set corners {slow fast}
 set ::clock_tree_built 1
 source flow/setup.tcl
 source flow/port_hold.tcl
+source flow/route_knots.tcl
 
 # A few merge nets come out of detailed routing longer than the global routes, over the slew limit,
 # and the router's extraction differs from the placement estimate.
@@ -34,9 +35,10 @@ if {$port_budgets_extracted} {
 # paths keep input_capture_keep in hand. The buffer stands beside the gate and only it is placed; the
 # gate's old and new clock nets are routed again, and the step measures once more on extracted wires,
 # for up to input_capture_rounds buffers a gate. The hold repair below then sees the later clock.
-proc input_capture_gates {margin keep} {
+proc input_capture_gates {margin keep late_limit} {
     set gates {}
     set registers {}
+    set mean [mean_clock_arrival clk slow]
     foreach port [all_inputs] {
         if {[get_full_name $port] in {clk rst_n scan_en}} {
             continue
@@ -66,6 +68,13 @@ proc input_capture_gates {margin keep} {
             set cell [get_cells -of_objects $load]
             set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
             if {[get_property $load is_clock] != 1 || ![llength $outputs]} {
+                set usable 0
+                break
+            }
+            set late [expr {[clock_arrival $load slow] - $mean}]
+            if {$late > $late_limit} {
+                puts [format "eco: input capture %s %.1f ps, gate %s left: %s clocked %.1f ps after the mean" \
+                    $name $slack [get_full_name $gate] [get_full_name $load] $late]
                 set usable 0
                 break
             }
@@ -105,7 +114,7 @@ if {$input_capture_margin > 0} {
     set buffered {}
     for {set round 0} {$round < $input_capture_rounds} {incr round} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-        set gates [input_capture_gates $input_capture_margin $input_capture_keep]
+        set gates [input_capture_gates $input_capture_margin $input_capture_keep $input_capture_late]
         if {![llength $gates]} {
             break
         }
@@ -140,7 +149,7 @@ if {$input_capture_margin > 0} {
     }
     if {$round == $input_capture_rounds} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-        foreach gate [input_capture_gates $input_capture_margin $input_capture_keep] {
+        foreach gate [input_capture_gates $input_capture_margin $input_capture_keep $input_capture_late] {
             puts "eco: input capture behind $gate still under $input_capture_margin ps after $input_capture_rounds buffers"
         }
     }
@@ -391,6 +400,11 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # Markers and rings of wire left by the routes above
+# The repair's rounds and the routes above can tie the knots of the route stage again: on mimo_demod
+# at the reset-edge repair 14 markers were left that the mend did not close. The router goes over the
+# markers once more and writes them out, and the cells under those it leaves are spread.
+detailed_route -output_drc $results/10_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+open_route_knots eco $results/10_eco_drc.rpt
 set markers [mend_routes]
 if {$markers} {
     error "eco: $markers router markers are left"

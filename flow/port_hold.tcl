@@ -22,3 +22,12 @@ proc repair_hold_with_port_margin {script} {
     uplevel 1 $script
     set_input_delay {*}$outside -min 0 $ports
 }
+
+# The clock arrival at a pin, midway between its early and late edge, at one corner
+proc clock_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}

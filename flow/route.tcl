@@ -6,6 +6,7 @@ source flow/setup.tcl
 source flow/port_hold.tcl
 source flow/slice_groups.tcl
 source flow/path_classes.tcl
+source flow/route_knots.tcl
 
 # Global route
 # The router stops on overflow, after writing the congestion report.
@@ -57,76 +58,8 @@ detailed_route -output_drc $results/9_route_drc.rpt -bottom_routing_layer $botto
 # Knots left by the detailed router
 # On mimo_demod at the reset-edge repair the router left 17 markers at five places in the merge, each
 # with more nets than tracks over a few large AO222 and OA222 cells, and further calls of the router
-# moved them about without closing them. The cells within knot_reach of each marker get knot_padding
-# sites on each side, are legalized, and the nets of every cell that moved are routed again.
-set knot_reach 1.0
-set knot_padding 2
-set knot_rounds 3
-
-proc route_markers {report} {
-    set markers {}
-    set handle [open $report]
-    foreach line [split [read $handle] \n] {
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend markers [list $x0 $y0 $x1 $y1]
-        }
-    }
-    close $handle
-    return $markers
-}
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-for {set round 0} {$round < $knot_rounds} {incr round} {
-    set markers [route_markers $results/9_route_drc.rpt]
-    puts "route: knots, round $round, [llength $markers] markers"
-    if {![llength $markers]} {
-        break
-    }
-    set spread {}
-    set locations {}
-    foreach inst [$block getInsts] {
-        dict set locations [$inst getName] [$inst getLocation]
-        if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
-            continue
-        }
-        set box [$inst getBBox]
-        foreach marker $markers {
-            lassign $marker x0 y0 x1 y1
-            if {[$box xMax] >= ($x0 - $knot_reach) * $dbu && [$box xMin] <= ($x1 + $knot_reach) * $dbu &&
-                [$box yMax] >= ($y0 - $knot_reach) * $dbu && [$box yMin] <= ($y1 + $knot_reach) * $dbu} {
-                lappend spread [$inst getName]
-                break
-            }
-        }
-    }
-    global_route -start_incremental
-    set_placement_padding -instances [get_cells $spread] -left $knot_padding -right $knot_padding
-    detailed_placement
-    set_placement_padding -instances [get_cells $spread] -left 0 -right 0
-    set moved 0
-    set nets {}
-    foreach inst [$block getInsts] {
-        if {[dict get $locations [$inst getName]] eq [$inst getLocation]} {
-            continue
-        }
-        incr moved
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    puts "route: knots, round $round, [llength $spread] cells padded, $moved moved, [dict size $nets] nets routed again"
-    dict for {name net} $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $results/9_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-}
+# moved them about without closing them.
+open_route_knots route $results/9_route_drc.rpt
 check_routes
 
 write_db $results/9_route.odb

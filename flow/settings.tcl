@@ -106,6 +106,13 @@ set hold_margin 4
 # Hold margin of the input port paths beyond the register paths' (flow/port_hold.tcl)
 set port_hold_margin 0
 
+# Knots of the detailed router (flow/route_knots.tcl): the cells within knot_reach um of a marker that
+# the router leaves get knot_padding sites on each side and are legalized, and the nets of the cells
+# that moved are routed again, for up to knot_rounds rounds
+set knot_reach 1.0
+set knot_padding 2
+set knot_rounds 3
+
 # Repair on extracted wires
 # Port budgets chosen again on extracted wires before the repair (0: on the wires known at the start)
 set port_budgets_extracted 0
@@ -120,6 +127,11 @@ set input_capture_margin 10
 set input_capture_keep 60
 set input_capture_buffer BUFx4_ASAP7_75t_L
 set input_capture_rounds 3
+# A gate takes a buffer only while every register behind it is clocked no more than this after the mean
+# at SS, so that one buffer more (about 20 ps) keeps a port register within the clock report's 30 ps.
+# On the derivative at the reset-edge repair two buffers at u_input.u_gate_transfer clocked
+# u_input.transfer_seen 45.6 ps after the mean, over sign-off's port skew limit of 45.45 ps.
+set input_capture_late 5
 
 # Finish
 # Each flavour needs fillers of its own threshold implant beside it.
