@@ -25,3 +25,16 @@ proc mend_routes {} {
 proc check_routes {} {
     check_wiring
 }
+
+# Nets with a ring of wire by metal alone, from the wiring check's list of faults, leaving out the
+# spares' tie nets, whose rings the mend does not count
+proc ring_nets {spare_prefix} {
+    with_output_to_variable text {check_wiring -verbose}
+    set names {}
+    foreach {all name} [regexp -all -line -inline {^Loop (\S+) } $text] {
+        if {![string match ${spare_prefix}* $name]} {
+            lappend names $name
+        }
+    }
+    return [lsort -unique $names]
+}
