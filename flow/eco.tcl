@@ -403,9 +403,18 @@ for {set round 0} {$round < 6} {incr round} {
 # The repair's rounds and the routes above can tie the knots of the route stage again: on mimo_demod
 # at the reset-edge repair 14 markers were left that the mend did not close. The router goes over the
 # markers once more and writes them out, and the cells under those it leaves are spread.
+# Where the mend still leaves markers or rings, their nets are routed again and mended, up to twice.
+# On the derivative at the reset-edge repair the mend left a ring of wire on net1451 on M1.
 detailed_route -output_drc $results/10_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
 open_route_knots eco $results/10_eco_drc.rpt
 set markers [mend_routes]
+for {set round 0} {$markers && $round < 2} {incr round} {
+    set names [lsort -unique [concat [marker_nets $results/10_eco_drc.rpt] [ring_nets $spare_prefix]]]
+    puts "eco: $markers markers or rings after the mend, round $round, [llength $names] nets routed again"
+    route_nets_again $names $results/10_eco_drc.rpt
+    open_route_knots eco $results/10_eco_drc.rpt
+    set markers [mend_routes]
+}
 if {$markers} {
     error "eco: $markers router markers are left"
 }

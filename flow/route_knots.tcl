@@ -15,11 +15,39 @@ proc route_markers {report} {
     return $markers
 }
 
+# The nets named in the markers of the router's report
+proc marker_nets {report} {
+    set names {}
+    set handle [open $report]
+    foreach {all name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        lappend names $name
+    }
+    close $handle
+    return [lsort -unique $names]
+}
+
+# The named nets routed again from scratch, with the router's markers written to the report
+proc route_nets_again {names report} {
+    lassign [split $::signal_layers -] bottom_layer top_layer
+    global_route -start_incremental
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+}
+
+# A round that moves no cell, where the cells already stand that far apart, widens the padding and the
+# reach for the next.
 proc open_route_knots {stage report} {
     lassign [split $::signal_layers -] bottom_layer top_layer
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set reach $::knot_reach
+    set padding $::knot_padding
     for {set round 0} {$round < $::knot_rounds} {incr round} {
         set markers [route_markers $report]
         puts "$stage: knots, round $round, [llength $markers] markers"
@@ -44,7 +72,7 @@ proc open_route_knots {stage report} {
             }
         }
         global_route -start_incremental
-        set_placement_padding -instances [get_cells $spread] -left $::knot_padding -right $::knot_padding
+        set_placement_padding -instances [get_cells $spread] -left $padding -right $padding
         detailed_placement
         set_placement_padding -instances [get_cells $spread] -left 0 -right 0
         set moved 0
@@ -61,7 +89,12 @@ proc open_route_knots {stage report} {
                 }
             }
         }
-        puts "$stage: knots, round $round, [llength $spread] cells padded, $moved moved, [dict size $nets] nets routed again"
+        puts "$stage: knots, round $round, [llength $spread] cells padded by $padding sites, $moved moved, [dict size $nets] nets routed again"
+        if {!$moved} {
+            set padding [expr {$padding + $::knot_padding}]
+            set reach [expr {$reach + $::knot_reach}]
+            continue
+        }
         dict for {name net} $nets {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
