@@ -404,6 +404,12 @@ A reset loses every cell in flight, and the SRAM contents stay. Data cells leave
 complete pilot symbols have been stored. *Chrysolite-MIMO interface*, section *Reset*, gives the full
 rules.
 
+Releases 1.0 to 3.1 clear ``fft_ready`` and ``llr_valid`` one edge later than the interface gives,
+together with the rest of the block: both are still high as the third rising edge after ``rst_n`` falls
+samples them (the fourth where the first edge misses the fall), while that edge clears every other
+register. A cell offered at that edge is taken and lost with the cells in flight, and an output cell
+can still be handed over at it.
+
 
 Scan
 ====

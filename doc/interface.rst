@@ -239,7 +239,7 @@ Latency and rate
       :widths: 60 40
 
       * - Carriers of consecutive data cells
-        - Cycles per cell
+        - Cycles per cell, the largest measured
       * - In increasing order, at most one pilot column apart
         - up to 3.0
       * - In increasing order, at most four pilot columns apart

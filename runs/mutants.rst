@@ -208,3 +208,12 @@ flag. The merge's registers after the difference register take their values only
 that are equal because the closes are. Everything is proven at three lanes only. Sign-off still counts
 mutant 109 as a survivor, and we count it as proven equivalent at three lanes under these abstractions.
 ``make mutant-survivors`` now takes about five minutes.
+
+The draw after the reset-edge repair
+------------------------------------
+
+The repair (commit 75cf8e4) changed the RTL, and with it the draw. ``make rtl-checks`` at that commit
+caught 27 of 30 over all modules, the same three survivors as above, and 20 of 20 in control logic.
+Mutant 109 of the earlier draw is not among this draw's mutants, so its proof stays as it was, last run
+at commit ec6aed0. One of the new control mutants holds ``u_input.port_reset`` at 0, and the bench's
+reset run catches it with its third-edge check.
