@@ -260,3 +260,25 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - 109,498 (``mimo_demod``), 111,709 (3.1)
      - 16,946 (``mimo_demod``), 17,024 (3.1), sign-off, no fill or taps
      - *Release 3.1: symmetric LLRs by a metal-only change*, Run 22
+   * - 23
+     - e94ee98
+     - make signoff from a clean checkout with the reset-edge repair: release 1.0, both levels laid out from the head's RTL (``mimo_demod`` DEF 7c9b4377..., ``mimo_demod_compact`` DEF 91fe3c7f...), own checks of ``mimo_demod`` passed; its sign-off failed on crossings (first synchronizer stage feeds logic), slew (3 pins) and setup; the derivative's whole sign-off had not ended when this was written
+     - -4.0 (``mimo_demod``, sign-off), +10.5 (derivative, router)
+     - -0.068 (``mimo_demod``)
+     - +3.9 (``mimo_demod``, router), +5.7 (derivative, router)
+     - 0
+     - 0 (router markers closed by the knots step)
+     - not recorded
+     - not recorded
+     - *The reset-edge repair*, Run 23
+   * - 24
+     - e94ee98 with a change not committed
+     - eco stage onward of ``mimo_demod`` from run 23's routed database, with a second repair after the knots
+     - -5.0 (router)
+     - -0.077
+     - +3.8 (router)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - *The reset-edge repair*, Run 23

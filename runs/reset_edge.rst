@@ -1,0 +1,245 @@
+The reset-edge repair
+=====================
+
+The interface promises that ``fft_ready`` and ``llr_valid`` are low from the third rising edge after
+``rst_n`` falls, and that no port accepts a transfer while the logic behind it is in reset. Up to
+release 3.1 neither held at one edge of every reset. We mended the RTL and laid out both levels again
+from it (the derivative as a new layout, not as a metal-only change). The sign-off of run 23 then showed
+that the mend feeds the synchronizer's first stage to logic, which its two-stage rule forbids, so
+neither level is signed off with it yet.
+
+The fault
+---------
+
+The synchronizer asserts through two flops (``sample``, then ``reset``), and ``cell_input`` and
+``llr_output`` cleared their port flops only at an edge at which ``reset`` was already high. So at the
+edge that cleared every other register, both port flops were still set. With the bench's ``rst_n``
+falling at a falling edge of ``clk``, so that the next rising edge samples it:
+
+.. list-table:: Edges of a reset, before and after the repair
+   :header-rows: 1
+
+   * - Edge after ``rst_n`` falls
+     - Synchronizer
+     - Port flops as the edge samples them, before
+     - After the repair
+   * - 1st
+     - ``sample`` falls
+     - high
+     - high
+   * - 2nd
+     - ``reset`` rises
+     - high
+     - high, and cleared at this edge
+   * - 3rd
+     - every register cleared
+     - high: a cell offered here is taken and lost, an output cell can be handed over
+     - low
+   * - 4th
+     -
+     - low
+     - low
+
+The locked bench now holds both ports low from the third edge of each reset (its check from the fourth
+edge was weaker than the interface). On the RTL of commit 3eda8c8 its reset run failed::
+
+   BENCH FAIL: fft_ready 1, llr_valid 0 inside reset (3 cycles low, 0 after release)
+
+The repair
+----------
+
+``reset_sync`` gives ``port_reset``, the first stage inverted, and ``fft_ready`` and
+``u_output.out_valid`` clear on it, at the edge at which ``reset`` rises (commit 75cf8e4). ``fft_ready``'s
+gate opens on it too, since ``fft_ready`` sits behind the skid buffer's gate. ``out_valid`` takes it
+in both next states that ``llr_ready`` selects between, so ``llr_ready`` stays one mux from its flops.
+The release is unchanged: ``port_reset`` falls one edge before ``reset``, and ``fft_ready`` still rises
+at the third edge after ``rst_n`` rises.
+
+On the RTL (``make rtl-checks`` at commit 75cf8e4, four threads) the reset run passed with the third-edge
+check, and so did the rest of the bench:
+
+::
+
+   PASS  lock         3 of 3 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+
+Lines and branches stay at 100.0% and 97.6%. The mutant draw changed with the RTL: 27 of 30 over all
+modules (the three survivors of *Mutants*, each with its unit check) and 20 of 20 in control logic.
+One of the control mutants holds ``port_reset`` at 0, and the reset run catches it.
+
+Both levels laid out again
+--------------------------
+
+The repair changes the logic of both levels. ``mimo_demod`` at the head is laid out from the RTL anyway.
+For the derivative, a metal-only change on release 3.1 would have needed new logic at both port flops
+and a wire from the synchronizer to each edge, and the symmetric LLRs are in the RTL already, so it is
+laid out again from the head's RTL with the spare-cell settings of 3.1's base, and its sign-off
+configuration freezes ports and pin order against ``mimo_demod`` of the same head, as for 3.0. Release
+3.1's patch steps no longer run at the head; ``make check-release-3.1`` rebuilds 3.1 from commit
+3b4b343, base and patch, and gave back its DEF (MD5 c664cc2024596ae84c32bd56dcbd0841, base
+e82d9b2691732f650ee1399a4a080dd0) in 39 min 48 s.
+
+The first layouts, with the flow of commit 693806c, showed two faults of the flow:
+
+- ``mimo_demod``: the detailed router left 17 markers at five places in the merge, at x 247 to 260 um,
+  each with more nets than tracks over a few AO222 and OA222 cells, and the eco stage's first
+  extraction stopped on the shorts among them (RCX-0572). Further calls of the router (17, then 14 to 16
+  markers) and the mend (17 left) did not close them, nor did routing the 24 nets of the markers again
+  (9 to 17). Spreading the 211 cells within 1 um of the markers by two sites on each side, legalizing
+  them and routing the nets of the 195 cells that moved (452 nets) closed all of them in one round.
+  After the eco stage's repair rounds, 14 markers were back and the mend left them.
+- ``mimo_demod_compact``: the layout routed clean and ended at +10.6 ps setup and +5.7 ps hold, and
+  sign-off's slack and electrical checks passed, but its clocks check failed on port skew: the eco
+  stage's input-capture step had put two BUFx4 ahead of ``u_input.u_gate_transfer``, and
+  ``u_input.transfer_seen``, which takes ``llr_ready``, was clocked 45.6 ps after the mean at SS, over
+  the limit of 45.45 ps.
+
+Commits de57646 and 0c5446c mend both in the flow: the route stage spreads the cells under the router's
+last markers and routes their nets again (flow/route_knots.tcl), the eco stage does the same before
+its mend, and the input-capture step buffers a gate only while every register behind it is clocked at
+most 5 ps after the mean at SS. On probes of the eco stage from the routed databases, the 17 cells at
+``mimo_demod``'s two last markers already stood two sites apart, so a round that moves nothing now
+widens the padding (85 cells at four sites, 151 moved, no marker left), the moved cells' nets crossed
+pins again, and the derivative's mend left one ring of wire on ``net1451`` that a new route made again.
+Commit e94ee98 takes crossings and markers in turn and names such a ring rather than stopping.
+
+Run 23: both levels laid out, ``mimo_demod`` misses its sign-off
+----------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` from a clean checkout of commit e94ee98, with an empty
+build folder, started at 10:03. It rebuilt release 1.0, synthesized once and laid out both levels side
+by side (an hour, with CI sharing the machine for half of it). The route stage of ``mimo_demod`` opened
+its 17 markers in one round (211 cells padded, 195 moved, 452 nets), the eco stage its last two in a
+second round, and the derivative's eco stage left the ring on ``net1451``:
+
+.. list-table:: Run 23 at the end of the flow (finish stage, extracted wires)
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold
+     - Final DEF
+   * - ``mimo_demod``
+     - -5.3 ps, ``llr_ready`` to ``u_output.out_valid``
+     - +3.9 ps
+     - 7c9b43774148de7daeed7ffbcf9cecc3
+   * - ``mimo_demod_compact``
+     - +10.5 ps
+     - +5.7 ps
+     - 91fe3c7f777af1150d7082cc2f4a93f3
+
+Every own check of ``mimo_demod`` passed (SLVT share, slice regions, clock report and its failing ICGx1
+case, scan shift, four-state, floorplan check, spare report). Its whole sign-off failed on three
+checks::
+
+   FAIL  crossings    4 of 6 items passed
+         fail reset/rst_n: rst_n to u_reset.sample: stage 1 of 2 (u_reset.sample) must feed one
+         flip-flop of its own clock and nothing else, and feeds u_input.fft_ready,
+         u_input.u_gate_buffer.u_cell.ENA, u_output.out_valid and 1 more
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/SS: 3 pins over; worst rebuffer1392/A 0.3415 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.004006 ns (at least 0), llr_ready to u_output.out_valid$_DFF_P_/D;
+         32 of 39941 endpoints miss, by 0.06834 ns in all
+
+The crossing fault is the repair itself. ``port_reset`` is the synchronizer's first stage, which can
+be metastable for part of the cycle after it samples ``rst_n``, and the repair feeds it to two port
+flops and a clock gate's enable. The sign-off rule that the first stage feeds the second alone is sound,
+so this is a fault of the design, not of the check, and it holds on the derivative too, which shares
+the RTL. A clear at the second edge needs knowledge of ``rst_n`` from the first, so keeping both the
+two-stage rule and the interface's third edge needs another structure, for example a second two-stage
+synchronizer whose second stage is the port flop's own clear, with the port flops off gated clocks.
+That change has not been made or laid out.
+
+The setup miss was not caused by the knots: the eco stage's repair on extracted wires had already ended
+at -5.1 ps at ``u_output.out_valid`` before the knots moved any cell. ``out_valid`` is sandwiched between
+``llr_ready``'s budget and ``llr_valid``'s (its launched path kept 6.3 ps, so the input-capture step
+could not delay its clock), and its next state now takes ``port_reset`` in both inputs of the select.
+The slew miss sits on ``rebuffer1392``, which the eco stage's repair left over the limit already in the
+first layout of ``mimo_demod`` (3 pins, the worst by 16%), before the eco stage had knots of its own.
+
+Run 24, the eco stage again from run 23's routed database (identical 9_route.def, MD5
+70da685c624402ad3b67a0005e380d94) with a second repair after the knots, ended at -5.0 ps, so that change
+was dropped and the head's flow is run 23's.
+
+CI (.ci/run from a clean clone of e94ee98 with an empty HOME) passed 13 of 13 steps in 32 min 31 s,
+with run 23 sharing the machine. runs/signoff.csv keeps the figures of run 22, since neither level of
+run 23 was signed off.
+
+Rate at small constellations
+----------------------------
+
+``make rate-figures`` (scripts/rate_cases.py and tests/rate/rate_probe.sv) sends 400 data cells of one
+symbol back to back after priming, with ``llr_ready`` high, through the bench, which checks every output
+against the model, and a probe counts the cycles between output transfers after the first 50. It ran
+96 streams on the RTL of commit 75cf8e4 (2 min 44 s at three jobs). Cycles per data cell:
+
+.. list-table:: Cycles per data cell, LAST_COLUMN 1727 unless noted, Dx 4
+   :header-rows: 1
+
+   * - Lanes, pair
+     - ``(M1 + M2) / LANES``
+     - carriers 0 to 28 in turn (LAST_COLUMN 7)
+     - rising by 1 to 3
+     - rising by 4
+     - rising by 16
+     - rising by 20 to 100
+     - random order, three seeds
+   * - 3, QPSK/QPSK
+     - 2.67
+     - 2.668
+     - 2.668
+     - 3.000
+     - 3.499
+     - 5.167
+     - 5.335 to 5.421
+   * - 4, QPSK/QPSK
+     - 2.00
+     - 2.123
+     - 2.413
+     - 2.997
+     - 3.496
+     - 5.167
+     - 5.335 to 5.421
+   * - 4, QPSK/16QAM and 16QAM/QPSK
+     - 5.00
+     - 5.000
+     - 5.000
+     - 5.000
+     - 5.000
+     - 5.167
+     - 5.347 to 5.424
+   * - 6, QPSK/QPSK
+     - 1.33
+     - 2.123
+     - 2.413
+     - 2.997
+     - 3.496
+     - 5.167
+     - 5.335 to 5.421
+   * - 6, QPSK/16QAM and 16QAM/QPSK
+     - 3.33
+     - 3.335
+     - 3.335
+     - 3.335
+     - 3.501
+     - 5.167
+     - 5.335 to 5.421
+   * - 6, 16QAM/16QAM
+     - 5.33
+     - 5.335
+     - 5.335
+     - 5.335
+     - 5.335
+     - 5.333
+     - 5.361 to 5.421
+
+Every other stream (3 lanes with a 16QAM stream, 4 lanes at 16QAM/16QAM) ran at ``(M1 + M2) / LANES``
+within 0.1%. Streams whose carriers stay near the interpolator's window run at the lanes' rate or at
+the result FIFO's 2.12 cycles, and streams that need an SRAM read for most cells run at 5.2 to 5.4
+cycles, whatever the lanes. A further 35 streams with other seeds and steps, run by hand before the
+target existed, gave up to 5.45 cycles. *Chrysolite-MIMO interface*, section *Latency and rate*, states
+the bounds as 3.0, 3.5 and 5.5 cycles. These are measurements on the streams above, not proofs.
