@@ -264,8 +264,8 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - e94ee98
      - make signoff from a clean checkout with the reset-edge repair: release 1.0, both levels laid out from the head's RTL (``mimo_demod`` DEF 7c9b4377..., ``mimo_demod_compact`` DEF 91fe3c7f...), own checks of ``mimo_demod`` passed; its sign-off failed on crossings (first synchronizer stage feeds logic), slew (3 pins) and setup; the derivative's whole sign-off had not ended when this was written
      - -4.0 (``mimo_demod``, sign-off), +10.5 (derivative, router)
-     - -0.068 (``mimo_demod``)
-     - +3.9 (``mimo_demod``, router), +5.7 (derivative, router)
+     - -0.068 (``mimo_demod``, sign-off)
+     - +6.2 (``mimo_demod``, sign-off, FF), +5.7 (derivative, router)
      - 0
      - 0 (router markers closed by the knots step)
      - not recorded

@@ -132,8 +132,9 @@ second round, and the derivative's eco stage left the ring on ``net1451``:
      - 91fe3c7f777af1150d7082cc2f4a93f3
 
 Every own check of ``mimo_demod`` passed (SLVT share, slice regions, clock report and its failing ICGx1
-case, scan shift, four-state, floorplan check, spare report). Its whole sign-off failed on three
-checks::
+case, scan shift, four-state, floorplan check, spare report). Its whole sign-off (51 min) passed 26
+checks, routing, drc on 107 of 532 windows, lvs, equiv and gatesim among them, with hold +6.2 ps at FF,
+27.14 mW and 94,511 synthesized cells, and failed on three::
 
    FAIL  crossings    4 of 6 items passed
          fail reset/rst_n: rst_n to u_reset.sample: stage 1 of 2 (u_reset.sample) must feed one
@@ -160,6 +161,10 @@ at -5.1 ps at ``u_output.out_valid`` before the knots moved any cell. ``out_vali
 could not delay its clock), and its next state now takes ``port_reset`` in both inputs of the select.
 The slew miss sits on ``rebuffer1392``, which the eco stage's repair left over the limit already in the
 first layout of ``mimo_demod`` (3 pins, the worst by 16%), before the eco stage had knots of its own.
+
+The derivative's crossings check alone (``signoff run signoff/mimo_demod_compact.toml --only crossings``
+on run 23's build) failed on the same two items. Its whole sign-off in run 23 started after
+``mimo_demod``'s and had not ended when this record was written, nor had three of its own checks.
 
 Run 24, the eco stage again from run 23's routed database (identical 9_route.def, MD5
 70da685c624402ad3b67a0005e380d94) with a second repair after the knots, ended at -5.0 ps, so that change
