@@ -43,7 +43,7 @@ repair* in runs/ gives the causes and the figures.
 | Outline | 2.0: fixed at RTL freeze; compact: die at most 44,000 um2 | 250.668 x 175.500 um | 278.586 x 187.920 um | 250.668 x 175.500 um | 278.586 x 187.920 um | sign-off goals, frozen |
 | Line and branch coverage | 90% | not signed off | 100.0% and 97.6% | 100.0% and 97.6% | 100.0% and 97.6% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | not signed off | 90.0% and 100.0% (RTL checks at 75cf8e4) | 90.0% and 95.0% | 90.0% and 95.0% | sign-off mutants |
-| Own checks (SLVT, slices, clocks, scan, four-state, floorplan, spares) | all pass | SLVT share and slice regions passed; the others were still running when this was written | passed (run 23) | passed | passed | make signoff |
+| Own checks (SLVT, slices, clocks, scan, four-state, floorplan, spares) | all pass | passed (run 23; port registers within 21.5 ps of the mean at SS) | passed (run 23) | passed | passed | make signoff |
 | Routing, DRC, LVS | no violation on M1 to M7, no marker, no open or short | not signed off | routing, drc and lvs passed (107 of 532 drc windows) | passed | passed | sign-off routing, drc, lvs |
 
 Figures of the head come from run 23 (commit e94ee98), those of 3.1 from its whole sign-off in run
