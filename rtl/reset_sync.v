@@ -1,10 +1,11 @@
-// Reset synchronizer for rst_n, active-high synchronous reset out
+// Reset synchronizer for rst_n: an active-high synchronous reset, and the same signal as the
+// asynchronous clear of the port handshake flops
 module reset_sync (
   input  wire clk,
   input  wire rst_n,
   input  wire scan_en,
   output reg  reset,
-  output wire port_reset
+  output wire port_clear
 );
 
   wire sync_clk;
@@ -25,8 +26,9 @@ module reset_sync (
     reset <= ~sample;
   end
 
-  // The port handshake flops clear from the first stage, at the edge at which reset rises, so
-  // that no transfer completes at an edge that clears the logic behind the port.
-  assign port_reset = ~sample;
+  // The port handshake flops take reset at their asynchronous clear, so they fall within the cycle
+  // that starts at the edge at which reset rises, and no transfer completes at an edge that clears
+  // the logic behind the port. Scan shift holds the clear off, since reset shifts like any register.
+  assign port_clear = reset & ~scan_en;
 
 endmodule
