@@ -58,7 +58,7 @@ $(BUILD)/stamps/global_place: $(BUILD)/4_slices.odb $(LAYOUT_COMMON) flow/global
 	$(call stamp,$(LAYOUT_VERSION))
 $(BUILD)/stamps/spare_cells: $(BUILD)/5_global_place.odb $(LAYOUT_COMMON) flow/spare_cells.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) spares $(SPARES))
-$(BUILD)/stamps/placed: $(BUILD)/5_spare_cells.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl flow/scan_heads.tcl FORCE
+$(BUILD)/stamps/placed: $(BUILD)/5_spare_cells.odb $(LAYOUT_COMMON) flow/scan_stitch.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION))
 $(BUILD)/stamps/repaired: $(BUILD)/6_placed.odb $(LAYOUT_COMMON) flow/placement_repair.tcl flow/slice_groups.tcl FORCE
 	$(call stamp,$(LAYOUT_VERSION) $(LAYOUT_OPTIONS_placement_repair))

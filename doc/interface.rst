@@ -435,7 +435,7 @@ two-stage synchronizer samples it.
    * - Event
      - First edge samples the change
      - First edge misses it
-   * - Internal reset rises; ``fft_ready`` and ``llr_valid`` fall after it, within their output budgets
+   * - Internal reset rises, ``fft_ready`` and ``llr_valid`` fall
      - 2nd edge after ``rst_n`` falls
      - 3rd edge
    * - ``fft_ready`` and ``llr_valid`` low as the edge samples them, until the reset ends
@@ -458,12 +458,10 @@ Scan
 ====
 
 ``scan_en`` is 0 in operation and 1 in scan shift at 100 MHz. The eight chains run from ``scan_in[i]``
-to ``scan_out[i]``. They are stitched in the layout, so in the RTL ``scan_out`` is tied low. Chain 0
-starts at the ``fft_ready`` flop and chain 7 at the ``llr_valid`` flop, which the RTL connects to
-``scan_in[0]`` and ``scan_in[7]``. While ``scan_en`` is high, the internal reset does not clear those two
-flops. The chains
-invert from stage to stage, because the scan flop has only a QN output. After scan shift, a reset must
-come before operation.
+to ``scan_out[i]``. They are stitched in the layout, so in the RTL ``scan_out`` is tied low. The chains
+invert from stage to stage, because the scan flop has only a QN output. One chain holds the reset
+synchronizer's falling-edge stage right after its first stage, and shifts in one cycle fewer than it
+has flops. After scan shift, a reset must come before operation.
 
 The tester changes ``scan_en`` only while ``clk`` is high, within the limits below. Each change then
 reaches the SE pin of every flop and the test enable of every clock gate before the first rising edge

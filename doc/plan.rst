@@ -680,17 +680,17 @@ Reset
 =====
 
 ``rst_n`` is asynchronous at the pin. ``reset_sync`` samples it in two stages and gives the synchronous
-reset of every other register, because the ASAP7 scan flops have no asynchronous reset. The first edge
-that samples ``rst_n`` low clears the first stage, and the internal reset rises at the next edge. The
-two port handshake flops, ``fft_ready`` and ``u_output.out_valid``, take the internal reset at an
-asynchronous clear (``port_clear``, held off while ``scan_en`` is high), so they fall within the cycle
-that the edge at which the internal reset rises starts. They are then low at every edge at which the
-internal reset is high, and no transfer completes at an edge that clears the logic behind its port. The
-clear comes from the synchronizer's second stage, which changes only just after a clock edge, so its
-paths are timed like any other: to the ports within their output budgets, and its release by the
-recovery and removal checks of the two flops. The internal reset falls at the second edge that samples
-``rst_n`` high. Every clock gate's enable includes the reset, so registers behind closed gates are
-cleared too.
+reset of every other register, because the ASAP7 scan flops have no asynchronous reset. The first stage
+samples ``rst_n`` at a rising edge, and the second stage (``early``) takes the first at the next falling
+edge, so the first stage has half a cycle, about 400 ps at SS, to settle, and feeds the second alone.
+The internal reset follows the second stage at the next rising edge: the first rising edge that samples
+``rst_n`` low clears the first stage, and the internal reset rises at the next. The two port handshake
+flops, ``fft_ready`` and ``u_output.out_valid``, are cleared from the second stage (``port_reset``) at
+that same edge, so they are already low at every edge at which the internal reset is high, and no
+transfer completes at an edge that clears the logic behind its port. The internal reset falls at the
+second rising edge that samples ``rst_n`` high. The synchronizer's clock gate has ``~scan_en`` as its
+enable and ``scan_en`` as its test enable, so it passes every edge in both modes. Every clock gate's enable includes the reset, so
+registers behind closed gates are cleared too.
 
 Reset clears all control and data registers: the skid buffer, the held pilots, the write buffer, every
 pipeline valid bit, the cell queue, the sequencer, the lane minima, the merge carries, the result FIFO
@@ -699,8 +699,8 @@ priming counter and the hop index to 0, and so restarts priming. The SRAM conten
 and priming keeps them from being used.
 
 ``rst_n`` must be low for at least 4 rising edges of ``clk``, with the clock running. Where the first
-edge after ``rst_n`` falls samples it low, the second raises the internal reset, which clears ``fft_ready``
-and ``llr_valid`` at once, and the third clears every other register, those behind gates included. The first
+edge after ``rst_n`` falls samples it low, the second raises the internal reset and clears ``fft_ready``
+and ``llr_valid``, and the third clears every other register, those behind gates included. The first
 edge can miss the fall, since ``rst_n`` is asynchronous, and every step then comes one edge later:
 the internal reset rises at the third edge, and ``fft_ready`` and ``llr_valid`` are low from the fourth.
 The bench applies exactly four edges, with ``rst_n`` falling at a falling edge of ``clk``.
@@ -743,11 +743,11 @@ of the flops behind gates (about 48 ps at SS), ungated port registers would arri
 
 Every flop is a scan flop, in eight chains with scan in and scan out on the south edge. The chains are
 stitched by location after the first global placement, within gating groups where they can be. The
-ASAP7 scan flop (SDFH) has only a QN output, so the chains invert from stage to stage. No ASAP7 scan
-flop has an asynchronous clear, so ``fft_ready`` and ``u_output.out_valid`` are DFFASRHQN flops whose
-next state the RTL takes from ``scan_in[0]`` and ``scan_in[7]`` while ``scan_en`` is high (for
-``out_valid`` in both next states that ``llr_ready`` selects, so ``llr_ready`` stays one mux from the
-flop). They head chains 0 and 7, and the stitch starts those chains at their outputs.
+ASAP7 scan flops (SDFH, and SDFL for the synchronizer's falling-edge stage) have only a QN output, so the
+chains invert from stage to stage. The synchronizer's stages stand together in one chain, first stage
+first, so that in shift too the first stage feeds the second alone. The falling-edge stage takes the
+bit that the first stage took at the same cycle's rising edge, so it adds no shift cycle, and that chain
+shifts in one cycle fewer than it has flops.
 
 Library flavours: LVT for the flops, the clock tree and most logic. SLVT goes only where a path needs it,
 on at most 28% of the cells, and RVT where it saves leakage.

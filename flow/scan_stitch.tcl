@@ -1,6 +1,5 @@
 # Scan stitch: eight chains by location after the first global placement, then legal sites
 source flow/setup.tcl
-source flow/scan_heads.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -110,8 +109,7 @@ if {[llength $stages]} {
     set ends [lmap end $ends {expr {$end > $stages_at && $end <= $stages_end && $end < $count ? $stages_end + 1 : $end}}]
 }
 
-# Eight chains of nearly equal length; scan_in[k] drives the first SI (or the RTL's head of the chain,
-# whose output then drives it), each QN the next SI, and the
+# Eight chains of nearly equal length; scan_in[k] drives the first SI, each QN the next SI, and the
 # last QN goes to scan_out[k] through an AND gate with scan_en. SDFH has only QN, so each link inverts.
 # The gate holds scan_out low outside shift, as the RTL ties it, because a chain may end on a data
 # flop without reset whose output is unknown after reset.
@@ -123,18 +121,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flops [lrange $order $start [expr {$end - 1}]]
     set start $end
 
-    # A chain with a head that the RTL wires starts at the head's output.
-    set head [scan_head $block $chain]
     set port [$block findBTerm "scan_in\[$chain\]"]
     set previous [$port getNet]
-    if {$head ne ""} {
-        set previous [net_of [$head findITerm QN]]
-        set flops [linsert $flops 0 $head]
-    } elseif {$previous eq "NULL"} {
+    if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
         $port connect $previous
     }
-    foreach inst [lrange $flops [expr {$head ne ""}] end] {
+    foreach inst $flops {
         [$inst findITerm SI] connect $previous
         set previous [net_of [$inst findITerm QN]]
     }

@@ -8,9 +8,8 @@
 module cell_input (
   input  wire         clk,
   input  wire         reset,
-  input  wire         port_clear,
+  input  wire         port_reset,
   input  wire         scan_en,
-  input  wire         ready_scan_in,
 
   input  wire         fft_valid,
   output reg          fft_ready,
@@ -97,10 +96,11 @@ module cell_input (
     .gated_clk(slot1_clk)
   );
 
-  // Kept open while fft_ready is low, so that it rises in the cycle after reset.
+  // Kept open while fft_ready is low, so that it rises in the cycle after reset, and while
+  // port_reset is high, so that it falls at the edge at which reset rises.
   clock_gate u_gate_buffer (
     .clk(clk),
-    .enable(push | pop | ~fft_ready | reset),
+    .enable(push | pop | ~fft_ready | reset | port_reset),
     .test_enable(scan_en),
     .gated_clk(buffer_clk)
   );
@@ -122,23 +122,12 @@ module cell_input (
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       fill <= 2'd0;
+      fft_ready <= 1'b0;
     end else begin
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ pop;
       fill <= fill_next;
-    end
-  end
-
-  // fft_ready clears as soon as the internal reset rises, and rises at the first edge after it falls.
-  // No scan flop of the kit has an asynchronous clear, so its scan input is selected here: fft_ready
-  // heads a scan chain.
-  wire ready_next = scan_en ? ready_scan_in : ~fill_next[1];
-
-  always @(posedge buffer_clk or posedge port_clear) begin
-    if (port_clear) begin
-      fft_ready <= 1'b0;
-    end else begin
-      fft_ready <= ready_next;
+      fft_ready <= ~fill_next[1] & ~port_reset;
     end
   end
 

@@ -7,9 +7,8 @@ module llr_output #(
 ) (
     input  wire        clk,
     input  wire        reset,
-    input  wire        port_clear,
+    input  wire        port_reset,
     input  wire        scan_en,
-    input  wire        valid_scan_in,
     input  wire        cell_start,
     input  wire [24:0] cell_tag,
     output wire        result_room,
@@ -135,10 +134,9 @@ module llr_output #(
     // next states for llr_ready high and low, reset folded in, so llr_ready only selects
     wire [INDEX_BITS:0] read_if_ready = reset ? {(INDEX_BITS + 1){1'b0}} : (available ? step(read_pointer) : read_pointer);
     wire [INDEX_BITS:0] read_if_held  = reset ? {(INDEX_BITS + 1){1'b0}} : ((available & ~out_valid) ? step(read_pointer) : read_pointer);
-    // out_valid takes the reset at its asynchronous clear. No scan flop of the kit has one, so its scan
-    // input is selected here, in both next states, and out_valid heads a scan chain.
-    wire                valid_if_ready = scan_en ? valid_scan_in : available;
-    wire                valid_if_held  = scan_en ? valid_scan_in : (available | out_valid);
+    // out_valid also clears at the edge at which reset rises
+    wire                valid_if_ready = ~reset & ~port_reset & available;
+    wire                valid_if_held  = ~reset & ~port_reset & (available | out_valid);
     wire [120:0]        word_if_ready  = reset ? 121'd0 : {head_tag, head_data};
     wire [120:0]        word_if_held   = reset ? 121'd0 : (out_valid ? {out_tag, out_data} : {head_tag, head_data});
 
@@ -161,12 +159,8 @@ module llr_output #(
         .gated_clk   (valid_clk)
     );
 
-    // cleared as soon as the internal reset rises
-    always @(posedge valid_clk or posedge port_clear) begin
-        if (port_clear)
-            out_valid <= 1'b0;
-        else
-            out_valid <= llr_ready ? valid_if_ready : valid_if_held;
+    always @(posedge valid_clk) begin
+        out_valid <= llr_ready ? valid_if_ready : valid_if_held;
     end
 
     clock_gate u_gate_word (

@@ -23,7 +23,7 @@ module mimo_demod (
   localparam LANES = `MIMO_LANES;
 
   wire reset;
-  wire port_clear;
+  wire port_reset;
 
   // configuration bus
   wire [1:0]   cfg_dx_code;
@@ -166,8 +166,7 @@ module mimo_demod (
   wire                   result_valid;
   wire [95:0]            result_llr;
 
-  // Chains are stitched in the layout. The two port flops with an asynchronous clear take their scan
-  // input here and head chains 0 and 7.
+  // chains are stitched in the layout
   assign scan_out = 8'd0;
 
   assign pilot_path_idle = separator_idle & writer_idle;
@@ -177,15 +176,14 @@ module mimo_demod (
     .rst_n(rst_n),
     .scan_en(scan_en),
     .reset(reset),
-    .port_clear(port_clear)
+    .port_reset(port_reset)
   );
 
   cell_input u_input (
     .clk(clk),
     .reset(reset),
-    .port_clear(port_clear),
+    .port_reset(port_reset),
     .scan_en(scan_en),
-    .ready_scan_in(scan_in[0]),
     .fft_valid(fft_valid),
     .fft_ready(fft_ready),
     .fft_data(fft_data),
@@ -522,9 +520,8 @@ module mimo_demod (
   llr_output u_output (
     .clk(clk),
     .reset(reset),
-    .port_clear(port_clear),
+    .port_reset(port_reset),
     .scan_en(scan_en),
-    .valid_scan_in(scan_in[7]),
     .cell_start(queue_pop),
     .cell_tag(queue_tag),
     .result_room(result_room),

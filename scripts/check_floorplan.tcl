@@ -4,7 +4,6 @@
 # GLOBAL_PLACE_DEF, if given, the global placement before the legalizer.
 
 source flow/settings.tcl
-source flow/scan_heads.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -435,8 +434,7 @@ foreach net [$block getNets] {
 verdict [expr {!$high_wires}] "routing: $high_wires signal wires above M7"
 
 # Scan chains
-# From scan_in[k] (through the RTL's head of the chain, where it has one) through SI and QN of each
-# scan flop to scan_out[k]; every scan flop on exactly one
+# From scan_in[k] through SI and QN of each scan flop to scan_out[k]; every scan flop on exactly one
 # chain with SE on scan_en, no chain ending on a synchronizer stage, and a synchronizer's inner stage
 # followed by the next stage only.
 # The port that drives a net through buffers and pairs of inverters, or ""
@@ -492,7 +490,6 @@ proc outside_loads {net} {
 }
 
 set lengths {}
-set heads [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -503,16 +500,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length 0
     set last ""
     set fault ""
-    # A head that the RTL wires, with its scan input selected from scan_in[k]
-    if {[catch {scan_head $block $chain} head]} {
-        set fault $head
-    } elseif {$head ne ""} {
-        dict set scan_flops [$head getName] 1
-        dict set heads [$head getName] 1
-        incr length
-        set last $head
-        set net [[$head findITerm QN] getNet]
-    }
     while {$fault eq ""} {
         set next {}
         foreach iterm [$net getITerms] {
@@ -574,7 +561,7 @@ set missing [llength [lsearch -all [dict values $scan_flops] 0]]
 verdict [expr {!$missing && [dict size $scan_flops]}] "scan: $missing of [dict size $scan_flops] scan flops on no chain"
 set plain 0
 foreach inst [$block getInsts] {
-    if {[regexp {^DFF} [[$inst getMaster] getName]] && ![dict exists $heads [$inst getName]]} {
+    if {[regexp {^DFF} [[$inst getMaster] getName]]} {
         incr plain
     }
 }

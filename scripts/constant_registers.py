@@ -7,7 +7,7 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-FLOP_CELL = re.compile(r"^(DFFH|DFFL|DFFASRH|SDFH|SDFL|ASYNC_DFFH)\w*$")
+FLOP_CELL = re.compile(r"^(DFFH|DFFL|SDFH|SDFL|ASYNC_DFFH)\w*$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\)\s*;", re.MULTILINE | re.DOTALL)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[\s*\d+\s*\])?)?\s*\)")
 NETLIST_SUFFIX = re.compile(r"\$_\w+_$")
