@@ -19,7 +19,8 @@ read_lef $platform/lef/fakeram_256x128.lef
 
 # Cells
 # DFFHQx4 has no scan twin, so every register maps to DFFHQN and swaps to SDFH after the floorplan.
-# Flops stay LVT. The smallest drives are barred as in the platform, to ease routing. Clock gates
+# The one falling-edge register, the reset synchronizer's second stage, maps to DFFLQNx1 and swaps to
+# SDFL. Flops stay LVT. The smallest drives are barred as in the platform, to ease routing. Clock gates
 # come only from the RTL, which instantiates ICGx1_ASAP7_75t_R.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
@@ -27,6 +28,7 @@ set_dont_use {
     DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 }
 unset_dont_use ICGx1_ASAP7_75t_R
+unset_dont_use DFFLQNx1_ASAP7_75t_L
 
 # Registers as written, for the register-by-register checks
 set_register_policy keep
