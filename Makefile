@@ -237,13 +237,18 @@ cell-kinds: $(CHECK_DEF)
 SIM_NETLIST ?= $(BUILD)/6_placed.v
 SRAM_MODEL := tb/models/fakeram_256x128.v
 
-# Chain lengths and polarities as the stitch reported them, and every flop of the netlist, which the
-# chains must hold. A log without polarity lines leaves each chain to the parity of its length, unless
-# SCAN_OPTIONS has +require_polarity.
+# Chain lengths in shift cycles and polarities as the stitch reported them, and every flop of the
+# netlist, which the chains must hold. A log without polarity lines leaves each chain to the parity of
+# its length, unless SCAN_OPTIONS has +require_polarity.
 SCAN_LOG ?= $(BUILD)/logs/scan_stitch.log
-SCAN_LENGTHS = $(shell sed -n 's/^scan stitch: chain \([0-9]*\), \([0-9]*\) flops$$/+length\1=\2/p' $(SCAN_LOG))
+SCAN_LENGTHS = $(shell sed -n -e 's/^scan stitch: chain \([0-9]*\), [0-9]* flops, \([0-9]*\) cycles$$/+length\1=\2/p' \
+    -e 's/^scan stitch: chain \([0-9]*\), \([0-9]*\) flops$$/+length\1=\2/p' $(SCAN_LOG))
 SCAN_POLARITIES = $(shell sed -n 's/^scan stitch: chain \([0-9]*\), polarity \([0-9]*\)$$/+polarity\1=\2/p' $(SCAN_LOG))
-SCAN_FLOPS = $(shell grep -cE '^ S?DF[FHL]' $(SIM_NETLIST))
+# A falling-edge flop right after a rising-edge one adds no shift cycle, so the chains' cycles hold the
+# netlist's flops less those, as the stitch counted them.
+SCAN_SHARED = $(shell sed -n 's/^scan stitch: chain [0-9]*, \([0-9]*\) flops, \([0-9]*\) cycles$$/\1 \2/p' $(SCAN_LOG) \
+    | awk '{n += $$1 - $$2} END {print n + 0}')
+SCAN_FLOPS = $(shell expr $$(grep -cE '^ S?DF[FHL]' $(SIM_NETLIST)) - $(SCAN_SHARED))
 SCAN_OPTIONS ?=
 SCAN_PLUSARGS = $(SCAN_LENGTHS) $(SCAN_POLARITIES) +flops=$(SCAN_FLOPS) $(SCAN_OPTIONS)
 

@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
         continue
     }
     set area [master_area $master]
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
-        set area [master_area [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]]
+    if {[regexp {^DFF(H|L)QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive flavour]} {
+        set area [master_area [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour]]
     }
     set cell_area [expr {$cell_area + $area}]
 }

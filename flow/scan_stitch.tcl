@@ -17,11 +17,11 @@ proc net_of {iterm} {
     return $net
 }
 
-# Scan flops by gating group, that is by the net at their clock pin
+# Scan flops by gating group, that is by the net at their clock pin; SDFL is the falling-edge one
 set groups [dict create]
 set count 0
 foreach inst [$block getInsts] {
-    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    if {![regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
         continue
     }
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
@@ -185,7 +185,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             }
         }
     }
-    puts "scan stitch: chain $chain, [llength $flops] flops"
+    # Shift cycles: a falling-edge flop after a rising-edge one takes the bit that the rising-edge flop
+    # took at the same cycle's rising edge, so it holds that bit again and adds no cycle. Each flop
+    # inverts, so the polarity is the parity of the flops.
+    set cycles 0
+    set rising 1
+    foreach inst $flops {
+        set falling [regexp {^SDFL} [[$inst getMaster] getName]]
+        if {!($falling && $rising)} {
+            incr cycles
+        }
+        set rising [expr {!$falling}]
+    }
+    puts "scan stitch: chain $chain, [llength $flops] flops, $cycles cycles"
+    puts "scan stitch: chain $chain, polarity [expr {[llength $flops] % 2}]"
 }
 global_connect
 

@@ -1,15 +1,16 @@
-# Scan swap: every DFFHQN becomes the SDFH of the same drive and flavour, shift enable on scan_en
+# Scan swap: every DFFHQN becomes the SDFH of the same drive and flavour, and every falling-edge DFFLQN
+# the SDFL, shift enable on scan_en
 source flow/setup.tcl
 
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# SDFH has D, CLK and QN as DFFHQN has, and adds SE and SI. SI stays open until the chains are
-# stitched after the first global placement.
+# SDFH and SDFL have D, CLK and QN as DFFHQN and DFFLQN have, and add SE and SI. SI stays open until the
+# chains are stitched after the first global placement.
 set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+    if {![regexp {^DFF(H|L)QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive flavour]} {
         continue
     }
     set name [$inst getName]
@@ -18,7 +19,7 @@ foreach inst [$block getInsts] {
         lappend nets $pin [[$inst findITerm $pin] getNet]
     }
     odb::dbInst_destroy $inst
-    set scan [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+    set scan [odb::dbInst_create $block [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$flavour] $name]
     dict for {pin net} $nets {
         [$scan findITerm $pin] connect $net
     }

@@ -464,7 +464,7 @@ proc driving_port {net} {
 set scan_flops [dict create]
 set enable_faults {}
 foreach inst [$block getInsts] {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+    if {[regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
         dict set scan_flops [$inst getName] 0
         if {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
             lappend enable_faults [$inst getName]
