@@ -176,6 +176,49 @@ CI (.ci/run from a clean clone of e94ee98 with an empty HOME) passed 13 of 13 st
 with run 23 sharing the machine. runs/signoff.csv keeps the figures of run 22, since neither level of
 run 23 was signed off.
 
+The second stage on the falling edge
+------------------------------------
+
+The port flops must fall at the second rising edge from what the first edge sampled, and with the
+two-stage rule only the second stage may carry that. So the second stage must change before the second
+rising edge.
+
+First tried, at commits f63d5a2 and 6a2194c: an asynchronous clear of both port flops (DFFASRHQNx1) from
+the second stage ``reset``, their scan input selected in the RTL from ``scan_in[0]`` and ``scan_in[7]``,
+each heading a chain. The bench's reset runs, ``make rtl-checks`` and the scan shift simulation passed,
+and placement ended at +25.6 ps and the clock tree at -3.3 ps. A timing probe on the clock-tree database
+(open timer, SS, estimated wires) then showed two faults. The flow's timer had left every path from
+``u_reset`` untimed, because the synchronizer's clock gate had a constant enable, which the timer takes
+for a stopped clock; so the repair had strung seven BUFx2 on the clear net. And with the clear's arcs
+timed (``sta_preset_clear_arcs_enabled``), ``u_reset.reset`` to ``llr_valid`` through the clear missed
+the output budget by 309 ps. Even without the buffers, clock to QN, the scan-enable gate and the clear's
+own arc (84 ps) take about 185 ps, against 70 ps for the flop's clock to QN, inside a budget of 229 ps.
+The equivalence check of CI on that netlist also ended undecided (a control hazard at
+``u_reset.reset``). That structure was dropped, and the clean-checkout run 25 started on it was stopped.
+
+Now (commit 78c9b3e, with e0bca57 and d9ee951): the second stage ``early`` takes the first stage at the falling edge after it,
+half a cycle later, and ``reset`` follows ``early`` at the next rising edge, so the internal reset still
+rises at the second rising edge. The port flops clear synchronously from ``early`` (``port_reset``) at
+that same edge, with the clock gate of ``fft_ready`` opened by it as before; the first stage has half a
+cycle, about 400 ps at SS, to settle. Synthesis maps ``early`` to DFFLQNx1, the scan swap to SDFL, and
+the stitch keeps the three flops together, first stage first, so in shift too the first stage feeds the
+second alone. A falling-edge flop after a rising-edge one holds the bit that the rising-edge flop took in
+the same cycle, so that chain shifts one cycle fewer than it has flops; the stitch log gives flops,
+cycles and polarity for each chain, and the scan shift simulation takes the cycles. The synchronizer's
+clock gate now has ``~scan_en`` as its enable and ``scan_en`` as its test enable, so it passes every
+edge in both modes and the flow's timer times its registers.
+
+Measured in the work build on this RTL:
+
+- Bench reset runs (seeds 5 and 7) and the mixed run passed in four states.
+- Synthesis: 94,745 cells, 19,306 registers, ``u_reset.early`` a DFFLQNx1 fed from the first stage's
+  output alone.
+- Placement of ``mimo_demod``: the floorplan check passed (0 flops without scan, 19,306 scan flops); chain
+  2 holds the synchronizer, 2,413 flops and 2,412 cycles; the scan shift simulation passed on all
+  chains (19,305 shift cycles in all, polarities as stitched).
+- ``signoff run`` of the crossings check alone on a copy of the configuration whose layout is the placed
+  DEF: both reset items pass; the one failure is the pending row that nothing fails under any more.
+
 Rate at small constellations
 ----------------------------
 
