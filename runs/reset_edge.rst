@@ -196,17 +196,17 @@ own arc (84 ps) take about 185 ps, against 70 ps for the flop's clock to QN, ins
 The equivalence check of CI on that netlist also ended undecided (a control hazard at
 ``u_reset.reset``). That structure was dropped, and the clean-checkout run 25 started on it was stopped.
 
-Now (commit 78c9b3e, with e0bca57 and d9ee951): the second stage ``early`` takes the first stage at the falling edge after it,
-half a cycle later, and ``reset`` follows ``early`` at the next rising edge, so the internal reset still
-rises at the second rising edge. The port flops clear synchronously from ``early`` (``port_reset``) at
-that same edge, with the clock gate of ``fft_ready`` opened by it as before; the first stage has half a
-cycle, about 400 ps at SS, to settle. Synthesis maps ``early`` to DFFLQNx1, the scan swap to SDFL, and
-the stitch keeps the three flops together, first stage first, so in shift too the first stage feeds the
-second alone. A falling-edge flop after a rising-edge one holds the bit that the rising-edge flop took in
-the same cycle, so that chain shifts one cycle fewer than it has flops; the stitch log gives flops,
-cycles and polarity for each chain, and the scan shift simulation takes the cycles. The synchronizer's
-clock gate now has ``~scan_en`` as its enable and ``scan_en`` as its test enable, so it passes every
-edge in both modes and the flow's timer times its registers.
+Now (commit 78c9b3e, with e0bca57 and d9ee951): the second stage ``early`` takes the first stage at the
+falling edge after it, half a cycle later, and ``reset`` follows ``early`` at the next rising edge, so
+the internal reset still rises at the second rising edge. The port flops clear synchronously from
+``early`` (``port_reset``) at that same edge, with the clock gate of ``fft_ready`` opened by it as
+before; the first stage has half a cycle, about 400 ps at SS, to settle. Synthesis maps ``early`` to
+DFFLQNx1, the scan swap to SDFL, and the stitch keeps the three flops together, first stage first, so in
+shift too the first stage feeds the second alone. A falling-edge flop after a rising-edge one holds the
+bit that the rising-edge flop took in the same cycle, so that chain shifts one cycle fewer than it has
+flops; the stitch log gives flops, cycles and polarity for each chain, and the scan shift simulation
+takes the cycles. The synchronizer's clock gate now has ``~scan_en`` as its enable and ``scan_en`` as
+its test enable, so it passes every edge in both modes and the flow's timer times its registers.
 
 Measured in the work build on this RTL:
 
