@@ -747,7 +747,9 @@ ASAP7 scan flops (SDFH, and SDFL for the synchronizer's falling-edge stage) have
 chains invert from stage to stage. The synchronizer's stages stand together in one chain, first stage
 first, so that in shift too the first stage feeds the second alone. The falling-edge stage takes the
 bit that the first stage took at the same cycle's rising edge, so it adds no shift cycle, and that chain
-shifts in one cycle fewer than it has flops.
+shifts in one cycle fewer than it has flops. Its data and scan inputs are both the first stage's output,
+so the stitch ties its scan enable low: ``scan_en``, which the tester may change up to 4 ns after a
+rising edge, would have only 1 ns to reach a flop that samples at the falling edge.
 
 Library flavours: LVT for the flops, the clock tree and most logic. SLVT goes only where a path needs it,
 on at most 28% of the cells, and RVT where it saves leakage.

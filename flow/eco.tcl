@@ -6,6 +6,23 @@ source flow/setup.tcl
 source flow/port_hold.tcl
 source flow/route_knots.tcl
 
+# The router goes over the design and writes its markers to the report, the cells under those it leaves
+# are spread, and the mend closes what it can. Where it still leaves markers or rings of wire, their nets
+# are routed again and mended, up to twice. Returns the count that the last mend left.
+proc close_markers {report spare_prefix} {
+    detailed_route -output_drc $report -bottom_routing_layer M1 -top_routing_layer M7
+    open_route_knots eco $report
+    set markers [mend_routes]
+    for {set round 0} {$markers && $round < 2} {incr round} {
+        set names [lsort -unique [concat [marker_nets $report] [ring_nets $spare_prefix]]]
+        puts "eco: $markers markers or rings after the mend, round $round, [llength $names] nets routed again"
+        route_nets_again $names $report
+        open_route_knots eco $report
+        set markers [mend_routes]
+    }
+    return $markers
+}
+
 # A few merge nets come out of detailed routing longer than the global routes, over the slew limit,
 # and the router's extraction differs from the placement estimate.
 # Port budgets on extracted wires
@@ -34,7 +51,9 @@ if {$port_budgets_extracted} {
 # takes a buffer on its clock pin, if every load of the gate is a register clock pin whose launched
 # paths keep input_capture_keep in hand. The buffer stands beside the gate and only it is placed; the
 # gate's old and new clock nets are routed again, and the step measures once more on extracted wires,
-# for up to input_capture_rounds buffers a gate. The hold repair below then sees the later clock.
+# for up to input_capture_rounds buffers a gate. The hold repair below then sees the later clock. That
+# route's markers are closed before the next extraction: on the derivative at commit 14e45b3 (run 25) it
+# left one short on M7, with more nets than tracks, which stopped the extraction.
 proc input_capture_gates {margin keep late_limit} {
     set gates {}
     set registers {}
@@ -145,7 +164,7 @@ if {$input_capture_margin > 0} {
             }
         }
         global_route -end_incremental
-        detailed_route -bottom_routing_layer M1 -top_routing_layer M7
+        close_markers $results/10_eco_drc.rpt $spare_prefix
     }
     if {$round == $input_capture_rounds} {
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -155,9 +174,13 @@ if {$input_capture_margin > 0} {
     }
 }
 
+# Each repair's last route can leave a marker with more nets than tracks, which stops the next
+# extraction: on the derivative at commit 14e45b3 a short on M7 after the first repair stopped the
+# second. The markers are closed after each repair.
 repair_hold_with_port_margin {
     repair_extracted 10 $hold_margin $slew_margin_routed $platform/rcx_patterns.rules M1-M7
 }
+close_markers $results/10_eco_drc.rpt $spare_prefix
 
 # Hold in the functional mode
 # The stages time scan_en free. With it held low, the router takes two inputs of a gate that come from
@@ -166,6 +189,72 @@ if {$hold_repair_functional} {
     set_case_analysis 0 [get_ports scan_en]
     repair_extracted 10 $hold_margin $slew_margin_routed $platform/rcx_patterns.rules M1-M7
     unset_case_analysis [get_ports scan_en]
+    close_markers $results/10_eco_drc.rpt $spare_prefix
+}
+
+# Hold buffers on setup misses
+# The route stage repairs hold on global routes, and where a net feeds hold-critical and setup-critical
+# loads alike its hold buffers can stand on the shared trunk. On mimo_demod at commit 14e45b3 (run 25)
+# two BUFx12f on llr_ready's trunk gave the output word registers 38 ps at SS, where they missed setup
+# by 2.9 ps, while every load behind them kept 25.6 ps of hold at FF. Hold buffers on a path that misses
+# setup at SS are taken out, in path order, while the hold slack through them, less their delays at the
+# fast corner, keeps the hold margin (and the input ports' margin); their nets are routed again, and the
+# repair on extracted wires runs once more.
+proc surplus_hold_buffers {margin} {
+    set names [dict create]
+    set ends [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 \
+        -endpoint_path_count 1]
+    foreach end $ends {
+        set spent 0.0
+        set slack ""
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {![string match hold* [get_full_name $cell]] || ![string match BUF* [get_property $cell ref_name]]} {
+                continue
+            }
+            set output [get_pins -of_objects $cell -filter "direction == output"]
+            set delay [expr {max([get_property $output arrival_min_rise] - [get_property $pin arrival_min_rise],
+                [get_property $output arrival_min_fall] - [get_property $pin arrival_min_fall])}]
+            set through [get_property $pin slack_min]
+            set slack [expr {$slack eq "" ? $through : min($slack, $through)}]
+            if {$slack - $spent - $delay < $margin} {
+                break
+            }
+            set spent [expr {$spent + $delay}]
+            dict set names [get_full_name $cell] 1
+        }
+    }
+    return [dict keys $names]
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set names [surplus_hold_buffers [expr {$hold_margin + $port_hold_margin}]]
+puts "eco: [llength $names] hold buffers on setup misses taken out ([lrange $names 0 7])"
+if {[llength $names]} {
+    set nets {}
+    foreach name $names {
+        foreach pin {A Y} {
+            lappend nets [get_full_name [get_nets -of_objects [get_pins $name/$pin]]]
+        }
+    }
+    global_route -start_incremental
+    remove_buffers {*}$names
+    foreach name [lsort -unique $nets] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    close_markers $results/10_eco_drc.rpt $spare_prefix
+    repair_hold_with_port_margin {
+        repair_extracted 10 $hold_margin $slew_margin_routed $platform/rcx_patterns.rules M1-M7
+    }
+    close_markers $results/10_eco_drc.rpt $spare_prefix
 }
 
 # M1 pin rectangles of a master, in its own coordinates
@@ -408,16 +497,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     # markers once more and writes them out, and the cells under those it leaves are spread.
     # Where the mend still leaves markers or rings, their nets are routed again and mended, up to twice.
     # On the derivative at the reset-edge repair the mend left a ring of wire on net1451 on M1.
-    detailed_route -output_drc $results/10_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
-    open_route_knots eco $results/10_eco_drc.rpt
-    set markers [mend_routes]
-    for {set round 0} {$markers && $round < 2} {incr round} {
-        set names [lsort -unique [concat [marker_nets $results/10_eco_drc.rpt] [ring_nets $spare_prefix]]]
-        puts "eco: $markers markers or rings after the mend, round $round, [llength $names] nets routed again"
-        route_nets_again $names $results/10_eco_drc.rpt
-        open_route_knots eco $results/10_eco_drc.rpt
-        set markers [mend_routes]
-    }
+    set markers [close_markers $results/10_eco_drc.rpt $spare_prefix]
     set rings [ring_nets $spare_prefix]
     if {$markers <= [llength $rings] && ![dict size [pin_crossings]]} {
         break

@@ -2,12 +2,13 @@
 # of the router only move about. The cells under and beside each marker are spread and legalized, and
 # the nets of every cell that moved are routed again.
 
-# Markers of the router's report, the box of each in microns
+# Markers of the router's report, the box of each in microns; the report may pad the numbers with
+# spaces, as it does for an open
 proc route_markers {report} {
     set markers {}
     set handle [open $report]
     foreach line [split [read $handle] \n] {
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
             lappend markers [list $x0 $y0 $x1 $y1]
         }
     }

@@ -200,6 +200,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts "scan stitch: chain $chain, [llength $flops] flops, $cycles cycles"
     puts "scan stitch: chain $chain, polarity [expr {[llength $flops] % 2}]"
 }
+# A flop whose data and scan inputs the stitch has joined to one net takes the same bit in either mode,
+# so its scan enable is tied low, and no path from scan_en reaches it. That is the synchronizer's
+# falling-edge stage after its first stage: it samples half a shift period after the rising edge, and
+# the tester may change scan_en up to 4 ns after that edge, so scan_en would have 1 ns to reach it.
+set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+    if {![regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL" || $data ne [[$inst findITerm SI] getNet]} {
+        continue
+    }
+    set name [string map {\\ {} . _ $ _ \[ _ \] _} [$inst getName]]_scan_tie
+    set tie [odb::dbInst_create $block $tie_master $name]
+    set low [odb::dbNet_create $block $name]
+    [$tie findITerm L] connect $low
+    [$inst findITerm SE] disconnect
+    [$inst findITerm SE] connect $low
+    lassign [$inst getLocation] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    puts "scan stitch: [$inst getName] takes one net at D and SI, its SE tied low"
+}
 global_connect
 
 # Legal sites for the cells, the new buffers among them

@@ -461,18 +461,34 @@ proc driving_port {net} {
     return ""
 }
 
+# A flop whose D and SI are one net may have SE tied low instead, since it takes the same bit in either
+# mode; any other tied or foreign SE is a fault.
+proc tied_low {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^TIELO} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 set scan_flops [dict create]
 set enable_faults {}
+set tied {}
 foreach inst [$block getInsts] {
     if {[regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
         dict set scan_flops [$inst getName] 0
-        if {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+        set enable [[$inst findITerm SE] getNet]
+        set data [[$inst findITerm D] getNet]
+        if {$enable ne "NULL" && [tied_low $enable] && $data ne "NULL" && $data eq [[$inst findITerm SI] getNet]} {
+            lappend tied [$inst getName]
+        } elseif {$enable eq "NULL" || [driving_port $enable] ne "scan_en"} {
             lappend enable_faults [$inst getName]
         }
     }
 }
 verdict [expr {![llength $enable_faults]}] \
     "scan: [llength $enable_faults] scan flops with SE not driven by scan_en[expr {[llength $enable_faults] ? " ([lrange $enable_faults 0 3])" : ""}]"
+verdict 1 "scan: [llength $tied] flops with one net at D and SI and SE tied low[expr {[llength $tied] ? " ([lrange $tied 0 3])" : ""}]"
 
 proc synchronizer {inst} {
     string match {u_reset.*} [string map {\\ {}} [$inst getName]]
