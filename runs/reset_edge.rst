@@ -219,6 +219,33 @@ Measured in the work build on this RTL:
 - ``signoff run`` of the crossings check alone on a copy of the configuration whose layout is the placed
   DEF: both reset items pass; the one failure is the pending row that nothing fails under any more.
 
+Run 25: the falling-edge stage laid out
+---------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` from a clean checkout of commit 14e45b3 laid out both
+levels side by side. ``mimo_demod`` ended the flow at -2.9 ps setup (5 of the word registers
+``u_output.out_data``, from ``llr_ready``) and +6.8 ps hold. On its worst path two hold buffers of the
+route stage, ``hold21846`` and ``hold21847`` (BUFx12f), stood on ``llr_ready``'s trunk and gave it
+38 ps, while every load behind them kept 25.6 ps of hold at FF. The derivative's eco stage stopped:
+after the first repair the router left one short on M7 (more nets than tracks), and the next
+extraction stopped on it. The run was stopped in ``mimo_demod``'s own checks, which had passed so far
+(SLVT share, slice regions, clock reports), and neither whole sign-off ran.
+
+Commit c81d6fc mends the three causes in the flow: the eco stage takes out hold buffers on setup misses
+while the hold slack through them, less their delay at FF, keeps the hold margin, and repairs once
+more; it closes the router's markers after every route and repair; and the knot reader now reads a
+marker whose numbers the report pads with spaces, as it does for an open, which the knots had missed.
+Run 26, the eco stage of ``mimo_demod`` again from run 25's routed database in the work build with the
+first of these, took out both buffers and ended the flow at +0.3 ps. ``signoff run ... --only
+slack,electrical`` on that layout passed electrical (13 of 13, no pin over the slew limit) and failed
+slack on two items: -1.4 ps on one merge register, ``u_merge.g_path[1].difference[36]``, from its carry
+register, and in shift mode -988 ps at SS from ``scan_en`` to the SE pin of ``u_reset.early``. A
+falling-edge flop samples half a shift period after the rising edge, and the tester may change
+``scan_en`` up to 4 ns after that edge. Since that flop's data and scan inputs are one net, the first
+stage's output, it takes the same bit in either mode, so the stitch now ties its scan enable low, and
+the floorplan check accepts that only for such a flop (on a copy of the placed DEF whose SI was moved to
+another net it fails, 4 failures).
+
 Rate at small constellations
 ----------------------------
 
