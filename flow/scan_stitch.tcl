@@ -213,9 +213,9 @@ foreach inst [$block getInsts] {
     if {$data eq "NULL" || $data ne [[$inst findITerm SI] getNet]} {
         continue
     }
-    set name [string map {\\ {} . _ $ _ \[ _ \] _} [$inst getName]]_scan_tie
-    set tie [odb::dbInst_create $block $tie_master $name]
-    set low [odb::dbNet_create $block $name]
+    set name [string map {\\ {} . _ $ _ \[ _ \] _} [$inst getName]]_scan
+    set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+    set low [odb::dbNet_create $block ${name}_low]
     [$tie findITerm L] connect $low
     [$inst findITerm SE] disconnect
     [$inst findITerm SE] connect $low
