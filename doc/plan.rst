@@ -682,14 +682,15 @@ Reset
 ``rst_n`` is asynchronous at the pin. ``reset_sync`` samples it in two stages and gives the synchronous
 reset of every other register, because the ASAP7 scan flops have no asynchronous reset. The first stage
 samples ``rst_n`` at a rising edge, and the second stage (``early``) takes the first at the next falling
-edge, so the first stage has half a cycle, about 400 ps at SS, to settle, and feeds the second alone.
-The internal reset follows the second stage at the next rising edge: the first rising edge that samples
-``rst_n`` low clears the first stage, and the internal reset rises at the next. The two port handshake
-flops, ``fft_ready`` and ``u_output.out_valid``, are cleared from the second stage (``port_reset``) at
-that same edge, so they are already low at every edge at which the internal reset is high, and no
-transfer completes at an edge that clears the logic behind its port. The internal reset falls at the
-second rising edge that samples ``rst_n`` high. The synchronizer's clock gate has ``~scan_en`` as its
-enable and ``scan_en`` as its test enable, so it passes every edge in both modes. Every clock gate's enable includes the reset, so
+edge, so the first stage has half a cycle, about 380 ps at SS after its clock to output and the second
+stage's setup, to settle, and feeds the second alone. The internal reset follows the second stage at the
+next rising edge: the first rising edge that samples ``rst_n`` low clears the first stage, and the
+internal reset rises at the next. The two port handshake flops, ``fft_ready`` and
+``u_output.out_valid``, are cleared from the second stage (``port_reset``) at that same edge, so they
+are already low at every edge at which the internal reset is high, and no transfer completes at an edge
+that clears the logic behind its port. The internal reset falls at the second rising edge that samples
+``rst_n`` high. The synchronizer's clock gate has ``~scan_en`` as its enable and ``scan_en`` as its test
+enable, so it passes every edge in both modes. Every other clock gate's enable includes the reset, so
 registers behind closed gates are cleared too.
 
 Reset clears all control and data registers: the skid buffer, the held pilots, the write buffer, every
@@ -880,7 +881,7 @@ acts. Between accesses the read data hold, as they did with ``ce_in`` low, and t
 the same value in every cycle as in release 1.0. For example, an interpolation read with ``ce_in`` high
 in cycle n gets the edge that ends cycle n, and its word is captured at the next edge. No further edge
 reaches the macro until its next access, so ``rd_out`` keeps that word meanwhile. The reset term is the
-rule for every gate (see *Reset*).
+rule for every gate but the reset synchronizer's (see *Reset*).
 
 The ICGx1 of the ``clock_gate`` wrapper is far too weak for the macro's 25 fF pin. In a copy of the
 run 12 layout with an ICGx1 at ``u_sram_h00_b0`` (its nets estimated), that pin arrives 84 ps later at

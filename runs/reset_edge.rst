@@ -200,7 +200,7 @@ Now (commit 78c9b3e, with e0bca57 and d9ee951): the second stage ``early`` takes
 falling edge after it, half a cycle later, and ``reset`` follows ``early`` at the next rising edge, so
 the internal reset still rises at the second rising edge. The port flops clear synchronously from
 ``early`` (``port_reset``) at that same edge, with the clock gate of ``fft_ready`` opened by it as
-before; the first stage has half a cycle, about 400 ps at SS, to settle. Synthesis maps ``early`` to
+before; the first stage has half a cycle, about 380 ps at SS, to settle. Synthesis maps ``early`` to
 DFFLQNx1, the scan swap to SDFL, and the stitch keeps the three flops together, first stage first, so in
 shift too the first stage feeds the second alone. A falling-edge flop after a rising-edge one holds the
 bit that the rising-edge flop took in the same cycle, so that chain shifts one cycle fewer than it has
