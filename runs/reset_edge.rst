@@ -246,6 +246,39 @@ stage's output, it takes the same bit in either mode, so the stitch now ties its
 the floorplan check accepts that only for such a flop (on a copy of the placed DEF whose SI was moved to
 another net it fails, 4 failures).
 
+Run 27: both levels laid out and signed off
+-------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` in a clean checkout of commit d0167e2 whose build
+folder started as a copy of the work build's, so that, the stamps being content hashes, the stages ran
+again from the scan stitch, which d0167e2 changed, on both levels (synthesis, the floorplan and global
+placement were the work build's, made from the same files; release 1.0's check passed on its copied
+build, with its MD5). The stitch tied the scan enable of ``u_reset.early``, the eco stage took out no hold buffer on
+either level (none stood on a setup miss), and the flow ended:
+
+.. list-table:: Run 27 at the end of the flow (finish stage, extracted wires)
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS
+     - Hold
+   * - ``mimo_demod``
+     - +10.6 ps
+     - +7.1 ps
+   * - ``mimo_demod_compact``
+     - +2.8 ps
+     - +6.6 ps
+
+``mimo_demod``: SIGNOFF PASS, 29 checks passed (antenna, rebuilt, levels, faults and record not
+applicable), in about 58 min. Setup +4.4 ps at SS (``llr_ready`` to ``u_output.out_tag[24]``), hold +6.4 ps at
+FF, ``llr_valid`` launched with +76.4 ps at SS; crossings 6 of 6 (both reset items); electrical 13 of 13;
+port registers within 28.0 ps of the mean at SS; 27.72 mW on the workload at TT; IR drop 0.455%;
+94,737 synthesized cells; lines 100%, branches 97.6%; mutants 27 of 30 and 19 of 20 (survivor 109 in
+control logic, which ``make sequencer-last`` covers); drc on 107 of 532 windows; rtl with 2,531 of
+59,162 compare points on random cycles. Every own check passed: SLVT share 14.82%, slice regions, the
+clock reports and their failing ICGx1 case, the scan shift simulation (chain 2 with 2,413 flops and
+2,412 cycles), four-state, the floorplan check and the spare report.
+
 Rate at small constellations
 ----------------------------
 
