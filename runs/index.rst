@@ -282,3 +282,36 @@ Cell area excludes the macros. Each row names the commit of the RTL and scripts 
      - not recorded
      - not recorded
      - *The reset-edge repair*, Run 23
+   * - 25
+     - 14e45b3
+     - make signoff from a clean checkout with the falling-edge second stage; both levels laid out; ``mimo_demod`` -2.9 ps in the flow (two hold buffers on ``llr_ready``'s trunk), the derivative's eco stage stopped on a short after its first repair; stopped in ``mimo_demod``'s own checks, no whole sign-off
+     - -2.9 (``mimo_demod``, router)
+     - -0.012 (router)
+     - +6.8 (``mimo_demod``, router)
+     - 0
+     - 1 short (derivative, eco stage)
+     - not recorded
+     - not recorded
+     - *The reset-edge repair*, Run 25
+   * - 26
+     - 14e45b3 with the hold-buffer step of c81d6fc
+     - eco stage onward of ``mimo_demod`` from run 25's routed database in the work build; ``signoff --only slack,electrical``: electrical passed, slack failed (-1.4 ps on one merge register, -988 ps from ``scan_en`` to the falling-edge stage's SE in shift)
+     - +0.3 (router), -1.4 (sign-off, func)
+     - 0 (router)
+     - +6.8 (router)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+     - *The reset-edge repair*, Run 25
+   * - 27
+     - d0167e2
+     - make signoff in a clean checkout whose build started as a copy of the work build's (stages again from the scan stitch on both levels): SIGNOFF PASS on both levels, 29 checks each, every own check passed, recorded; 22 of 22 steps, 2 h 6 min
+     - +4.4 (``mimo_demod``), +13.5 (derivative), sign-off
+     - 0
+     - +6.4 (``mimo_demod``), +5.5 (derivative), sign-off, FF
+     - 0
+     - 0
+     - 109,944 (``mimo_demod``), 110,342 (derivative)
+     - 16,922 (``mimo_demod``), 17,130 (derivative), sign-off, no fill or taps
+     - *The reset-edge repair*, Run 27

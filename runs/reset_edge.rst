@@ -5,8 +5,9 @@ The interface promises that ``fft_ready`` and ``llr_valid`` are low from the thi
 ``rst_n`` falls, and that no port accepts a transfer while the logic behind it is in reset. Up to
 release 3.1 neither held at one edge of every reset. We mended the RTL and laid out both levels again
 from it (the derivative as a new layout, not as a metal-only change). The sign-off of run 23 then showed
-that the mend feeds the synchronizer's first stage to logic, which its two-stage rule forbids, so
-neither level is signed off with it yet.
+that the first mend feeds the synchronizer's first stage to logic, which its two-stage rule forbids;
+an asynchronous clear from the second stage missed the output budget; and with the second stage on the
+falling edge both levels were signed off in run 27.
 
 The fault
 ---------
@@ -278,6 +279,15 @@ control logic, which ``make sequencer-last`` covers); drc on 107 of 532 windows;
 59,162 compare points on random cycles. Every own check passed: SLVT share 14.82%, slice regions, the
 clock reports and their failing ICGx1 case, the scan shift simulation (chain 2 with 2,413 flops and
 2,412 cycles), four-state, the floorplan check and the spare report.
+
+``mimo_demod_compact``: SIGNOFF PASS, 29 checks passed, in about 44 min after ``mimo_demod``'s. Setup
++13.5 ps at SS (``llr_ready`` to ``u_output.read_pointer[3]``), hold +5.5 ps at FF, 27.85 mW, IR drop
+0.65%, ports and pin order unchanged against ``mimo_demod`` (frozen 2 of 2), crossings 6 of 6, drc on 94
+of 468 windows, rtl with 2,544 of 59,162 compare points on random cycles. Every own check passed: SLVT
+share 14.54%, slice regions, port registers within 17.1 ps of the mean at SS, the clock reports'
+failing case, the scan shift simulation (chain 0 with 2,413 flops and 2,412 cycles), four-state, the
+floorplan check and the spare report. The run's summary: 22 steps passed, 0 failed, 2 h 6 min in all.
+runs/signoff.csv holds the figures of run 27 for both levels, and tb/pending is empty.
 
 Rate at small constellations
 ----------------------------
