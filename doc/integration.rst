@@ -455,12 +455,12 @@ patterns come from its own netlist.
 
 At the head the reset synchronizer's second stage is a falling-edge flop, so the netlist holds 19,306
 flops, and the chain that holds the synchronizer gives back at ``scan_out[k]`` what ``scan_in[k]``
-carried one cycle fewer than it has flops earlier: the falling-edge flop takes, at the falling edge,
-the bit that the first stage took at that cycle's rising edge. Its polarity still follows its flops,
-inverted when their number is odd. The stitch of run 25 gives ``mimo_demod`` 2,414 flops in chains 3
-and 7 and 2,413 in the others, the synchronizer in chain 2 (2,412 cycles), and the derivative 2,414 in
-chains 3 and 7 and 2,413 in the others, the synchronizer in chain 0 (2,412 cycles). In the hand-off
-netlist that flop is the one SDFL cell, ``u_reset.early``.
+carried one cycle fewer than it has flops earlier: the falling-edge flop takes, at the falling edge, the
+bit that the first stage took at that cycle's rising edge. Its polarity still follows its flops,
+inverted when their number is odd. The stitch of runs 25 and 27 gives ``mimo_demod`` 2,414 flops in
+chains 3 and 7 and 2,413 in the others, the synchronizer in chain 2 (2,412 cycles), and the derivative
+2,414 in chains 3 and 7 and 2,413 in the others, the synchronizer in chain 0 (2,412 cycles). In the
+hand-off netlist that flop is the one SDFL cell, ``u_reset.early``.
 
 The scan shift simulation shifts one random pattern through every chain of the netlist at 100 MHz,
 with ``scan_in`` changed at both ends of its 4 ns budget, and checks each chain's length and polarity

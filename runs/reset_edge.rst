@@ -289,6 +289,27 @@ failing case, the scan shift simulation (chain 0 with 2,413 flops and 2,412 cycl
 floorplan check and the spare report. The run's summary: 22 steps passed, 0 failed, 2 h 6 min in all.
 runs/signoff.csv holds the figures of run 27 for both levels, and tb/pending is empty.
 
+The whole sign-off of each level, as ``make signoff`` printed it (excerpt; the derivative's list is the
+same but for the order, with frozen 2 of 2 and goals 6 of 6)::
+
+   PASS  lock         3 of 3 items passed         PASS  crossings    6 of 6 items passed
+   PASS  size         2 of 2 items passed         PASS  macros       7 of 7 items passed
+   PASS  bench        15 of 15 items passed       PASS  lvs          7 of 7 items passed
+   PASS  design       14 of 14 items passed       PASS  placement    4 of 4 items passed
+   PASS  structure    6 of 6 items passed         PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed         PASS  electrical   13 of 13 items passed
+   PASS  equiv        6 of 6 items passed         PASS  parasitics   3 of 3 items passed
+   PASS  mutants      2 of 2 items passed         PASS  slack        36 of 36 items passed
+   PASS  grid         7 of 7 items passed         PASS  corners      11 of 11 items passed
+   PASS  frozen       3 of 3 items passed         PASS  power        3 of 3 items passed
+   PASS  rtl          7 of 7 items passed         PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed         PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed       PASS  sdc          20 of 20 items passed
+   PASS  clocks       10 of 10 items passed       PASS  routing      6 of 6 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS mimo_demod: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mimo_demod_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 Rate at small constellations
 ----------------------------
 
