@@ -69,10 +69,8 @@ and scan inputs are the first stage's output, so the stitch ties its scan enable
 that holds it shifts one cycle fewer than it has flops (*Chrysolite-MIMO integration notes*, section
 *Scan*).
 
-Two structures came first and were dropped (run record *The reset-edge repair*): a clear from the first
-stage, which sign-off's crossings check rightly refused, and an asynchronous clear from the second
-stage, whose path to `llr_valid` missed the output budget by 309 ps. The change is not a metal-only one
-for the derivative, so both levels are laid out again from the head's RTL, the derivative with the
+The run record *The reset-edge repair* gives the structures tried before this one and why each was
+dropped. The change is not a metal-only one for the derivative, so both levels are laid out again from the head's RTL, the derivative with the
 spare-cell settings of 3.1's base, and its sign-off configuration freezes ports and pin order against
 `mimo_demod` of the same head, as for 3.0. The layouts needed changes of the flow, each for a fault
 that a layout showed: the route and eco stages spread the cells under the router's last markers and
