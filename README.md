@@ -183,7 +183,10 @@ M9, M1 to M7 closed), Liberty timing models at SS, FF and TT with the 909 ps clo
 session of its own corner, the netlist with and without physical cells, SPEF at each corner, and the
 SDC of both modes. `make check-views` compares the LEF and the models with the final DEF and the
 block's own timing, and `make compare-lef` compares 2.0's LEF with release 1.1's abstract and the
-derivative's with release 3.0's. The views of the head's layouts of run 27 were not built. Those of
+derivative's with release 3.0's. The views of the head's layouts of run 27 were built and checked
+with `make views check-views LEVEL=...` on run 27's build: 221 pins matching each DEF, port times
+within 5.67 ps (SS) and 3.28 ps (FF) of the block's on `mimo_demod`, 4.84 ps and 2.59 ps on the
+derivative; `make compare-lef` was not run on them. Those of
 release 3.1 came from its patched layout (run 20): 221 pins matching the DEF, port times within 6.29 ps
 (SS) and 2.56 ps (FF) of the block's, and the comparison with 3.0's abstract passed.
 *Chrysolite-MIMO integration notes* (doc/) cover both outlines, the LLR range and the reset edge of each
@@ -201,9 +204,8 @@ rate-figures` on the RTL, and the model test).
 
 Open:
 
-- Neither level at the head is a release, and the hand-off views of run 27's layouts (`make views`,
-  `make check-views`) were not built, so the integrator's files of the head are still to be made from
-  them.
+- Neither level at the head is a release: the head's views (built and checked on run 27's layouts)
+  have not been handed to the integrator, and their abstracts were not compared with a release's.
 - Release 3.1's patched layout has one M1 wire across a pin of its own net that the eco stage's test
   would have routed again: the tie net `spare_llr_4_low` crosses the A2 pad of the unused spare
   `spare_llr_4_AOI21x1_1` at about (235.2, 107.05) um, 33 nm beside the pad's V0 cut. Whether the
