@@ -268,7 +268,9 @@ RTL checks, the flow of `mimo_demod` through placement, equivalence of the place
 RTL, the early sign-off, the floorplan check, and the scan shift and four-state simulations of the
 placed netlist; then it places `mimo_demod_compact` from the same synthesis and runs its floorplan
 check, the failing row-channel copy and its early sign-off. It ends with a line `N passed, N failed`.
-.ci/run starts it from an empty build folder of its own; it passed 13 of 13 at commit e94ee98 in 32 min 31 s, with run 23 sharing the machine (the later commits change documents and records only).
+.ci/run starts it from an empty build folder of its own; it passed 13 of 13 at commit 36088bb in 39 min
+36 s with an empty HOME, with run 27's last sign-off and the views sharing the machine (the later
+commits change documents and records only).
 
 ## Layout of the repository
 
