@@ -613,11 +613,19 @@ congestion-map: $(BUILD)/8_cts.def
 
 # Output rate of streams of small constellations, where interpolation and the result FIFO can set it
 # rather than the lanes: a measurement for the documents, outside CI. Each stream runs through the
-# bench, which checks every cell, with a probe that counts the cycles between output transfers.
-RATE_DIR := $(BUILD)/rate
+# bench, which checks every cell, with a probe that counts the cycles between output transfers, and
+# scripts/rate_bound.py compares the figure with the bound that the interface states for that stream.
+RATE_DIR ?= $(BUILD)/rate
+RATE_PLUSARGS ?=
 RATE_LANES := 3 4 6
-RATE_ORDERS := word-1 rising_1_3-1 rising_4-1 rising_16-1 rising_20_100-1 random-1 random-2 random-3
-RATE_STREAMS := $(foreach pair,qpsk_qpsk qpsk_16qam 16qam_qpsk 16qam_16qam,$(addprefix $(pair)-,$(RATE_ORDERS)))
+RATE_ORDERS := word-1 rising_1_3-1 rising_4-1 rising_16-1 rising_20_100-1 random-1 random-2 random-3 \
+    one_word-1 word_end-1 pilot_1_one_word-1 pilot_1_word_end-1 pilot_1_rising_1_3-1 pilot_3_rising_1_3-1 \
+    pilot_7_rising_1_3-1 burst_2_one_word-1 burst_4_one_word-1 last_pilot_9-1 last_pilot_13-1 \
+    last_pair_9-1 last_pair_13-1 symbol_one_word-1 one_word+dx16dy4-1 word_end+dx16dy4-1 random+dx16dy4-1 \
+    pilot_1_one_word+dx16dy4-1 pilot_1_word_end+dx8dy4-1 last_pilot_9+dx8dy4-1 last_pilot_13+dx16dy4-1 \
+    symbol_one_word+dx4dy4-1
+RATE_PAIRS := qpsk_qpsk qpsk_16qam 16qam_qpsk 16qam_16qam 16qam_64qam 64qam_64qam
+RATE_STREAMS := $(foreach pair,$(RATE_PAIRS),$(addprefix $(pair)-,$(RATE_ORDERS)))
 .PHONY: rate-figures rate-run
 
 rate-figures:
@@ -625,16 +633,16 @@ rate-figures:
 	python3 scripts/rate_cases.py $(RATE_DIR)/cases $(RATE_STREAMS) > $(RATE_DIR)/cases.log
 	for lanes in $(RATE_LANES); do for stream in $(RATE_STREAMS); do echo $$lanes $$stream; done; done \
 	    | xargs -P $(THREADS) -n 2 sh -c '$(MAKE) --no-print-directory rate-run RATE_RUN_LANES=$$0 RATE_STREAM=$$1 THREADS=1' \
-	    > $(RATE_DIR)/runs.log 2>&1 || { tail -20 $(RATE_DIR)/runs.log; false; }
+	    > $(RATE_DIR)/runs.log 2>&1 || { grep -h "^rate-bound:" $(RATE_DIR)/runs.log; tail -20 $(RATE_DIR)/runs.log; false; }
 	sort -k3,3n -k4 $(RATE_DIR)/*.rate
 
 rate-run:
 	$(call simulate_rtl,$(RATE_DIR)/lanes$(RATE_RUN_LANES)/$(RATE_STREAM).log,mimo_demod_tb,\
 	    -DMIMO_LANES=$(RATE_RUN_LANES) $(SRAM_MODEL) $(RTL) tb/mimo_demod_tb.sv tests/rate/rate_probe.sv,\
-	    +cases=$(RATE_DIR)/cases +test=$(RATE_STREAM))
-	@sed -n 's/^RATE \([0-9.]*\) cycles per cell.*/rate: lanes $(RATE_RUN_LANES) $(RATE_STREAM) \1/p' \
-	    $(RATE_DIR)/lanes$(RATE_RUN_LANES)/$(RATE_STREAM).log > $(RATE_DIR)/lanes$(RATE_RUN_LANES)-$(RATE_STREAM).rate
-	@grep -q . $(RATE_DIR)/lanes$(RATE_RUN_LANES)-$(RATE_STREAM).rate
+	    +cases=$(RATE_DIR)/cases +test=$(RATE_STREAM) $(RATE_PLUSARGS))
+	python3 scripts/rate_bound.py $(RATE_RUN_LANES) $(firstword $(subst -, ,$(RATE_STREAM))) \
+	    $(RATE_DIR)/cases/$(RATE_STREAM).cost $(RATE_DIR)/lanes$(RATE_RUN_LANES)/$(RATE_STREAM).log \
+	    > $(RATE_DIR)/lanes$(RATE_RUN_LANES)-$(RATE_STREAM).rate || { cat $(RATE_DIR)/lanes$(RATE_RUN_LANES)-$(RATE_STREAM).rate; false; }
 
 # Registers that hold one value in operation, over every run of the main bench on a netlist. Each flop
 # output is watched from 20 cycles after each reset release, and a flop that no run moves counts as
