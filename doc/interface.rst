@@ -228,33 +228,74 @@ LLR output
 Latency and rate
    A data cell sent into an empty block (every earlier output cell transferred), with ``llr_ready``
    high, leaves at most ``96 + ceil((M1 + M2) / LANES)`` cycles after its input transfer, with ``M1``
-   and ``M2`` the points per stream. With input offered every cycle and ``llr_ready`` high, data cells
-   leave at an average of ``(M1 + M2) / LANES`` cycles each where that is six cycles or more, for
-   example 128 cycles a cell at 256QAM with four lanes. Below six cycles, interpolation and the result
-   FIFO can set the rate instead, and the carrier order of the data cells, which the order rules leave
-   free, decides it. The average is then the larger of ``(M1 + M2) / LANES`` and the figure below.
+   and ``M2`` the points per stream.
 
-   .. list-table:: Cycles per data cell where ``(M1 + M2) / LANES`` is below six
+   With input offered every cycle and ``llr_ready`` high, the lanes take ``(M1 + M2) / LANES`` cycles
+   a data cell on average, for example 128 cycles at 256QAM with four lanes. The result FIFO keeps the
+   average at 2.12 cycles or more, because each of its eight entries is held about 17 cycles, from the
+   cell's entry into the lanes until its output transfer. Interpolation works ahead of the lanes, and
+   each data cell costs it some cycles of its own, together with the pilot cells that follow it up to
+   the next data cell. The two kinds take turns there, because a data cell is passed on only when the
+   pilot path is drained, and a pilot only when every earlier data cell has read its SRAM words. The
+   table gives the costs. For every stream of data and pilot cells that keeps the order rules, the
+   average over the data cells is at most the mean, over the data cells, of the larger of
+   ``(M1 + M2) / LANES`` (2.12 where that is less) and the cost of each cell with its pilots.
+
+   .. list-table:: Cost in interpolation of a data cell and the pilots after it
       :header-rows: 1
-      :widths: 60 40
+      :widths: 70 30
+
+      * - Part of the stream
+        - Cycles, at most
+      * - Data cell whose columns lie in one SRAM word (``c0`` alone where ``fw`` is 0 or
+          ``c0 >= LAST_COLUMN``)
+        - 5
+      * - Data cell whose columns ``c0`` and ``c0 + 1`` lie in two words (``c0 = 8w + 7``)
+        - 9
+      * - Pilot that opens a run, and so yields no entry yet
+        - 4 more
+      * - First pilot after the data cell that yields an entry
+        - 14 more
+      * - The same pilot, where it is the last of its symbol and its two entries lie in one word
+        - 15 more
+      * - The same pilot, where it is the last of its symbol and its two entries lie in two words
+        - 19 more
+      * - Each later entry before the next data cell, in the word of the entry before it
+        - 1 more
+      * - Each later entry before the next data cell, in another word
+        - 5 more
+
+   An SRAM read costs a data cell four cycles. The word of the first pilot entry after the cell is read,
+   merged and written back while the next data cell waits, and that write clears the interpolator's
+   window, so the next data cell reads its words again. With at most one pilot between two data cells, a
+   data cell and its pilot cost at most 28 cycles (9 + 19), so ``(M1 + M2) / LANES`` alone sets the rate
+   of every such stream where it is 28 cycles or more. A run of pilots between two data cells costs its
+   whole time once. For example, at Dx 4, Dy 2 and ``LAST_COLUMN`` 1727, the 864 pilots of a symbol sent
+   between two data cells cost at most 1,741 cycles. Where the other 6,048 carriers of that symbol are
+   data cells, that adds at most 0.26 cycles a cell to the 170.67 cycles of 256QAM with three lanes.
+
+   A data cell whose columns are still in the interpolator's window or in the read capture registers
+   costs less than the table gives. Data cells alone in increasing carrier order therefore run faster
+   wherever the lanes take fewer cycles.
+
+   .. list-table:: Data cells alone in increasing carrier order
+      :header-rows: 1
+      :widths: 70 30
 
       * - Carriers of consecutive data cells
-        - Cycles per cell, the largest measured
-      * - In increasing order, at most one pilot column apart
-        - up to 3.0
-      * - In increasing order, at most four pilot columns apart
-        - up to 3.5
-      * - Farther apart, or in any other order
-        - up to 5.5
+        - Cycles per data cell, the largest measured
+      * - At most one pilot column apart
+        - 3.0
+      * - Four pilot columns apart
+        - 3.5
 
-   A data cell whose columns are outside the interpolator's two-column window waits for an SRAM read,
-   which holds the rate near 5.4 cycles a cell where every cell needs one. Each of the result FIFO's
-   eight entries is held from the cell's entry into the lanes until its output transfer, about 17
-   cycles, which keeps the average at 2.12 cycles a cell or more. The figures were measured on the RTL
-   with 400 data cells of one symbol at three, four and six lanes (``make rate-figures``, run record
-   *The reset-edge repair*, section *Rate at small constellations*). While ``llr_ready`` stays high,
-   cells never leave faster than one every two cycles. After ``llr_ready`` has been low, cells held in
-   the result FIFO can leave in consecutive cycles.
+   The costs follow from the stages of the RTL. ``make rate-figures`` measures them on the RTL, with
+   directed and random streams at three, four and six lanes, and compares each stream with its bound
+   (run record *Rate bounds at small constellations*). No measured stream exceeded its bound, but no
+   formal check proves the bound for every stream. The costs are those of data and pilot cells, and a
+   configuration cell waits until the block is empty (section *Requests that meet*). While
+   ``llr_ready`` stays high, cells never leave faster than one every two cycles. After ``llr_ready``
+   has been low, cells held in the result FIFO can leave in consecutive cycles.
 
 
 Order of cells

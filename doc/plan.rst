@@ -620,9 +620,11 @@ inside a cell. The minimum update is a one-cycle loop, an 18-bit compare and sel
 and metric adders have pipeline stages of their own.
 
 A cell with ``M1`` and ``M2`` points per stream takes ``(M1 + M2) / LANES`` cycles on average in the
-lanes, and never less than the preprocessing interval of two cycles. Where that is below about six
-cycles, interpolation and the result FIFO can set the rate instead, up to 5.5 cycles a cell where
-every data cell needs an SRAM read (*Chrysolite-MIMO interface*, section *Latency and rate*). A 6 MHz
+lanes, and never less than the preprocessing interval of two cycles. Where that is below 28 cycles,
+interpolation and the result FIFO can set the rate instead. A data cell costs interpolation up to 5
+cycles where it reads one SRAM word and 9 where it reads two, and the first pilot after it costs up
+to 19 more for the drain, the write-back and the new reads of the next data cell
+(*Chrysolite-MIMO interface*, section *Latency and rate*, gives every cost and the bound). A 6 MHz
 channel needs 5.8 million cells per second, which is 172.4 cycles per cell at 1 GHz. The table gives
 the rates at 1 GHz. At the 1,100 MHz of release 2.0 the three lanes carry 6.45 million cells per
 second, 11% above the channel's need, and the cycle count that verification holds stays at most 172.4.
@@ -656,9 +658,13 @@ Three lanes leave only 1%, so the packing must be free of bubbles, and it is: a 
 cycles where the lanes straddle it, with no idle lane between orderings or cells. Four lanes never take a
 cell more often than every two cycles (QPSK on both streams, 8 candidates), and at five or six lanes a
 QPSK cell would be held at two cycles by preprocessing. At every lane count the lanes alone set the
-rate of 256QAM and of every pair whose ``(M1 + M2) / LANES`` is six cycles or more. Below that the
-carrier order decides, through the SRAM reads of interpolation and the result FIFO, and all of those
-rates lie far above the channel's 5.8 million cells per second.
+rate of every pair whose ``(M1 + M2) / LANES`` is 28 cycles or more, 256QAM among them, in streams
+with at most one pilot between two data cells. A whole pilot symbol between two data cells is paid
+once per symbol. At Dy 2 with ``LAST_COLUMN`` 1727, where the other 6,048 carriers of the symbol are
+data cells, it adds at most 0.26 cycles a cell to the 170.67 of three lanes. Below 28 cycles the stream decides, through the SRAM reads of interpolation,
+the pilots between data cells and the result FIFO. With at most one pilot between two data cells, no
+stream takes more than 28 cycles a data cell (35.7 million cells per second at 1 GHz), far above the
+channel's 5.8 million.
 
 
 Configuration order

@@ -382,5 +382,7 @@ Every other stream (3 lanes with a 16QAM stream, 4 lanes at 16QAM/16QAM) ran at 
 within 0.1%. Streams whose carriers stay near the interpolator's window run at the lanes' rate or at
 the result FIFO's 2.12 cycles, and streams that need an SRAM read for most cells run at 5.2 to 5.4
 cycles, whatever the lanes. A further 35 streams with other seeds and steps, run by hand before the
-target existed, gave up to 5.45 cycles. *Chrysolite-MIMO interface*, section *Latency and rate*, states
-the bounds as 3.0, 3.5 and 5.5 cycles. These are measurements on the streams above, not proofs.
+target existed, gave up to 5.45 cycles. *Chrysolite-MIMO interface*, section *Latency and rate*, then
+stated 3.0, 3.5 and 5.5 cycles from these measurements, which covered data cells alone and are not
+proofs. The bound that replaced them, with pilots between data cells and cells whose columns end an
+SRAM word, is in the run record *Rate bounds at small constellations*.

@@ -199,8 +199,9 @@ cases, the RTL of every unit at full size with the reset-edge repair, the self-c
 third-edge reset check, coverage and the mutant score at the head, both levels at the head laid out and
 signed off in run 27 (SIGNOFF PASS each, 29 checks) with every own check passed, releases 1.0 to 3.1 as
 signed off and rebuilt from their commits (1.0 in run 23, 3.1 with its base by `make check-release-3.1`
-in 39 min 48 s, the others in earlier runs), and the rate and reciprocal figures of the documents (`make
-rate-figures` on the RTL, and the model test).
+in 39 min 48 s, the others in earlier runs), the interface's rate bound for small constellations
+(`make rate-figures` on the RTL at 7c2c1ee, 540 streams, each within its bound), and the reciprocal
+figures of the documents (the model test).
 
 Open:
 
@@ -228,8 +229,10 @@ Not covered, and written down here rather than as failures:
   `u_sequencer.g_lane[1].last_q` held at 1). Checks on their units (`make mutant-survivors`) test one
   over every input and prove the other three, two of them only under the preprocessor's order of
   halves or the abstractions that the run record *Mutant draw on the RTL* states.
-- The rate figures of the interface are the largest of 96 measured streams and 35 more, not a bound
-  proven for every stream.
+- The interface's rate bound for small constellations follows from the stages of the RTL and held on
+  every stream that `make rate-figures` measures, but no formal check proves it for every legal stream.
+  Streams with `LAST_COLUMN` above 1727, with configuration cells or with cells of the ignored kind
+  were not measured.
 - Release 2.0 keeps 3.5 ps of hold at FF on the `llr_ready` paths, and its FF model asks 0.70 ps beyond
   the interface's minimum there.
 - The timing model has no derates and cannot express the bound on `rst_n`.
@@ -257,7 +260,7 @@ build/mimo_demod/synth.
     make report-spares LEVEL=...  # spare cells by kind and their distance to the registers
     make constant-registers  # registers that no bench run moves, on the synthesis netlist
     make numerics            # the bench's numerics run on the RTL
-    make rate-figures        # cycles per cell of small constellations by carrier order, outside CI
+    make rate-figures        # cycles per cell of small constellations against the stated bound, outside CI
     make cell-kinds          # the final layout's cells by the step that added them
     make mutant-survivors    # unit checks of the mutant survivors, outside CI
     make ci                  # the checks of every landing (the test command; .ci/run calls it)
