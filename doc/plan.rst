@@ -325,9 +325,10 @@ the input from waiting on a pilot that is behind the waiting cell. With Dx = Dy 
 column 8 needs column 9, and a partly merged word 1 would wait for the pilot at column 12, which can
 only arrive after that data cell.
 
-At Dy 4 a word holds two refreshed columns, so with pilots back to back the writer reads and writes
-each SRAM of the bank on alternate cycles and uses its port every cycle. When it cannot take an entry,
-it holds the separator, which holds the input.
+With pilots back to back, an entry in the buffered word merges in one cycle, and the first entry of
+another word takes five, for the write-back of the buffered word and the read of the new one. A word
+holds four refreshed columns at Dy 2 and two at Dy 4, so pilots pass at two and three cycles each.
+While the writer cannot take an entry, it holds the separator, which holds the input.
 
 Order of cells
 --------------

@@ -57,6 +57,11 @@ one word and a pilot follows it, so data cells are passed on 19 cycles apart:
    * - Every pilot of a symbol between two data cells (``symbol_one_word``)
      - 1,744 at Dy 2 (bound 1,746) and 1,312 at Dy 4 (bound 1,314)
 
+Pilots back to back, while the streams prime the memory, passed the input at 5, 1, 1 and 1 cycles apart
+at Dy 2 and at 5 and 1 at Dy 4, one cycle for an entry in the buffered word and five for the first entry
+of another word. That is two and three cycles a pilot. *Chrysolite-MIMO specification*, section *Pilot
+writer*, had said that at Dy 4 the writer used its port every cycle, and now gives these figures.
+
 Measurement
 -----------
 
