@@ -471,17 +471,24 @@ proc tied_low {net} {
     }
     return 0
 }
+# Each SE net is judged once. Before the chains are stitched one net reaches every scan flop, and
+# walking its loads again for each flop took the unstitched floorplan over a quarter of an hour.
 set scan_flops [dict create]
 set enable_faults {}
 set tied {}
+set enable_nets [dict create]
 foreach inst [$block getInsts] {
     if {[regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
         dict set scan_flops [$inst getName] 0
         set enable [[$inst findITerm SE] getNet]
         set data [[$inst findITerm D] getNet]
-        if {$enable ne "NULL" && [tied_low $enable] && $data ne "NULL" && $data eq [[$inst findITerm SI] getNet]} {
+        if {$enable ne "NULL" && ![dict exists $enable_nets $enable]} {
+            dict set enable_nets $enable [list [tied_low $enable] [driving_port $enable]]
+        }
+        if {$enable ne "NULL" && [lindex [dict get $enable_nets $enable] 0] && $data ne "NULL"
+                && $data eq [[$inst findITerm SI] getNet]} {
             lappend tied [$inst getName]
-        } elseif {$enable eq "NULL" || [driving_port $enable] ne "scan_en"} {
+        } elseif {$enable eq "NULL" || [lindex [dict get $enable_nets $enable] 1] ne "scan_en"} {
             lappend enable_faults [$inst getName]
         }
     }
