@@ -468,28 +468,18 @@ $(addprefix check-release-,$(RELEASES)): check-release-%: release-%
 	echo "release $*: $(RELEASE_FINAL_$*).def of commit $(RELEASE_COMMIT_$*) has MD5 $$md5"; \
 	[ "$$md5" = "$(RELEASE_MD5_$*)" ] || { echo "release $*: the released DEF has MD5 $(RELEASE_MD5_$*)"; false; }
 
-# CI: every step runs, those after a failed layout of their level are counted as failed, and the last
-# line sums up. The derivative is placed from the synthesis of mimo_demod, so its steps come last.
-CI_STEPS := $(addprefix mimo_demod:,model-tests numerics rtl-checks placed equivalence early check-floorplan scan-shift \
-    four-state) $(addprefix mimo_demod_compact:,placed check-floorplan check-floorplan-broken early)
+# The checks of every landing in three lanes side by side, four threads each: the RTL checks, and the
+# layout and its checks of each level. Every step runs and is counted, and the last line sums up.
+ci_lane = $(1):$(subst $(space),$(comma),$(addprefix $(2):,$(3)))
+empty :=
+space := $(empty) $(empty)
+comma := ,
+CI_LANES := $(call ci_lane,4,mimo_demod,model-tests numerics rtl-checks) \
+    $(call ci_lane,4,mimo_demod,placed equivalence early check-floorplan scan-shift four-state) \
+    $(call ci_lane,4,mimo_demod_compact,placed check-floorplan check-floorplan-broken early)
 ci:
-	@passed=0; failed=0; unplaced=; \
-	for item in $(CI_STEPS); do \
-	    level=$${item%%:*}; step=$${item#*:}; \
-	    echo "=== $$level: $$step"; \
-	    case " $$unplaced " in *" $$level "*) layout=failed ;; *) layout=ok ;; esac; \
-	    if [ $$step != model-tests ] && [ $$step != rtl-checks ] && [ $$step != placed ] && [ $$layout != ok ]; then \
-	        echo "not run: the layout of $$level failed"; failed=$$((failed + 1)); continue; \
-	    fi; \
-	    if $(MAKE) --no-print-directory $$step LEVEL=$$level; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        failed=$$((failed + 1)); echo "FAILED: $$level: $$step"; \
-	        if [ $$step = placed ]; then unplaced="$$unplaced $$level"; fi; \
-	    fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@rm -rf build/ci_logs
+	@scripts/ci_lanes.sh build/ci_logs "$(SYNTH_NETLIST) $(SYNTH_BUILD)/stamps/synth" $(CI_LANES)
 
 # Sign-off of both levels: release 1.0 rebuilt from its commit as the frozen start of mimo_demod,
 # synthesis once, both layouts to GDS side by side, then the sign-off command and the own checks of
