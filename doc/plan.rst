@@ -1945,8 +1945,9 @@ run that ends in SIGNOFF PASS on both levels, with every step passing, signs off
 from a clean checkout of commit 17929c5, in 1 hour 48 minutes. ``make signoff-level LEVEL=...`` signs
 off one level after its frozen start.
 
-CI places the derivative from the shared synthesis after the steps of ``mimo_demod``, and runs its
-floorplan check, the failing copy with a channel and its early sign-off.
+CI places the derivative from the shared synthesis in a lane of its own, beside the lanes of the RTL
+checks and of ``mimo_demod``, and runs its floorplan check, the failing copy with a channel and its
+early sign-off.
 
 The derivative's views are built and checked as 2.0's are (``make views``, ``make check-views``). ``make
 compare-lef LEVEL=mimo_demod_compact`` compares its abstract with 2.0's, which ``make views`` writes for

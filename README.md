@@ -266,14 +266,15 @@ build/mimo_demod/synth.
     make ci                  # the checks of every landing (the test command; .ci/run calls it)
     python3 model/make_cases.py    # rewrites tests/cases/ from the reference model
 
-`make ci` runs the reference model's tests, the bench's numerics run on the RTL, `signoff run` on the
-RTL checks, the flow of `mimo_demod` through placement, equivalence of the placed netlist with the
-RTL, the early sign-off, the floorplan check, and the scan shift and four-state simulations of the
-placed netlist; then it places `mimo_demod_compact` from the same synthesis and runs its floorplan
-check, the failing row-channel copy and its early sign-off. It ends with a line `N passed, N failed`.
-.ci/run starts it from an empty build folder of its own; it passed 13 of 13 at commit 36088bb in 39 min
-36 s with an empty HOME, with run 27's last sign-off and the views sharing the machine (the later
-commits change documents and records only).
+`make ci` runs three lanes side by side, four threads each (scripts/ci_lanes.sh). The first runs the
+reference model's tests, the bench's numerics run on the RTL and `signoff run` on the RTL checks. The
+second runs the flow of `mimo_demod` through placement, equivalence of the placed netlist with the RTL,
+the early sign-off, the floorplan check, and the scan shift and four-state simulations of the placed
+netlist. The third places `mimo_demod_compact` from the same synthesis, which is built once before the
+layout lanes start, and runs its floorplan check, the failing row-channel copy and its early sign-off.
+Each step's log is printed at the end in lane order, and the last line is `N passed, N failed`.
+.ci/run starts it from an empty build folder of its own. With an empty HOME it passed 13 of 13 at
+commit 843e3dc in 10 min 56 s, against 48 min 18 s for the steps one after another at d52b3b0.
 
 ## Layout of the repository
 
