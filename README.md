@@ -186,7 +186,10 @@ block's own timing, and `make compare-lef` compares 2.0's LEF with release 1.1's
 derivative's with release 3.0's. The views of the head's layouts of run 27 were built and checked
 with `make views check-views LEVEL=...` on run 27's build: 221 pins matching each DEF, port times
 within 5.67 ps (SS) and 3.28 ps (FF) of the block's on `mimo_demod`, 4.84 ps and 2.59 ps on the
-derivative; `make compare-lef` was not run on them. Those of
+derivative. `make compare-lef` on those views (in a checkout of 2532415 whose build was run 27's)
+rebuilt release 1.1 and release 3.0 from their commits, both with their released DEF MD5s, and both
+comparisons passed: the outline and all 221 pins of `mimo_demod` as in release 1.1's abstract (278.586
+by 187.92 um), and those of the derivative as in release 3.0's (250.668 by 175.5 um). Those of
 release 3.1 came from its patched layout (run 20): 221 pins matching the DEF, port times within 6.29 ps
 (SS) and 2.56 ps (FF) of the block's, and the comparison with 3.0's abstract passed.
 *Chrysolite-MIMO integration notes* (doc/) cover both outlines, the LLR range and the reset edge of each
@@ -205,8 +208,8 @@ figures of the documents (the model test).
 
 Open:
 
-- Neither level at the head is a release: the head's views (built and checked on run 27's layouts)
-  have not been handed to the integrator, and their abstracts were not compared with a release's.
+- Neither level at the head is a release: the head's views (built and checked on run 27's layouts, and
+  their abstracts equal to releases 1.1 and 3.0) have not been handed to the integrator.
 - Release 3.1's patched layout has one M1 wire across a pin of its own net that the eco stage's test
   would have routed again: the tie net `spare_llr_4_low` crosses the A2 pad of the unused spare
   `spare_llr_4_AOI21x1_1` at about (235.2, 107.05) um, 33 nm beside the pad's V0 cut. Whether the
